@@ -1,0 +1,192 @@
+Hussar-FEQ interface
+====================
+
+This document gives what is seen at the ports and registers of
+``hussar_feq``, fully enough to verify the block from. Formats, equations and
+the segment rules are in the specification.
+
+Ports
+-----
+
+Timing is at the block's pins, against the clock named, with the limits of the
+specification's sign-off file. ``LANES = 2``.
+
+=================  ===  =====  ==========  ========================  ======================================
+Port               Dir  Width  Clock       Budget                    Meaning
+=================  ===  =====  ==========  ========================  ======================================
+``clk``            in   1      --          10 ns                     core clock
+``cfg_clk``        in   1      --          20 ns, edges on ``clk``   configuration clock
+``rst_n``          in   1      ``clk``     input 4.0 ns              core reset, active low, synchronized
+``cfg_rst_n``      in   1      ``cfg_clk`` input 9.0 ns              configuration reset, active low
+``test_mode``      in   1      --          static                    1 in test, 0 in functional mode
+``scan_en``        in   1      ``clk``     input 4.0 ns (shift)      scan shift enable
+``scan_in[7:0]``   in   8      per chain   input 4.0 ns (shift)      chain 7 is on ``cfg_clk``
+``scan_out[7:0]``  out  8      per chain   output 4.5 ns (shift)     chain outputs
+``bin_valid``      in   1      ``clk``     input 4.0 ns              beat valid
+``bin_ready``      out  1      ``clk``     output 4.5 ns             beat ready, from a register
+``bin_i[23:0]``    in   24     ``clk``     input 4.0 ns              lane ``l`` at ``[12l+11:12l]``
+``bin_q[23:0]``    in   24     ``clk``     input 4.0 ns              lane ``l`` at ``[12l+11:12l]``
+``bin_index``      in   12     ``clk``     input 4.0 ns              first carrier of the beat
+``bin_sym_start``  in   1      ``clk``     input 4.0 ns              first beat of a symbol
+``bin_pilot[1:0]`` in   2      ``clk``     input 4.0 ns              pilot flag per lane
+``bin_header``     in   1      ``clk``     input 4.0 ns              header symbol
+``llr_valid``      out  1      ``clk``     output 4.5 ns             word valid, from a register
+``llr_ready``      in   1      ``clk``     input 4.5 ns              decoder ready
+``llr_data``       out  120    ``clk``     output 4.5 ns             LLR ``i`` at ``[5i+4:5i]``
+``llr_last``       out  1      ``clk``     output 4.5 ns             last word of a segment
+``hdr_valid``      in   1      ``clk``     input 5.5 ns              select valid
+``hdr_table``      in   2      ``clk``     input 5.5 ns              payload table
+``hdr_symbols``    in   10     ``clk``     input 5.5 ns              payload symbol count
+``s_axi_*``        --   --     ``cfg_clk`` 9.0 ns each way           AXI4-Lite slave
+=================  ===  =====  ==========  ========================  ======================================
+
+The budgets of ``llr_ready`` and ``bin_ready``, which the requirements leave
+open, are the neighbours' half-cycle figures: ``llr_ready`` arrives 4.5 ns
+after the clock, and ``bin_ready`` must be valid 4.5 ns before it. Both ends
+are registered inside the block. ``rst_n`` and ``cfg_rst_n`` enter only their
+synchronizers, so their budget only bounds the first stage.
+
+The AXI ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[15:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[15:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There are no protection
+inputs.
+
+Bin link
+--------
+
+A beat transfers in a cycle with ``bin_valid`` and ``bin_ready`` both high.
+``bin_ready`` is low during a core reset, the initialization sweep, a software
+sweep and its wait, the hold after a short symbol, and while the pipeline is
+stalled by the LLR link. The source may present a beat at any time and must
+hold it until it transfers.
+
+Every symbol starts with a beat whose ``bin_sym_start`` is set and carries its
+plan's carriers in order from 0, ``LANES`` per beat. ``bin_header`` is the same
+for every beat of a symbol; it is read at the symbol start. ``bin_pilot[l]``
+marks carrier ``k + l`` of the beat as a pilot.
+
+LLR link
+--------
+
+A word transfers in a cycle with ``llr_valid`` and ``llr_ready`` both high.
+Words leave in stream order. ``llr_last`` marks the last word of each header
+and payload segment. The decoder may hold ``llr_ready`` low for any time; the
+block then stalls and, once its skid is full, lowers ``bin_ready``.
+
+Header select
+-------------
+
+``hdr_valid`` is sampled every cycle outside core reset. A select with
+``hdr_symbols = 0`` is ignored. The select applies from the first carrier of
+the next payload symbol-start beat that transfers, including one that
+transfers in the same cycle as ``hdr_valid``. A select that arrives with a
+header symbol start, or after it, belongs to that header's frame. A new header
+drops a pending select that was never applied.
+
+Registers
+---------
+
+All registers are 32 bits wide, on ``cfg_clk``, at word-aligned addresses.
+Unlisted bits read 0 and are ignored on write. Register writes honour
+``s_axi_wstrb``.
+
+========  ==============  ====  =========================================================  ==============
+Address   Name            Type  Fields                                                     Reset
+========  ==============  ====  =========================================================  ==============
+0x0000    ``ID``          RO    block identifier                                           0x46455101
+0x0004    ``CTRL``        RW    [0] ``LMS_EN``, [1] ``DD_EN``, [2] ``NOISE_EN``,          0x0000000F
+                                [3] ``PLAN_4096`` (1: 4,096 carriers, 0: 2,048)
+0x0008    ``STEP``        RW    [3:0] ``MU_SHIFT``, [11:8] ``NOISE_SHIFT``                 0x00000404
+0x000C    ``PILOT``       RW    [11:0] ``PILOT_I``, [27:16] ``PILOT_Q``, two's complement  0x00000400
+0x0010    ``FRAME``       RW    [1:0] ``HDR_TABLE``, [11:8] ``HDR_SYMBOLS`` (0 reads as     0x00000100
+                                written and acts as 1)
+0x0014    ``INIT_VAR``    RW    [17:0] variance written by the sweeps                      0x00000100
+0x0018    ``INIT_SCALE``  RW    [17:0] scale written by the sweeps                         0x000009FF
+0x001C    ``CMD``         RW    write 1: [0] ``SWEEP``, [1] ``FLUSH``; read: [0] sweep     0x00000000
+                                request busy, [1] flush request busy
+0x0020    ``STATUS``      RO    [0] ``READY``, [1] ``SWEEP_ACTIVE``, [2] ``CORE_RESET``,   --
+                                [3] ``SEL_PENDING``, [5:4] ``CUR_TABLE``, [6]
+                                ``CUR_VALID``, [15:8] ``INDEX_ERRORS``
+0x2000    ``TABLE``       WO    table ``t = addr[12:11]``, word ``addr[10:2]`` holds        --
+to                              carriers ``8w`` to ``8w+7``, carrier ``8w+n`` at bits
+0x3FFF                          ``[4n+3:4n]``
+========  ==============  ====  =========================================================  ==============
+
+The reset values of ``INIT_VAR`` and ``INIT_SCALE`` agree: 0x9FF is the
+specification's scale of a variance of 256.
+
+``STATUS`` reads the core domain directly. ``READY`` is high once the core is
+out of reset and its initialization sweep has ended. ``CORE_RESET`` is high
+while the core domain is held in reset. ``CUR_TABLE`` and ``CUR_VALID`` give
+the table of the symbol now entering the pipeline (``CUR_VALID`` low: none or
+masked). ``INDEX_ERRORS`` saturates at 255 and clears only with the core
+reset.
+
+Responses
+~~~~~~~~~
+
+=====================================================  ============================================
+Access                                                 Response
+=====================================================  ============================================
+read or write of a listed register                     OKAY
+write to ``ID`` or ``STATUS``                          SLVERR, nothing changes
+read of the ``TABLE`` window                           SLVERR, data 0
+table write with ``s_axi_wstrb`` not 0xF               SLVERR, nothing written
+table write to a table in use                          SLVERR, nothing written
+other table write                                      OKAY once the word is in the SRAM
+any other address                                      SLVERR (reads return 0)
+=====================================================  ============================================
+
+Where requests meet
+-------------------
+
+The slave takes one write and one read at a time. It raises ``s_axi_awready``
+and ``s_axi_wready`` together once both address and data are valid, and raises
+``s_axi_arready`` when ``s_axi_arvalid`` is high and no read response is
+waiting.
+
+================================================  ============================================================
+Case                                              Outcome
+================================================  ============================================================
+AXI read and write in the same cycle              independent; a read of a register being written in that
+                                                  cycle returns the old value
+table write to the table in use                   refused with SLVERR. A table is in use when it is the
+                                                  table of the symbol now entering the pipeline (header
+                                                  symbols: ``HDR_TABLE``), or the table of a pending
+                                                  select
+table write to a table selected in the same       the write is checked before the select is captured, so
+cycle                                             it is accepted; the select then sees the written word
+table write to the table a symbol start applies   checked against the table in use before that beat; if
+in the same cycle                                 not in use it is accepted, and the SRAM read of that
+                                                  beat comes after the write
+table write while the core is in reset or in      waits; carried out after the initialization sweep
+its initialization sweep
+table write during a software sweep               carried out normally
+table write and a table read on one SRAM          the read wins; the write takes the next free cycle
+``CMD.SWEEP`` while a sweep request is busy       ignored; the sweep runs once
+``CMD.FLUSH`` while a flush request is busy       ignored; the segment ends once
+``CMD.SWEEP`` and ``CMD.FLUSH`` in one write      both run; the flush acts on the stream point the packer
+                                                  has reached, the sweep then waits as above
+table select with a symbol start in one cycle     applies to that symbol
+table select without a symbol start               pending until the next payload symbol start
+two selects before a symbol start                 the later one applies
+frame end against a full beat                     a beat that completes a word at its segment's end makes
+                                                  that word the ``llr_last`` word; a remainder that does
+                                                  not fit leaves in the next cycle
+segment end with nothing left in the packer       one all-zero word with ``llr_last``
+sweep requested with a partly filled word         the partial word and fill position are kept; the sweep
+                                                  waits only for write-backs and complete words
+``cfg_rst_n`` during a table write                the request is withdrawn; the core either wrote the word
+                                                  before or does not write it; no other address is written
+``rst_n`` during a table write                    the request stays pending and is carried out after the
+                                                  initialization sweep
+================================================  ============================================================
+
+Cell budget
+-----------
+
+The budget per unit is in the specification's cell budget table, and the
+measured counts are in the run records.

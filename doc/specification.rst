@@ -1,0 +1,529 @@
+Hussar-FEQ specification
+========================
+
+Hussar-FEQ is the per-carrier frequency-domain equalizer and soft demapper of
+the G.hn receive path. It takes FFT bins on a valid/ready link, equalizes each
+carrier with a one-tap complex coefficient, turns it into max-log LLRs and
+packs the LLRs into 24-LLR words for the LDPC decoder. Each carrier's
+coefficient, noise variance and LLR scale are kept in SRAM and updated once
+per symbol. The block is one flat hard macro on IHP SG13G2, top module and
+sign-off level ``hussar_feq``, clocked at 100 MHz.
+
+This document is the reference for the RTL, the reference model
+(``model/feq_model.py``) and the testbench. Where the RTL and this document
+disagree, the RTL is wrong.
+
+Data flow
+---------
+
+Every cycle the FFT can present one beat of ``LANES`` consecutive carriers
+(``LANES = 2``). Carrier ``k`` of a beat goes to lane ``k mod LANES``. A lane
+reads the carrier's 64-bit state word, equalizes the bin, decides the nearest
+constellation point, demaps the bin into 0 to 12 LLRs, and writes the updated
+state back eleven cycles after the read. The packer joins the LLRs of all lanes,
+lane 0 first, into 24-LLR words.
+
+The LLR stream is cut into segments. A segment is either the header of a
+frame (its header symbols) or the payload of a frame. The last word of every
+segment carries ``llr_last``. The next segment starts at LLR 0 of a new word.
+
+Units
+-----
+
+==================  ====================  ==========================================================
+Unit                Module                Function
+==================  ====================  ==========================================================
+Ingress             ``feq_ingress``       input register and skid, carrier count, symbol and
+                                          segment tracking, table select, bubbles
+Tone map            ``feq_tonemap``       two 1024x32 table SRAMs, table reads, AXI table writes
+Carrier store       ``feq_carrier_store`` four 1024x64 state SRAMs, read issue, write-back with a
+                                          one-entry write buffer per lane, sweeps
+Equalizer           ``feq_equalizer``     ``y = w x``
+LMS update          ``feq_lms``           ``w += mu e conj(x)``
+Noise tracker       ``feq_noise``         variance update and LLR scale (pipelined reciprocal)
+Demapper            ``feq_demapper``      max-log LLRs, scaled and saturated
+Lane                ``feq_lane``          one lane, instantiated ``LANES`` times
+Packer              ``feq_packer``        compaction, 48-slot buffer, fill loop, segment ends,
+                                          output register and skid
+Registers           ``feq_regs``          AXI4-Lite slave and configuration registers
+                                          (``cfg_clk``)
+Wrappers            ``feq_sram_1024x64``, the only modules that instantiate kit cells or macros
+                    ``feq_sram_1024x32``,
+                    ``feq_clock_gate``,
+                    ``feq_reset_sync``
+Top                 ``hussar_feq``        instances and the clock-domain handshakes
+==================  ====================  ==========================================================
+
+Ports
+-----
+
+All ports are listed in ``doc/interface.rst`` with their timing. The core
+ports are summarized here for ``LANES = 2``.
+
+=================  =====  =====  ===========================================================
+Port               Dir    Width  Meaning
+=================  =====  =====  ===========================================================
+``clk``            in     1      core clock, 100 MHz
+``cfg_clk``        in     1      configuration clock, 50 MHz, divided from ``clk`` at the
+                                 chip top, rising edges aligned with ``clk``
+``rst_n``          in     1      core reset, active low
+``cfg_rst_n``      in     1      configuration reset, active low
+``test_mode``      in     1      reset bypass and test control, 0 in functional mode
+``scan_en``        in     1      scan shift enable
+``scan_in``        in     8      scan chain inputs
+``scan_out``       out    8      scan chain outputs (tied low in the RTL)
+``bin_valid``      in     1      beat valid
+``bin_ready``      out    1      beat ready (from a register)
+``bin_i``          in     24     I of lane ``l`` at ``[12l+11:12l]``, two's complement
+``bin_q``          in     24     Q of lane ``l`` at ``[12l+11:12l]``
+``bin_index``      in     12     carrier index of the beat's first carrier
+``bin_sym_start``  in     1      first beat of a symbol
+``bin_pilot``      in     2      pilot flag of lane ``l`` at bit ``l``
+``bin_header``     in     1      beat belongs to a header symbol
+``llr_valid``      out    1      word valid (from a register)
+``llr_ready``      in     1      decoder ready
+``llr_data``       out    120    LLR ``i`` at ``[5i+4:5i]``, five-bit two's complement
+``llr_last``       out    1      last word of a segment
+``hdr_valid``      in     1      table select valid, one cycle
+``hdr_table``      in     2      table of the frame's payload
+``hdr_symbols``    in     10     payload symbols of the frame, 1 to 1023
+``s_axi_*``        --     --     AXI4-Lite slave, 16-bit address, 32-bit data (``cfg_clk``)
+=================  =====  =====  ===========================================================
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``floor`` is the
+greatest integer not above its argument. "Round half up" of ``p / 2^s`` is
+``floor((p + 2^(s-1)) / 2^s)``, which is an arithmetic right shift after
+adding half an LSB. ``satN`` clamps to the range of an ``N``-bit signed
+integer.
+
+=======================  ========  ====================================================
+Quantity                 Bits      Format
+=======================  ========  ====================================================
+bin ``x`` (I, Q)         12 + 12   integer LSB units, -2048 to 2047
+coefficient ``w``        14 + 14   ``w / 4096``, so 4096 is 1.0; range -2.0 to +2.0
+equalized ``y``          12 + 12   same units as ``x``
+decision or pilot ``r``  12 + 12   same units as ``x``
+error ``e = r - y``      13 + 13   same units as ``x``
+variance ``v``           18        unsigned, LSB squared, 0 to 262,143
+LLR scale                18        ``[12:8]`` exponent ``xs`` (0 to 17), ``[7:0]``
+                                   mantissa ``f`` (128 to 255), ``[17:13]`` zero
+LLR                      5         -15 to +15; a positive LLR favours bit value 0
+=======================  ========  ====================================================
+
+Carrier state word
+~~~~~~~~~~~~~~~~~~
+
+=========  ====================
+Bits       Field
+=========  ====================
+``13:0``   ``w`` real part
+``27:14``  ``w`` imaginary part
+``45:28``  variance ``v``
+``63:46``  LLR scale
+=========  ====================
+
+Carrier classes
+---------------
+
+The active table gives each carrier a four-bit code. Codes 1 to 12 give the
+bits per carrier ``b``. Code 0 is masked, code 13 is pilot, and codes 14 and 15
+are treated as masked.
+
+A carrier is a **pilot** when its ``bin_pilot`` bit is set or its code is 13.
+That single condition is decoded in the lane and used by every unit, so a flag
+and a code can never disagree. A pilot carries no LLRs, its reference ``r`` is
+the known pilot value (``PILOT_I``, ``PILOT_Q``), and its LMS and noise
+updates run.
+
+A carrier that is not a pilot and whose code is 0, 14 or 15 is **masked**. It
+carries no LLRs and its state word is written back unchanged.
+
+Any other carrier is a **data** carrier with ``b`` bits: ``mI = ceil(b/2)``
+bits on I and ``mQ = floor(b/2)`` bits on Q. ``b = 1`` is BPSK on I, even ``b``
+gives square QAM and odd ``b`` from 3 up gives rectangular QAM with the larger
+side on I.
+
+Equalizer
+---------
+
+The complex product uses integer arithmetic, so any factoring (three real
+products, for example) gives the same result::
+
+    pr = wr*xr - wi*xi
+    pi = wr*xi + wi*xr
+    yr = sat12(floor((pr + 2048) / 4096))
+    yi = sat12(floor((pi + 2048) / 4096))
+
+Constellation and labeling
+--------------------------
+
+Each dimension with ``m`` bits (``m`` from 0 to 6) has ``M = 2^m`` levels.
+Let ``u = y + 2048`` (unsigned, 0 to 4095) and ``D = 4096 / M``. Level ``L``
+(0 to ``M - 1``, from the most negative) is centred at ``u = L*D + D/2``.
+The decision level is ``L = floor(u / D)``, the top ``m`` bits of ``u``, and
+the decision point in ``y`` units is::
+
+    c = (2L + 1) * 2^(11-m) - 2048
+
+With ``m = 0`` the only point is ``c = 0``.
+
+Level ``L`` carries the Gray label ``G = L xor (L >> 1)`` (``m`` bits). Bit
+``j`` of a dimension (``j = 0`` is the most significant) is bit ``m-1-j`` of
+``G``. A carrier's ``b`` bits are ordered I bits first, each dimension from
+its most significant bit, then the Q bits. LLR 0 of the carrier is its I
+dimension's most significant bit.
+
+Examples, levels from the most negative: ``m = 1``: 0, 1. ``m = 2``: 00, 01,
+11, 10. ``m = 3``: 000, 001, 011, 010, 110, 111, 101, 100.
+
+Demapper
+--------
+
+The demapper computes, per bit, the max-log LLR: the difference between the
+squared distance to the nearest point whose bit is 1 and the squared distance
+to the nearest point whose bit is 0, scaled by the carrier's LLR scale. It is
+exact on the grid below, not the linear approximation.
+
+For a dimension with ``m >= 1`` bits:
+
+* ``rho = ((u >> (6-m)) mod 64) - 32``, the offset from the decision point in
+  units of ``D/64`` (-32 to 31). For ``m = 6`` this is exact; for fewer bits
+  the low bits of ``u`` are dropped, since a five-bit LLR needs no more.
+* For bit ``j``, let ``O`` be the level nearest to ``L`` whose label bit ``j``
+  differs from that of ``L``. ``O`` is unique for Gray labels. Let
+  ``k = O - L`` (nonzero, ``|k| <= 2^(m-1)``).
+* ``lam = k * (64*k - 2*rho)``, an unsigned integer from 0 to 67,584. The
+  squared-distance difference in units of ``(D/64)^2`` is ``64 * lam``.
+* ``s = +1`` if bit ``j`` of ``L`` is 0, else ``s = -1``.
+* With the scale fields ``xs`` and ``f`` and ``sh = 2m + 6 - xs``
+  (-9 to 18), let ``P = s * lam * f``. Then::
+
+      LLR = sat15(floor((P + 2^(sh-1)) / 2^sh))   if sh > 0
+      LLR = sat15(P * 2^(-sh))                    if sh <= 0
+
+  where ``sat15`` clamps to -15 to +15. The LLR is in half-nat units
+  (``2 (d1^2 - d0^2) / v``).
+
+Pilots and masked carriers produce no LLRs.
+
+LMS update
+----------
+
+For a data carrier the reference ``r`` is the decision point (``c`` per
+dimension); for a pilot it is the pilot value. The error is ``e = r - y``
+(13 bits, exact). With ``sa = MU_SHIFT + 8``::
+
+    gr = er*xr + ei*xi
+    gi = ei*xr - er*xi
+    wr' = sat14(wr + floor((gr + 2^(sa-1)) / 2^sa))
+    wi' = sat14(wi + floor((gi + 2^(sa-1)) / 2^sa))
+
+The update runs on pilots when ``LMS_EN`` is set, and on data carriers when
+``LMS_EN`` and ``DD_EN`` are both set. Otherwise ``w`` is kept.
+
+Noise tracker and LLR scale
+---------------------------
+
+With ``a = NOISE_SHIFT``::
+
+    E  = min(er^2 + ei^2, 262143)
+    v' = E                                      if a = 0
+    v' = v + floor((E - v + 2^(a-1)) / 2^a)    if a > 0
+
+``v'`` always lies between ``v`` and ``E``. The new scale is the reciprocal of
+``z = max(v', 1)`` as a float with an eight-bit mantissa::
+
+    n  = floor(log2(z))            (0 to 17)
+    xs = 17 - n
+    f  = floor((2^25 - 1) / (z * 2^xs))    (128 to 255)
+
+The update runs on data carriers and pilots when ``NOISE_EN`` is set;
+otherwise ``v`` and the scale are kept. The scale that the demapper uses is
+the one read with the state word, so a symbol's variance sets the LLRs of the
+next symbol. The reciprocal is pipelined over the write-back path and never
+sits on the LLR path.
+
+Memories
+--------
+
+All six memories are kit macros with one-cycle access and registered read
+data. Every read port is captured in a register at the macro's pins with no
+logic between. Address and enable logic runs from stage-1 registers straight
+into the macro pins, so the macro's own input latch is stage 2. ``A_BM`` is
+tied high, ``A_BIST_EN`` low and ``A_DLY`` high in the wrappers.
+
+===============  ====================================  =====  ===========================
+Memory           Macro                                 Count  Contents
+===============  ====================================  =====  ===========================
+carrier state    RM_IHPSG13_1P_1024x64_c2_bm_bist      4      state words
+bit allocation   RM_IHPSG13_1P_1024x32_c2_bm_bist      2      four tables of 4,096 codes
+===============  ====================================  =====  ===========================
+
+Carrier store
+~~~~~~~~~~~~~
+
+Carrier ``k`` lives in bank ``{k[1], k[0]}`` at address ``k[11:2]``. With two
+lanes, lane 0 owns banks 0 and 2 and lane 1 owns banks 1 and 3. With one lane,
+the lane owns all four. A lane reads one carrier in the cycle after its beat
+enters stage 1, and writes the updated word back from a stage-12 register, so
+the macro latches the write 11 cycles after the read. Eleven is odd, so in a
+gap-free stream the read and the write of a lane hit different banks.
+
+When a read and a write-back meet on one bank, the read wins and the write
+waits in the lane's one-entry write buffer. A buffered write goes to its bank
+in the next cycle that has no read on that bank, ahead of any new write-back.
+
+**The buffer never overflows.** Count only cycles in which the pipeline
+advances; in a stalled cycle there is no read and no new write-back, so a
+buffered write can only drain. Number the lane's valid beats of a run of
+symbols in order. Consecutive valid beats use different banks: inside a symbol
+the bank bit alternates with each beat, and a full symbol has an even number of
+beats (1,024 or 2,048 with two lanes, 2,048 or 4,096 with one, a multiple of
+four), so the alternation carries across symbol boundaries. The new write-back
+of a cycle belongs to the read 11 cycles earlier, so the write-backs are the
+same alternating sequence, delayed.
+
+Suppose the buffer is empty at the start of a cycle. Only the new write can
+meet the read, so at most one write enters the buffer, and it has the bank of
+this cycle's read. Suppose instead that the buffer holds a write of bank
+``B`` at the start of cycle ``t + 1``, which entered at ``t``. Then the read of
+``t`` used bank ``B``, and the new write of ``t`` was that buffered write. In
+cycle ``t + 1`` a read, if any, is the next valid beat and uses the other bank,
+and a new write-back, if any, is the successor of the buffered one and also
+uses the other bank. The buffered write therefore drains at once, and at most
+the new write enters the buffer, again with the bank of this cycle's read. By
+induction the buffer never holds more than one write, and every write waits at
+most one advancing cycle. With one lane the same argument holds with four
+banks in rotation.
+
+A symbol shorter than the plan would break the alternation and could let the
+next symbol read a carrier before its write-back. The ingress therefore holds
+the first beat of a symbol that follows a short symbol until 12 advancing
+cycles have passed since the short symbol's last beat entered stage 1. By then
+every write-back of the short symbol has reached its macro, so the buffer is
+empty, and the next symbol reads every carrier's updated word. This covers the
+odd-length case with more bubbles than it needs. A carrier is otherwise read
+again only one symbol later, so a read never meets a pending write of the same
+carrier.
+
+A testbench assertion checks that no write-back arrives at a full buffer.
+
+Tone map
+~~~~~~~~
+
+Table ``t``, carrier ``k`` lives in table SRAM ``t[1]`` at address
+``{t[0], k[11:3]}``, nibble ``k[2:0]`` (bits ``4n+3:4n``). A word holds eight
+carriers, so the active table's SRAM is read once in every four beats (on each
+beat whose first carrier has ``k[2:0] = 0``) and the word is held for the
+other three. The other SRAM, and the active one in its three free cycles, can
+take an AXI table write.
+
+Pipeline and latency
+--------------------
+
+The datapath advances on one registered enable, which drives the stage clock
+gates and the SRAM enables. A beat with ``bin_valid`` low travels as a bubble,
+so input gaps never stall the pipeline. Edges are counted from the edge at
+which a beat transfers at the pins (edge 1, into stage 1).
+
+=======  ====================================================================
+Stage    Work
+=======  ====================================================================
+1        input register: bins, count, flags, table select, segment markers
+2        SRAM access (address logic from stage 1 into the macros' latches)
+3        SRAM data captured at the macros: state word and table word
+4 to 5   equalizer multiply, round, saturate
+6 to 7   per-bit distance products and scale
+8 to 9   LLR selection, rounding, saturation
+10       lane output register with the LLR count
+11 to 12 packer compaction and fill
+13       output word register at the pins
+=======  ====================================================================
+
+The write-back path runs beside stages 4 to 12: decision and error, the LMS
+products, the variance and the reciprocal, and the stage-12 write-back
+register.
+
+A carrier at 12 bits transfers at the pins 13 cycles after its bin, when
+``llr_ready`` is high and the packer carries no extra word. The requirement's
+bound is 14. After a padded remainder (below), later words can leave one cycle
+later until a cycle delivers fewer LLRs than one word.
+
+Output link
+~~~~~~~~~~~
+
+The output word register loads whenever ``llr_valid`` is low or
+``llr_ready`` is high. A one-word skid takes the word already on its way when
+``llr_ready`` falls, and the pipeline enable is registered low while the skid
+is occupied. No word is lost or sent twice. ``bin_ready`` and ``llr_valid``
+come straight from registers, and no combinational path joins an input pin to
+an output pin.
+
+Ingress
+-------
+
+The block counts carriers itself. A beat with ``bin_sym_start`` set starts a
+symbol at carrier 0, and each later beat advances the count by ``LANES``. The
+count, not ``bin_index``, addresses the memories. A beat whose ``bin_index``
+differs from the count increments the saturating counter ``INDEX_ERRORS``.
+Beats before the first symbol start after reset, and beats after the last beat
+of a symbol (count ``NC - LANES``, with ``NC`` 4,096 or 2,048 by
+``PLAN_4096``) and before the next symbol start, are taken and dropped, and
+also count as index errors.
+
+Frames, tables and segments
+---------------------------
+
+A frame is ``HDR_SYMBOLS`` header symbols (``bin_header`` set) followed by its
+payload symbols. Header symbols use table ``HDR_TABLE``. The header decoder
+returns the payload's table and symbol count on ``hdr_valid``. A select is
+captured whenever ``hdr_valid`` is high and ``hdr_symbols`` is not 0, and
+applies from the first carrier of the next payload symbol-start beat that
+transfers, including one that transfers in the same cycle. A later select
+before that beat replaces it.
+
+* **Header segment.** A header counter ``hc`` is 0 after reset, at every
+  payload symbol start and at a flush. A header symbol start with ``hc`` at 0
+  or at ``HDR_SYMBOLS`` starts a new header: ``hc`` becomes 1 and a header
+  segment opens. Any other header symbol start increments ``hc``. The header
+  segment ends after the last beat of the symbol that brings ``hc`` to
+  ``HDR_SYMBOLS``.
+* **Payload segment.** A payload symbol start with a select pending opens a
+  payload segment with that select's table and count. Later payload symbols
+  keep the table until the count is reached; the segment ends after the last
+  beat of its last payload symbol. A payload symbol start with a select
+  pending while a segment is still open ends that segment before the beat and
+  opens a new one. A payload symbol with no open segment and no
+  select pending is masked throughout (no LLRs, states written back unchanged,
+  pilot flags still honoured).
+* **A header start ends an open segment.** When a header symbol starts a new
+  header while a segment is open, the open segment ends before that beat.
+  A pending select that was never applied is dropped at a new header.
+* **A short last symbol.** When a symbol start arrives while the open
+  segment's last symbol is still incomplete, the segment ends before that beat.
+* **Software flush.** ``CMD.FLUSH`` ends the open segment at the point in the
+  stream that the ingress has reached, ahead of any beat that transfers in the
+  same cycle, and restarts the header count. With no segment open it does
+  nothing. Later payload symbols of that frame have no open segment and are
+  masked.
+
+An end before a beat, and a flush, travel down the pipeline as one inserted
+bubble that carries the end, so the first beat after such an end enters one
+cycle later. An end after a beat travels with that beat. Every segment end
+produces exactly one word with ``llr_last``. With ``p`` the fill position
+before the slot that carries the end and ``n`` the slot's LLR count (0 for a
+bubble):
+
+* if ``(p + n) mod 24`` is not 0, the word that holds the segment's last LLR,
+  padded with zero LLRs after it;
+* else, if ``n`` is not 0, the word that this beat completed;
+* else one all-zero word.
+
+These rules depend only on the order of beats and ends, never on gaps or
+stalls. A remainder that does not fit in the word being sent leaves as a
+padded word in the next cycle. The LLRs that arrive in that cycle are held in
+the second half of the 48-slot buffer and leave one cycle later than they
+otherwise would, until a cycle delivers fewer than 24. With every carrier at
+12 bits and two lanes, each beat fills exactly one word, so a segment end
+never costs a cycle.
+
+Packer
+------
+
+Each cycle lane ``l`` delivers ``n_l`` LLRs (0 to 12) in carrier order. The
+packer appends lane 0's and then lane 1's LLRs at the fill position ``p`` of a
+48-slot buffer, and sends slots 0 to 23 as a word whenever 24 or more are
+filled. The fill position updates every cycle as ``p = (p + n) mod 24``, where
+``n = n_0 + n_1``; the counts come from the table three or more stages ahead,
+so the slot selects are prepared early, but the loop itself stays one cycle.
+At a segment end ``p`` returns to 0.
+
+Sweeps
+------
+
+**Initialization sweep.** After the core reset ends, the block writes the
+default word (``w = 4096 + 0j``, ``v = INIT_VAR``, scale ``INIT_SCALE``) into
+every carrier and code 0 into every table entry, one address of all six
+macros per cycle, 1,024 cycles in all. ``bin_ready`` stays low until the sweep
+ends, and ``STATUS.READY`` then rises. An AXI table write waits until then.
+
+**Software sweep.** ``CMD.SWEEP`` rewrites the carrier states alone. The
+block first holds ``bin_ready`` low and waits until every beat already taken
+has been written back and every complete word of those beats has left, which
+takes 13 advancing cycles after the last beat taken. A partly filled word and
+its fill position stay in the packer, and the segment continues after the
+sweep with its LLRs intact. The sweep then takes 1,024 cycles, and
+``bin_ready`` rises in the cycle after it. Table writes continue during a
+software sweep.
+
+Clocks
+------
+
+``clk`` runs the datapath and all SRAMs. ``cfg_clk`` is the chip top's
+divided clock, brought in at its own port: each of its rising edges coincides
+with a rising edge of ``clk``, and the constraints time the two clocks
+together, so paths between them are single-cycle paths with no synchronizer.
+Configuration registers feed the core directly and are changed by software
+only while the receive path is idle.
+
+Every event between the domains is a level request held until a level
+acknowledge returns (four-phase), so the faster clock neither misses nor
+repeats it: table writes, ``CMD.SWEEP`` and ``CMD.FLUSH``. The core copies a
+table write's address and data into its own registers before it drives the
+SRAM, so a configuration reset can never change them under the macro.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Each raw reset enters only a two-flop synchronizer on its own clock
+(``feq_reset_sync``), which asserts and releases the domain's reset at clock
+edges. In test mode the raw reset bypasses the synchronizer.
+
+========================  ==============================  =====================================
+Reset                     Minimum low time                Effect
+========================  ==============================  =====================================
+``rst_n`` alone           4 ``clk`` cycles                pipeline, packer, skids and counters
+                                                          cleared; words in flight are lost;
+                                                          the initialization sweep follows;
+                                                          configuration registers unchanged; a
+                                                          pending table write or command waits
+                                                          and is then carried out
+``cfg_rst_n`` alone       4 ``cfg_clk`` cycles            registers to defaults; AXI handshakes
+                                                          dropped; the core keeps running with
+                                                          default settings; a request not yet
+                                                          acknowledged is withdrawn
+both                      the longer of the two           as both
+========================  ==============================  =====================================
+
+The synchronizer adds two cycles of its own clock at assertion and at release.
+No port accepts a transfer while the logic behind it is in reset:
+``bin_ready`` and ``llr_valid`` are low during a core reset and the sweep
+that follows; the AXI ready and valid outputs are low during a configuration
+reset.
+
+Modes
+-----
+
+=============  ==============  ============================  =====================================
+Mode           Sign-off name   Case analysis                 Clocks
+=============  ==============  ============================  =====================================
+functional     ``func``        ``scan_en = 0``,              ``clk`` 10 ns, ``cfg_clk`` 20 ns
+                               ``test_mode = 0``
+scan shift     ``shift``       ``scan_en = 1``,              ``clk`` and ``cfg_clk`` 40 ns
+                               ``test_mode = 1``
+=============  ==============  ============================  =====================================
+
+Every flop is a scan flop, swapped after the floorplan and stitched by
+placement into eight chains, seven on ``clk`` and one on ``cfg_clk``. No chain
+crosses clocks or ends on a synchronizer's first stage. Clock gates are the
+kit's integrated clock gate with test enable (``sg13g2_slgcp_1``) behind
+``feq_clock_gate``; ``scan_en`` drives their test enable.
+
+Registers
+---------
+
+The register map is in ``doc/interface.rst``.
