@@ -1,0 +1,324 @@
+Hussar-FEQ verification
+=======================
+
+The block is verified at its ports against a bit-exact reference model.
+The model, the vector generator and the self-checking testbench are written
+from the Hussar-FEQ specification and the Hussar-FEQ interface alone. The
+testbench never reaches inside the design. Every expected word, response and
+read value comes from the model, and none was taken from a simulation of the
+RTL.
+
+========================  ======================================================
+File                      Contents
+========================  ======================================================
+``model/feq_model.py``    reference model and its self-check
+``tests/gen_cases.py``    generator of the stimulus and expected files
+``tests/cases/``          generated files, one pair per run
+``tb/hussar_feq_tb.sv``   top-level testbench ``hussar_feq_tb``
+========================  ======================================================
+
+Reference model
+---------------
+
+The model works at transaction level. It takes the port transactions in the
+order in which they transfer (beats, table selects, AXI writes and reads,
+flushes, sweeps and resets) and returns the LLR word stream with
+``llr_last``, the AXI responses and the read data. It has no notion of
+cycles, because the word stream depends only on that order.
+
+The model holds the configuration registers, the four tables, the carrier
+states and the ingress and packer state. The ingress counts carriers itself,
+counts index errors, drops beats outside a symbol, keeps the header counter,
+captures and applies table selects, and opens and ends segments by the rules
+of the specification. The arithmetic follows the specification's equations
+with Python integers, so floors and arithmetic shifts of negative values are
+exact. The demapper takes each LLR from a search over every level of the
+dimension for the nearest point with the bit at 0 and at 1, which is the
+definition of the max-log LLR. The specification's closed form for ``lam``
+is used only in the self-check, as a second implementation.
+
+``python3 model/feq_model.py --selftest`` checks the arithmetic against values
+worked by hand from the specification and exits with 1 on any wrong value.
+It covers the scale of a variance of 256 (0x9FF) and the ends of the scale's
+range, the Gray labels listed for 1 to 3 bits, rounding half up of negative
+products, saturation of the equalizer, the LMS update and the LLR, the
+``sh <= 0`` case, the noise update in both directions, the largest ``lam``
+(67,584), the closed form of ``lam`` against the search for every size and
+offset, the packer's three segment-end cases and several register responses.
+
+Testbench
+---------
+
+``hussar_feq_tb`` instantiates ``hussar_feq`` once as ``dut`` with its
+default parameters. It drives ``test_mode``, ``scan_en`` and ``scan_in`` at 0
+throughout. ``clk`` has the period given by ``+period_ns``. ``cfg_clk``
+toggles at every rising edge of ``clk``, so it runs at half the rate with
+its rising edges on rising edges of ``clk``. Both clocks are driven from one
+process, so the two domains see a common edge as one event.
+
+Every input changes at a falling edge of ``clk``, and every output is sampled
+there. A transfer at the next rising edge is decided at that sample, because
+``bin_ready`` and ``llr_valid`` come from registers. The AXI master drives at
+the falling edge of ``clk`` after a rising edge of ``cfg_clk`` and samples at
+the falling edge before the next one.
+
+The stimulus is carried out by four threads, which meet at barriers:
+
+=========  ====================================================================
+Thread     Work
+=========  ====================================================================
+stream     beats, table selects on ``hdr_valid``, waits for the output, modes
+write      AXI writes, with random delays between address and data
+read       AXI reads and register polls
+control    core and configuration resets, started after a delay, a number of
+           beats or the start of the next AXI access
+=========  ====================================================================
+
+Between two barriers the threads run freely, so the generator puts into one
+stretch only work whose outcome does not depend on the interleaving. A write
+or read can be marked to overlap the next one, which is then presented while
+the first still waits for its response. Separate processes take the write
+responses and read data in order, with random ``bready`` and ``rready``
+delays, and check each against the access that it answers. The monitor runs
+every cycle. It drives ``llr_ready`` by the current mode,
+compares every word that transfers with the next expected word and checks the
+rules of the links and resets:
+
+* a word that is not taken is held unchanged while ``llr_ready`` is low;
+* the slave takes a write's address and data in the same cycle, and holds at
+  most one write and one read that have not been answered;
+* ``llr_valid`` and ``bin_ready`` are low from the third cycle of a core
+  reset to its end, and for 1,024 cycles after it (the initialization sweep);
+* the AXI ready and valid outputs are low from the third ``cfg_clk`` cycle of
+  a configuration reset to its end;
+* a software sweep holds ``bin_ready`` low for 1,024 to 1,100 cycles, once
+  for each ``CMD.SWEEP`` that the stimulus marks.
+
+A run passes when every expected word has arrived, no word arrives in the 64
+cycles after the last, and no check has failed. It then prints
+``BENCH PASS`` as its last line. Any failure prints ``BENCH FAIL`` with the
+reason, the word received and the word expected, raises ``$error`` and ends
+the run. A watchdog fails a run that makes no progress (no beat, word, AXI
+completion or reset) for 8,000 cycles or that passes 3,000,000 cycles, and
+every AXI access fails after 6,000 cycles without an answer.
+
+The random input gaps, ``llr_ready`` drops, AXI delays and the placement of
+table selects are drawn from ``+seed``. They never change the expected words,
+which depend only on the order of beats, selects, register writes and
+flushes.
+
+Vector files
+------------
+
+For a run NAME the testbench loads ``tests/cases/NAME.stim.hex`` and
+``tests/cases/NAME.exp.hex`` with ``$readmemh``, with paths relative to the
+project root. Both files begin with a comment line that names their
+generator. ``python3 tests/gen_cases.py`` writes them, and
+``python3 tests/gen_cases.py --check`` fails when a committed file differs
+from what the generator now writes.
+
+Stimulus lines
+~~~~~~~~~~~~~~
+
+A stimulus line has 128 bits. Bits 127:124 name the thread (0 stream,
+1 write, 2 read, 3 control, 15 all) and bits 123:120 the operation.
+
+=======  ==========  ========================================================
+Thread   Operation   Fields
+=======  ==========  ========================================================
+0        1 beat      119:108 ``i0``, 107:96 ``q0``, 95:84 ``i1``, 83:72 ``q1``,
+                     71:60 ``bin_index``, 59 symbol start, 58 header,
+                     57:56 pilot flags, 55:54 select placement (0 none,
+                     1 anywhere in the beat's window, 2 in its transfer cycle),
+                     53:52 ``hdr_table``, 51:42 ``hdr_symbols``
+0        2 run       119:104 beat count, 103:92 index of the first beat,
+                     91 symbol start on the first beat, 90 header, 89 pilot
+                     flags drawn, 31:0 seed
+0        3 select    53:52 ``hdr_table``, 51:42 ``hdr_symbols``, one cycle
+0        4 drain     119:100 expected line to reach, 31:0 deadline in cycles
+                     (0: none)
+0        5 mode      7:0 gap percent, 15:8 longest gap, 23:16 ``llr_ready``
+                     low percent, 31:24 longest drop, 33:32 ready mode
+                     (0 high, 1 random drops, 2 single-cycle drops),
+                     34 measure the figures
+1        1 write     119:104 address, 103:72 data, 71:68 strobes,
+                     67:66 expected ``bresp``, 65 marks a software sweep,
+                     64 response not checked, 63 overlap the next write
+2        1 read      119:104 address, 103:72 expected data, 71:40 mask,
+                     39:38 expected ``rresp``, 37 overlap the next read
+2        2 poll      119:104 address, 103:72 value, 71:40 mask, 31:0 timeout
+3        1 reset     119 core, 118 configuration, 117:116 start (0 after the
+                     delay, 1 after the next AXI write starts, 2 after the next
+                     read starts, 3 after the delay's number of beats),
+                     115:100 delay in ``clk`` cycles, 99:84 core reset length
+                     in ``clk`` cycles, 83:68 configuration reset length in
+                     ``cfg_clk`` cycles
+any      13          wait until the stream has taken 31:0 beats since the
+                     barrier
+any      14          wait 31:0 cycles
+15       1 barrier   every thread waits here for the others
+15       0 end       last line
+=======  ==========  ========================================================
+
+A run line stands for a sequence of beats whose bins come from a 32-bit
+xorshift generator (shifts 13, 17 and 5), two steps per beat. For lane ``l``
+with generator value ``r``, I is ``r[11:0]`` and Q is ``r[23:12]``, both
+shifted right arithmetically by ``r[31:30]``, and the pilot flag is set when
+flags are drawn and ``r[29:26]`` is 0. Indices rise by 2 from the first.
+
+A select placed anywhere in its beat's window is pulsed in one cycle after
+the previous beat transferred and no later than the beat's own transfer. The
+generator attaches such a select only to a beat that does not start a new
+header, because a select before that beat would be dropped and one in its
+transfer cycle would not.
+
+Expected lines
+~~~~~~~~~~~~~~
+
+An expected line has 160 bits. Bits 159:156 give its kind.
+
+=====  ==========  ============================================================
+Kind   Name        Fields
+=====  ==========  ============================================================
+1      word        120 ``llr_last``, 119:0 ``llr_data``, 135 latency tag valid,
+                   155:136 number of the earliest beat whose last LLR is in
+                   the word
+2      cut         a core reset is due here
+3      switch      119:100 word count ``n``, 99:92 LLR position of the symbol's
+                   first LLR in the first word, 91:84 LLRs per beat; followed
+                   by ``n`` pairs of words without and with the sweep
+4      outcomes    119:100 words of outcome A, 99:80 words of outcome B;
+                   followed by the words of A and then of B
+15     end         no word may follow
+=====  ==========  ============================================================
+
+The words before a cut are the stream that the beats before a core reset
+would give. A core reset may lose words in flight, so the words received
+before the reset must be a prefix of them. When the reset ends, comparison
+goes on after the cut.
+
+A switch block covers the symbol in which a software sweep starts at full
+rate. LMS and noise updates are off for that symbol, so every carrier's LLRs
+come from its old state or from the sweep's defaults, and the positions of
+the LLRs are the same in both. The testbench counts the beats ``J`` of the
+symbol that were taken before ``bin_ready`` fell for the sweep. An LLR at
+position ``base + J * per_beat`` or later must equal the word with the sweep,
+and every earlier LLR the word without it. Before the sweep is seen, words
+must equal the words without it.
+
+An outcomes block covers a stretch where the specification allows two
+results, for example a table write that a core reset meets. Each received
+word must match the next word of one outcome, and the outcome that first
+differs is dropped. The two outcomes always differ before the shorter ends.
+
+Runs
+----
+
+The runs use the 2,048-carrier plan unless the table says otherwise. Each run
+is one entry ``+test=NAME +seed=N``, and ``+period_ns`` is added last.
+
+=================  ============================================================
+Run                Covers
+=================  ============================================================
+``workload``       4,096-carrier plan, every carrier at 12 bits, a header
+                   symbol and three payload symbols back to back, no input
+                   gaps, ``llr_ready`` high; prints the figures
+``mixed``          all sizes 1 to 12, codes 0, 13, 14 and 15, pilots by flag and
+                   by code 13 with both mismatches, two header symbols per
+                   frame, a select dropped at a new header, a select with the
+                   header start, an ignored select (``hdr_symbols`` 0), two
+                   selects where the later applies, random input gaps
+``backpressure``   random ``llr_ready`` drops of up to 30 cycles and
+                   single-cycle drops, with and without input gaps; every word
+                   is compared and counted
+``frame_ends``     24 segments whose LLR counts leave every remainder 0 to 23,
+                   each followed by an idle gap, with a deadline of 16 cycles
+                   on its last word; a segment ending in masked carriers after
+                   an exact word (all-zero last word); a last beat that
+                   completes the last word; a header with no select (masked
+                   payload); a payload cut short by the next header; a payload
+                   ended by ``CMD.FLUSH``
+``crossings``      256 table writes into both table macros while the other
+                   table in the same macro streams, with random gaps; reads of
+                   registers during writes; ``CMD.FLUSH``, ``CMD.SWEEP`` and
+                   both in one write, each acting once
+``reset_core``     core reset alone at its minimum length in mid-traffic; an
+                   AXI read, register write and table write in the first cycle
+                   after it; the core reset started in each of 20 cycles from
+                   the start of a register write followed by a table write
+                   (the table write must be carried out after the sweep when
+                   the reset starts with it, later either outcome is
+                   accepted); a flush request waiting through a core reset
+``reset_cfg``      4,096-carrier plan with default settings; configuration reset
+                   alone in mid-traffic with a read in flight, the stream
+                   unchanged; an access in the first cycle after it; the reset
+                   started in each of 24 cycles of a table write, a register
+                   write and a flush request; afterwards both tables of the
+                   written macro are used in full
+``reset_both``     both resets together at their minimum lengths from random
+                   traffic with gaps and ``llr_ready`` drops; accesses in the
+                   first cycle after them; both resets started in each of 12
+                   cycles of a table write
+``sweep``          ``CMD.SWEEP`` in mid-symbol at full rate, once with 24 LLRs a
+                   beat and once with 11 at a nonzero fill position, so the
+                   partial word spans the sweep; the following symbols compare
+                   exactly
+``short_symbols``  header and payload symbols of 1 to 16 beats, odd and even,
+                   short last symbols ended by the next symbol start, short
+                   symbols in a row, payload starts with and without a select
+                   inside an open header, random gaps and single-cycle drops
+``axi_tables``     reset values of every register, every strobe pattern,
+                   unlisted bits and addresses, register addresses that are not
+                   word-aligned, table writes whose address bits 1:0 are not 0,
+                   overlapped reads and writes, writes to ``ID`` and
+                   ``STATUS``, reads of the table window, table writes with
+                   strobes other than 0xF, writes refused to the table of the
+                   current header symbol, of a pending select and of the current
+                   payload symbol, writes accepted during a masked symbol,
+                   ``STATUS`` fields, ``INDEX_ERRORS`` from a wrong index,
+                   beats before the first symbol and beats after the last beat
+                   up to saturation, ``HDR_SYMBOLS`` 0; the tables are then
+                   used to show what was and was not written
+``arith``          six settings of ``CTRL``, ``STEP``, ``PILOT``, ``INIT_VAR``
+                   and ``INIT_SCALE`` (LMS on pilots only, no updates, step
+                   shifts 0 and 15, pilot values at full scale, variances 5 and
+                   262,143), with sweeps that load the new initial values, and bins from
+                   near-noiseless to very noisy
+=================  ============================================================
+
+Random input gaps in ``mixed``, ``backpressure``, ``crossings`` and
+``short_symbols`` bring reads and write-backs of a lane to one bank. The
+write-buffer assertion in the RTL checks those cycles.
+
+Figures
+-------
+
+The ``workload`` run prints its figures after the last word.
+``words_per_100_cycles`` is ``floor(100 W / (c_last - c_first + 1))``, where
+``W`` is the number of words and ``c_first`` and ``c_last`` are the cycles in
+which the first and last word transferred, so one word per cycle gives 100.
+``llr_latency_max`` is the largest number of cycles from the rising edge at
+which a beat transferred at the input pins to the rising edge at which the
+word that holds its last LLR transferred. The goals are at least 100 and at
+most 14. The run fails only on a wrong word, not on a missed goal.
+``traffic_start_ns`` and ``traffic_end_ns`` give the time of the first beat
+and of the last word, for use as the window of the power analysis. Every run
+prints ``cycles``, the cycles from time zero to the end of the run.
+
+Limits of the checks
+--------------------
+
+Some outcomes are not fixed by the specification, and the runs avoid them:
+
+* a flush while a select is pending, or in the middle of a symbol;
+* whether the table of a symbol whose last beat has passed is still in use,
+  so ``CUR_VALID`` and ``CUR_TABLE`` are read only inside a symbol and no
+  table is written while it may count as in use;
+* ``STATUS.SWEEP_ACTIVE`` during the initialization sweep, and the busy bits
+  of ``CMD`` other than their final 0.
+
+The cases of the interface document in which a table write meets a select or
+a symbol start in the same cycle depend on the cycle in which the
+configuration side checks the write, which is not visible at the ports. They
+are not aimed at. The write buffer's fill is not visible at the ports either,
+so the testbench only provides the traffic for the RTL's own assertion.
