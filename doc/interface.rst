@@ -144,9 +144,15 @@ Where requests meet
 -------------------
 
 The slave takes one write and one read at a time. It raises ``s_axi_awready``
-and ``s_axi_wready`` together once both address and data are valid, and raises
-``s_axi_arready`` when ``s_axi_arvalid`` is high and no read response is
-waiting.
+and ``s_axi_wready`` together for one cycle, one ``cfg_clk`` cycle after both
+address and data are valid, and raises ``s_axi_arready`` one cycle after
+``s_axi_arvalid`` when no read response is waiting. Every AXI output comes
+from a register. Back-to-back accesses of one kind take two ``cfg_clk``
+cycles each. A register address whose bits ``[1:0]`` are not 0 is an unmapped
+address; in the ``TABLE`` window those bits are ignored. A write with a zero
+strobe to a read-write register answers OKAY and changes nothing. After a
+table write, the next write is taken only once the core's acknowledge has
+fallen.
 
 ================================================  ============================================================
 Case                                              Outcome
@@ -185,8 +191,3 @@ sweep requested with a partly filled word         the partial word and fill posi
                                                   initialization sweep
 ================================================  ============================================================
 
-Cell budget
------------
-
-The budget per unit is in the specification's cell budget table, and the
-measured counts are in the run records.

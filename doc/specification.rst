@@ -350,7 +350,7 @@ register.
 A carrier at 12 bits transfers at the pins 13 cycles after its bin, when
 ``llr_ready`` is high and the packer carries no extra word. The requirement's
 bound is 14. After a padded remainder (below), later words can leave one cycle
-later until a cycle delivers fewer LLRs than one word.
+later, until a cycle forms no word.
 
 Output link
 ~~~~~~~~~~~
@@ -386,9 +386,10 @@ transfers, including one that transfers in the same cycle. A later select
 before that beat replaces it.
 
 * **Header segment.** A header counter ``hc`` is 0 after reset, at every
-  payload symbol start and at a flush. A header symbol start with ``hc`` at 0
-  or at ``HDR_SYMBOLS`` starts a new header: ``hc`` becomes 1 and a header
-  segment opens. Any other header symbol start increments ``hc``. The header
+  payload symbol start and at a flush. A header symbol start with ``hc`` at 0,
+  with ``hc`` at or above ``HDR_SYMBOLS``, or with no header segment open
+  starts a new header: ``hc`` becomes 1 and a header segment opens. Any other
+  header symbol start increments ``hc``. The header
   segment ends after the last beat of the symbol that brings ``hc`` to
   ``HDR_SYMBOLS``.
 * **Payload segment.** A payload symbol start with a select pending opens a
@@ -396,7 +397,8 @@ before that beat replaces it.
   keep the table until the count is reached; the segment ends after the last
   beat of its last payload symbol. A payload symbol start with a select
   pending while a segment is still open ends that segment before the beat and
-  opens a new one. A payload symbol with no open segment and no
+  opens a new one. A payload symbol start while a header segment is open ends
+  that header before the beat. A payload symbol with no open segment and no
   select pending is masked throughout (no LLRs, states written back unchanged,
   pilot flags still honoured).
 * **A header start ends an open segment.** When a header symbol starts a new
@@ -426,7 +428,8 @@ These rules depend only on the order of beats and ends, never on gaps or
 stalls. A remainder that does not fit in the word being sent leaves as a
 padded word in the next cycle. The LLRs that arrive in that cycle are held in
 the second half of the 48-slot buffer and leave one cycle later than they
-otherwise would, until a cycle delivers fewer than 24. With every carrier at
+otherwise would. At most one word leaves per cycle and words stay in order, so
+the delay lasts until a cycle forms no word. With every carrier at
 12 bits and two lanes, each beat fills exactly one word, so a segment end
 never costs a cycle.
 

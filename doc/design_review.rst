@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading, before any design
+work, and again after a second reading of the plan. Each row gives the failing
+case that was shown, its severity, the fix that the specification now holds,
+and the test or run that covers it. Test names are the testbench's run names
+(``+test=NAME``); sign-off items are named as ``signoff`` reports them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The configuration clock was gated from ``clk`` inside the block, so an
+       AXI input launched by the top's divided clock had 0.7 ns of its 9 ns
+       budget left, and a core reset froze the configuration domain.
+     - serious
+     - ``cfg_clk`` is an input port carrying the top's divided clock, timed
+       together with ``clk``; the Liberty view has both clock pins.
+     - sign-off ``sdc`` and ``slack`` (AXI budgets on ``cfg_clk``); every
+       testbench run drives ``cfg_clk`` in its fixed phase to ``clk``
+   * - R2
+     - With a registered enable, the word on the pins was overwritten when
+       ``llr_ready`` fell and the next word was sent twice when it rose.
+     - serious
+     - The output register follows the link rule (load when ``llr_valid`` is
+       low or ``llr_ready`` is high), a one-word skid takes the word in
+       flight, and the enable is registered low while the skid is occupied.
+     - ``test=backpressure`` (random and single-cycle drops, every word
+       compared and counted)
+   * - R3
+     - A frame's last LLRs waited in the packer until the next frame, or for
+       ever after the last frame.
+     - serious
+     - ``hdr_symbols`` gives each frame's payload length; the frame ends at
+       its last beat with a padded ``llr_last`` word. A software flush
+       remains.
+     - ``test=frame_ends`` (every remainder 0 to 23, idle gap, deadline on
+       each last word)
+   * - R4
+     - A one-cycle event between the clocks was missed by ``cfg_clk`` or
+       taken twice by ``clk``.
+     - serious
+     - Every transfer between the domains is a level request held until a
+       level acknowledge returns.
+     - ``test=crossings`` (table writes completing in both ``clk`` phases of
+       a ``cfg_clk`` cycle, ``CMD.SWEEP`` and ``CMD.FLUSH`` acting once)
+   * - R5
+     - A sizing rule that kept the count nearest 32,000 cells chose one lane,
+       which cannot carry the 4,096-carrier plan or one word per cycle.
+     - serious
+     - ``LANES = 2``; both counts recorded at the first synthesis; the plan's
+       size is corrected, never the function.
+     - trial synthesis record in the run table; ``test=workload`` figure
+       ``words_per_100_cycles``
+   * - R6
+     - The outline was sized on standard cells over the free area, which
+       sign-off does not report; its figure came out at 72%.
+     - serious
+     - Utilization is cells and macros over the core, sized from the scan
+       netlist with a repair margin.
+     - floorplan check in CI; sign-off ``utilisation_pct``
+   * - R7
+     - A raw configuration reset in mid-cycle cleared a table write's
+       registers inside the SRAM's setup window.
+     - serious
+     - Each raw reset enters only a two-flop synchronizer on its own clock,
+       bypassed in test mode; the core copies a table write into its own
+       registers before it drives the SRAM; minimum lengths count the
+       synchronizer.
+     - ``test=resets`` (each reset alone in mid-traffic, both together, at
+       minimum length, in each cycle of a table write and a register
+       transfer, access in the first cycle after each reset)
+   * - R8
+     - A software sweep started at full rate took every bank every cycle, so
+       the write buffer could not drain.
+     - serious
+     - The sweep first holds ``bin_ready`` low until every write-back and
+       every complete word of the beats taken have left.
+     - ``test=sweep`` with the write-buffer assertion in the carrier store
+   * - R9
+     - With registers at the SRAM pins as stage 2 the 12-bit carrier left
+       after 14 cycles and a padded word pushed it to 15.
+     - serious
+     - Address logic runs from stage-1 registers into the macros' own
+       latches; a 12-bit carrier leaves after 13 cycles.
+     - ``test=workload`` figure ``llr_latency_max``; placed timing of the
+       stage-1 to SRAM paths
+   * - R10
+     - Sign-off fed the grid along the full TopMetal1 pins, so the drop along
+       TopMetal1 between the chip's TopMetal2 crossings was never counted.
+     - serious
+     - The drop is checked with the supply fed only at the planned TopMetal2
+       crossing points; the integration notes give that pitch.
+     - sign-off ``ir`` with ``power.sources``
+   * - R11
+     - The plan's hold figures for the SRAM data inputs were those of the
+       address pins, 0.2 ns short.
+     - minor
+     - Per-pin hold figures in the plan and about 320 delay cells in the
+       budget; ``A_BM`` tied high.
+     - sign-off hold at all three corners
+   * - R12
+     - Odd-length short symbols broke the bank alternation and the write
+       buffer grew to 15 entries.
+     - minor
+     - The ingress holds the first beat after a short symbol for 12
+       advancing cycles, which drains every write-back of that symbol; the
+       specification proves the one-entry bound.
+     - ``test=short_symbols`` with the write-buffer assertion
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A frame whose last carriers are masked sends its last LLR in an
+       unmarked word 48 beats before the frame end, and then has nothing
+       left to mark with ``llr_last``.
+     - serious
+     - Every segment end produces exactly one ``llr_last`` word: an all-zero
+       word when nothing of the segment is left.
+     - ``test=frame_ends`` (masked tail after an exact word)
+   * - S2
+     - A header that fails to decode gives no select, its payload leaves a
+       remainder, and every later header starts mid-word and fails.
+     - serious
+     - A new header ends any open segment before its first beat; a payload
+       symbol without a select since its header is masked.
+     - ``test=frame_ends`` (header without select, frame cut short)
+   * - S3
+     - Skew between the ``clk`` and ``cfg_clk`` pins is seen by neither the
+       block, whose SDC assumes none, nor the top, whose Liberty view has no
+       internal paths between them.
+     - serious
+     - The integration notes give a maximum skew between the two pins that
+       the top must hold in every corner, and the block's SDC adds it to the
+       uncertainty of every path between the clocks.
+     - sign-off ``slack`` with the inter-clock uncertainty in the SDC
+   * - S4
+     - A software sweep requested with a partly filled word waited for that
+       word to leave, which needed beats that ``bin_ready`` held back.
+     - serious
+     - The sweep waits only for write-backs and complete words; the partial
+       word and its fill position are kept.
+     - ``test=sweep`` (sweep at a nonzero fill position)
+   * - S5
+     - A carrier with ``bin_pilot`` set and a data code trained on the pilot
+       but added LLRs to the packer; code 13 without the flag had no
+       reference.
+     - serious
+     - One pilot condition (flag or code 13), decoded once in the lane, gives
+       zero LLRs and selects the pilot value for every unit.
+     - ``test=mixed`` (both mismatches)
+   * - S6
+     - ``llr_ready`` and ``bin_ready`` had no budget, so their paths were
+       untimed.
+     - serious
+     - The interface document gives both 4.5 ns, the SDC sets them, and the
+       sign-off configuration holds them by name.
+     - sign-off ``sdc`` and ``slack``
