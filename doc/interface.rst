@@ -119,11 +119,15 @@ The reset values of ``INIT_VAR`` and ``INIT_SCALE`` agree: 0x9FF is the
 specification's scale of a variance of 256.
 
 ``STATUS`` reads the core domain directly. ``READY`` is high once the core is
-out of reset and its initialization sweep has ended. ``CORE_RESET`` is high
-while the core domain is held in reset. ``CUR_TABLE`` and ``CUR_VALID`` give
-the table of the symbol now entering the pipeline (``CUR_VALID`` low: none or
-masked). ``INDEX_ERRORS`` saturates at 255 and clears only with the core
-reset.
+out of reset and its initialization sweep has ended. ``SWEEP_ACTIVE`` is high
+during a software sweep and its wait, not during the initialization sweep.
+``CORE_RESET`` is high while the core domain is held in reset. ``CUR_TABLE``
+and ``CUR_VALID`` give the table of the last symbol that started, and keep it
+after that symbol's last beat until the next symbol start or a flush
+(``CUR_VALID`` low: none, or masked for want of a select). ``INDEX_ERRORS``
+saturates at 255 and clears only with the core reset. A ``CMD`` busy bit is
+high from the write that raises the request until the core's acknowledge has
+fallen again.
 
 Responses
 ~~~~~~~~~
@@ -160,9 +164,9 @@ Case                                              Outcome
 AXI read and write in the same cycle              independent; a read of a register being written in that
                                                   cycle returns the old value
 table write to the table in use                   refused with SLVERR. A table is in use when it is the
-                                                  table of the symbol now entering the pipeline (header
-                                                  symbols: ``HDR_TABLE``), or the table of a pending
-                                                  select
+                                                  table of the last symbol that started (``CUR_TABLE``
+                                                  with ``CUR_VALID``; header symbols use ``HDR_TABLE``),
+                                                  or the table of a pending select
 table write to a table selected in the same       the write is checked before the select is captured, so
 cycle                                             it is accepted; the select then sees the written word
 table write to the table a symbol start applies   checked against the table in use before that beat; if

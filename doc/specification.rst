@@ -109,7 +109,8 @@ decision or pilot ``r``  12 + 12   same units as ``x``
 error ``e = r - y``      13 + 13   same units as ``x``
 variance ``v``           18        unsigned, LSB squared, 0 to 262,143
 LLR scale                18        ``[12:8]`` exponent ``xs`` (0 to 17), ``[7:0]``
-                                   mantissa ``f`` (128 to 255), ``[17:13]`` zero
+                                   mantissa ``f`` (128 to 255), ``[17:13]`` zero;
+                                   ``INIT_SCALE`` must hold a value of this form
 LLR                      5         -15 to +15; a positive LLR favours bit value 0
 =======================  ========  ====================================================
 
@@ -197,7 +198,7 @@ For a dimension with ``m >= 1`` bits:
   ``k = O - L`` (nonzero, ``|k| <= 2^(m-1)``).
 * ``lam = k * (64*k - 2*rho)``, an unsigned integer from 0 to 67,584. The
   squared-distance difference in units of ``(D/64)^2`` is ``64 * lam``.
-* ``s = +1`` if bit ``j`` of ``L`` is 0, else ``s = -1``.
+* ``s = +1`` if label bit ``j`` of ``L`` is 0, else ``s = -1``.
 * With the scale fields ``xs`` and ``f`` and ``sh = 2m + 6 - xs``
   (-9 to 18), let ``P = s * lam * f``. Then::
 
@@ -329,23 +330,28 @@ gates and the SRAM enables. A beat with ``bin_valid`` low travels as a bubble,
 so input gaps never stall the pipeline. Edges are counted from the edge at
 which a beat transfers at the pins (edge 1, into stage 1).
 
-=======  ====================================================================
-Stage    Work
-=======  ====================================================================
-1        input register: bins, count, flags, table select, segment markers
-2        SRAM access (address logic from stage 1 into the macros' latches)
-3        SRAM data captured at the macros: state word and table word
-4 to 5   equalizer multiply, round, saturate
-6 to 7   per-bit distance products and scale
-8 to 9   LLR selection, rounding, saturation
-10       lane output register with the LLR count
-11 to 12 packer compaction and fill
+=======  ===================================================  ==================================
+Stage    Datapath                                             Write-back path
+=======  ===================================================  ==================================
+1        input register: bins, count, flags, table,
+         segment markers
+2        SRAM access (address logic from stage 1 into the
+         macros' latches)
+3        SRAM data captured at the macros: state word and
+         table word
+4        equalizer pre-adds and three products
+5        equalizer sums, round, saturate (``y``)
+6        ``y`` held                                           decision and error ``e``
+7        ``y`` held                                           LMS products, ``E``
+8        level, ``rho`` and the per-bit distance products      ``w'`` and ``v'``
+9        products with ``f``, rounding, saturation            normalize ``z``, quotient bit 6
+10       lane output register with the LLR count              quotient bits 5 and 4
+11       packer: lane 1 merged at its offset                  quotient bits 3 and 2
+12       packer: 48-slot buffer and fill position             quotient bits 1 and 0, write-back
+                                                              register
 13       output word register at the pins
-=======  ====================================================================
+=======  ===================================================  ==================================
 
-The write-back path runs beside stages 4 to 12: decision and error, the LMS
-products, the variance and the reciprocal, and the stage-12 write-back
-register.
 
 A carrier at 12 bits transfers at the pins 13 cycles after its bin, when
 ``llr_ready`` is high and the packer carries no extra word. The requirement's
@@ -409,8 +415,8 @@ before that beat replaces it.
 * **Software flush.** ``CMD.FLUSH`` ends the open segment at the point in the
   stream that the ingress has reached, ahead of any beat that transfers in the
   same cycle, and restarts the header count. With no segment open it does
-  nothing. Later payload symbols of that frame have no open segment and are
-  masked.
+  nothing. The rest of the symbol in progress and the later payload symbols of
+  that frame have no open segment and are masked.
 
 An end before a beat, and a flush, travel down the pipeline as one inserted
 bubble that carries the end, so the first beat after such an end enters one
@@ -461,6 +467,39 @@ its fill position stay in the packer, and the segment continues after the
 sweep with its LLRs intact. The sweep then takes 1,024 cycles, and
 ``bin_ready`` rises in the cycle after it. Table writes continue during a
 software sweep.
+
+Cell budget
+-----------
+
+The budget below is the planned size per unit, in cells of the kit library
+after synthesis, before scan, the clock tree and repair. It was set from the
+trial synthesis (the run table's *Trial synthesis at one and two lanes*),
+which gave 40,633 cells with two lanes and 22,266 with one. The architecture
+planned about 32,000; the exact max-log products of the demapper and the
+48-slot packer account for the difference, so the planned size is corrected
+to 41,000 cells and the function is kept. One lane would come near the old
+figure but cannot carry the 4,096-carrier plan, so ``LANES`` stays at 2.
+
+========================  ========  ================================================
+Unit                      Budget    Sized by
+========================  ========  ================================================
+demapper, per lane        6,500     twelve products ``lam * f`` of 17 by 8 bits,
+                                    rounding windows and saturation
+LMS update, per lane      3,300     three products of 13 by 12 bits, shift, round
+equalizer, per lane       2,800     three products of 14 by 12 bits, round, saturate
+noise tracker, per lane   1,800     two squares, variance update, eight-bit divider
+lane pipeline, per lane   900       valid, count and carrier registers
+packer                    6,700     48 slots of 25 sources, output register and skid
+carrier store             1,800     bank muxes, write buffers, sweep
+ingress                   750       count, segment tracking, skid
+registers                 700       162 flops and the AXI slave
+tone map                  350       held word, nibble select, table writes
+top                       300       stage-1 to stage-3 pipeline, end-flag delay
+total                     41,000
+========================  ========  ================================================
+
+The hold repair into the SRAM inputs (about 320 delay cells) and scan are not
+in the budget; the floorplan's margin covers them.
 
 Clocks
 ------

@@ -65,13 +65,13 @@ module hussar_feq_xcheck_tb;
     .s_axi_wdata(32'd0),
     .s_axi_wstrb(4'd0),
     .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(1'b1),
+    .s_axi_bready(1'b0),
     .s_axi_bresp(s_axi_bresp),
     .s_axi_arvalid(1'b0),
     .s_axi_arready(s_axi_arready),
     .s_axi_araddr(16'd0),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(1'b1),
+    .s_axi_rready(1'b0),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp)
   );
@@ -80,15 +80,18 @@ module hussar_feq_xcheck_tb;
   wire [15:0] control = {bin_ready, llr_valid, llr_last, s_axi_awready, s_axi_wready,
                          s_axi_bvalid, s_axi_arready, s_axi_rvalid, scan_out};
 
+  // both resets are held for 12 clk cycles; from the sixth, when both
+  // synchronizers have asserted, every control output must be known
   initial begin
-    repeat (10) @(posedge clk);
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    for (cycle = 0; cycle < 1200; cycle = cycle + 1) begin
+    for (cycle = 0; cycle < 1300; cycle = cycle + 1) begin
       @(negedge clk);
-      if (cycle >= 4 && $isunknown(control)) begin
+      if (cycle == 12) begin
+        rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+      end
+      if (cycle >= 6 && $isunknown(control)) begin
         errors = errors + 1;
-        if (errors <= 10) $display("XCHECK unknown control output %b in cycle %0d after reset", control, cycle);
+        if (errors <= 10) $display("XCHECK unknown control output %b in cycle %0d", control, cycle);
       end
     end
     if (errors != 0) begin

@@ -1,0 +1,26 @@
+# clocks
+create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The chip top balances clk and cfg_clk at the block's pins to within 0.3 ns,
+# so every path between the two clocks carries that pin skew on top.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -setup 0.6
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -setup 0.6
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -hold 0.35
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -hold 0.35
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Functional mode holds the scan muxes and clock gate test enables on their
+# functional inputs and keeps the reset synchronizers in circuit.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] interface.sdc]

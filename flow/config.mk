@@ -1,0 +1,73 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = hussar_feq
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.v)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# The flow reads a copy of the SDC, which sources the committed file, so
+# the hooks that read the constraints again after the tree take this path.
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+
+# memories, with a view at each corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# setup at the slow corner, hold at the slow and the fast corner
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_core.tcl
+export CORE_TARGET_UTILIZATION = 45
+export CORE_GROWTH_PERCENT = 20
+export CORE_WIDTH_PER_HEIGHT = 1.6
+export CORE_DIE_SPACE = 10
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# 14 vertical and 16 horizontal tracks, so every pin sits on a track
+export PIN_PITCH = 6.72
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export LANE_CHANNEL_HEIGHT = 320
+export CHANNEL_MOUTH_DEPTH = 40
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_CORE = 7
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,9 @@
+read_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
+
+# The reference for the equivalence check has no scan outputs.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $::env(EQUIV_NETLIST)

@@ -1,0 +1,117 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+# Work in the real folder behind build, as the equivalence check refuses
+# paths through a link.
+BUILD_DIR := $(shell mkdir -p $(BUILD) && cd -P $(BUILD) && pwd)
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_WORK := $(BUILD_DIR)/flow
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
+REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
+
+.PHONY: synth floorplan place cts global-route check-floorplan early equivalence picture clean-flow
+
+# synthesis, at the planned two lanes for the flow and at one lane for the count
+synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
+
+$(SYNTH_DIR)/lanes%/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	$(call synthesize,$*,$(SYNTH_DIR)/lanes$*,constraints/flow.sdc,$(RTL_FILES))
+
+# The flow starts from the netlist of synthesis and a copy of the SDC that
+# reads the committed constraints.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/lanes2/$(TOP).v
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
+	mkdir -p $(RESULTS)
+	echo "source $(CURDIR)/constraints/flow.sdc" > $@
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc flow/config.mk
+	$(ORFS) do-1_synth
+
+# floorplan: outline and scan flops, macros, rows, power grid
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/size_core.tcl flow/scan_cells.tcl \
+        flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/routing_layers.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb flow/rows.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/check_grid.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement: global placement, scan stitching, repair and legal placement
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/placed_checks.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# clock tree, then the repair that follows it
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/repair_after_tree.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# global routing with the router's own layer adjustments
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(ORFS) do-5_1_grt
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+# a script of our own on the placed layout, with the flow's settings
+define run_script
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null \
+	    || { tail -30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# the placed layout as DEF and netlist, and a netlist without scan outputs
+# for the equivalence check
+$(RESULTS)/3_place.def $(RESULTS)/3_place.v $(EQUIV_DIR)/inputs/netlist.v &: $(RESULTS)/3_place.odb flow/export.tcl
+	mkdir -p $(EQUIV_DIR)/inputs
+	EQUIV_NETLIST=$(EQUIV_DIR)/inputs/netlist.v $(call run_script,export,3_export)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(call run_script,check_floorplan,3_check_floorplan)
+	cat $(REPORTS)/3_check_floorplan.txt
+	for mode in func shift flow; do \
+	    CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc $(call run_script,check_constraints,3_check_$$mode); \
+	    grep -h '^constraints' $(LOGS)/3_check_$$mode.log; \
+	done
+
+early: $(RESULTS)/3_place.def
+	signoff run $(CONFIG) --early $<
+
+equivalence: $(EQUIV_DIR)/inputs/netlist.v $(SYNTH_DIR)/lanes2/$(TOP).v
+	rm -rf $(EQUIV_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/lanes2/stages $(EQUIV_DIR)/inputs/stages
+	$(call equivalence_reference,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES))
+	$(call equivalence_check,$(EQUIV_DIR))
+
+picture: $(BUILD_DIR)/$(TOP)_placed.png
+
+$(BUILD_DIR)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOGS)/3_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/3_picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(EQUIV_DIR)

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run below was made from the checkout of its time with ``make synth
+place check-floorplan``, and with ``make cts global-route`` where a later
+stage is shown. The RTL was still being written, so a run of a later
+checkout says so. Timing is the flow's own reading at the slow and fast
+corners with 5% derates and the constraints' uncertainty, on estimated
+wires. At placement and after the tree it uses the flow's constraints, in
+which ``scan_en`` is free, so that shift paths are timed too. Placed figures
+are taken with ideal clocks and before hold repair. Area is that of cells
+and macros, and utilization counts both over the core.
+
+===  ==========================  ============  ========  ========  =========  ========  =========
+Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  Area
+===  ==========================  ============  ========  ========  =========  ========  =========
+1    first synthesis, two lanes  synthesis     -0.35 e   --        --         --        1.961 mm2
+2    first full placement        placement     +0.065    0         not read   --        42.8%
+3    later RTL                   tree          +0.721    0         +0.100     --        43.6%
+3                                global route  +0.835    0         +0.100     20        43.8%
+4    later RTL, new grid straps  synthesis     -0.35 e   --        --         --        1.916 mm2
+4                                placement     -0.431    -26.08    not read   --        42.8%
+5    test_mode low in the flow   synthesis     +0.12 e   --        --         --        1.911 mm2
+5                                placement     +0.537    0         not read   --        42.9%
+5                                global route  +0.857    0         +0.100     39        43.9%
+6    one lane, for the count     synthesis     +0.09 e   --        --         --        1.665 mm2
+7    channel mouths blocked      placement     +0.639    0         -0.492     --        42.9%
+7                                tree          +0.852    0         +0.100     --        43.7%
+7                                global route  +0.923    0         +0.100     13        43.9%
+8    macros on the site grid     placement     +0.528    0         -0.522     --        42.9%
+8                                tree          +0.746    0         +0.100     --        43.6%
+8                                global route  +0.735    0         +0.100     7         43.8%
+===  ==========================  ============  ========  ========  =========  ========  =========
+
+Figures marked e are synthesis's estimate of the layout. Overflow is the
+number of tracks over the global router's adjusted capacity, summed over all
+layers. DRC counts wait for detailed routing. Hold after the tree and at
+global routing is the repair's result against its margin of 0.1 ns. Runs 1
+to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
+straps of 2.2 um at 37.8 um.
+
+In run 8, sign-off's functional constraints give the same placed setup
+slack as the flow's (+0.528 ns), and the shift mode's worst slack is
++26.1 ns. The memories' Liberty views are the kit's, at all three corners.
+
+Records
+-------
+
+==========================================  =========================================================
+Record                                      Decision
+==========================================  =========================================================
+*Trial synthesis at one and two lanes*      cell counts at both lane counts (runs 1, 5, 6)
+*Test mode in the flow's constraints*       ``test_mode`` held low in the flow, ``scan_en`` free
+                                            (runs 4, 5)
+*Power grid of the floorplan*               macro grid halo of 1 um, TopMetal1 straps of 2.2 um at
+                                            a 37.8 um pitch (runs 3, 4)
+*Channel mouths*                            soft blockages 40 um deep at the inner channels' mouths
+                                            (runs 5, 7)
+*Equivalence of the placed netlist*         the job's form, and an RTL fix for reads past an
+                                            array's end
+*Early sign-off of the placed layout*       port entries that the sign-off configuration needs
+==========================================  =========================================================
