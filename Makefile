@@ -1,10 +1,3 @@
-# hussar_feq block build
-#
-# make ci        what CI runs: function checks, flow to global placement,
-#                floorplan check, early sign-off, equivalence
-# make signoff   every stage to GDS, then the whole sign-off and own checks
-# make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
-
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
@@ -16,9 +9,18 @@ JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: ci function early signoff
+.PHONY: ci function model-check
+
+model-check:
+	python3 model/feq_model.py --selftest
+	python3 tests/gen_cases.py --check
 
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-ci: function xcheck place check-floorplan early equivalence
+CI_STEPS := model-check function xcheck place check-floorplan early equivalence
+
+# the steps run in this order, and make stops at the first that fails
+ci:
+	@for step in $(CI_STEPS); do echo "== make $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
