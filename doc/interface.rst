@@ -11,34 +11,34 @@ Ports
 Timing is at the block's pins, against the clock named, with the limits of the
 specification's sign-off file. ``LANES = 2``.
 
-=================  ===  =====  ==========  ========================  ======================================
-Port               Dir  Width  Clock       Budget                    Meaning
-=================  ===  =====  ==========  ========================  ======================================
-``clk``            in   1      --          10 ns                     core clock
-``cfg_clk``        in   1      --          20 ns, edges on ``clk``   configuration clock
-``rst_n``          in   1      ``clk``     input 4.0 ns              core reset, active low, synchronized
-``cfg_rst_n``      in   1      ``cfg_clk`` input 9.0 ns              configuration reset, active low
-``test_mode``      in   1      --          static                    1 in test, 0 in functional mode
-``scan_en``        in   1      ``clk``     input 4.0 ns (shift)      scan shift enable
-``scan_in[7:0]``   in   8      per chain   input 4.0 ns (shift)      chain 7 is on ``cfg_clk``
-``scan_out[7:0]``  out  8      per chain   output 4.5 ns (shift)     chain outputs
-``bin_valid``      in   1      ``clk``     input 4.0 ns              beat valid
-``bin_ready``      out  1      ``clk``     output 4.5 ns             beat ready, from a register
-``bin_i[23:0]``    in   24     ``clk``     input 4.0 ns              lane ``l`` at ``[12l+11:12l]``
-``bin_q[23:0]``    in   24     ``clk``     input 4.0 ns              lane ``l`` at ``[12l+11:12l]``
-``bin_index``      in   12     ``clk``     input 4.0 ns              first carrier of the beat
-``bin_sym_start``  in   1      ``clk``     input 4.0 ns              first beat of a symbol
-``bin_pilot[1:0]`` in   2      ``clk``     input 4.0 ns              pilot flag per lane
-``bin_header``     in   1      ``clk``     input 4.0 ns              header symbol
-``llr_valid``      out  1      ``clk``     output 4.5 ns             word valid, from a register
-``llr_ready``      in   1      ``clk``     input 4.5 ns              decoder ready
-``llr_data``       out  120    ``clk``     output 4.5 ns             LLR ``i`` at ``[5i+4:5i]``
-``llr_last``       out  1      ``clk``     output 4.5 ns             last word of a segment
-``hdr_valid``      in   1      ``clk``     input 5.5 ns              select valid
-``hdr_table``      in   2      ``clk``     input 5.5 ns              payload table
-``hdr_symbols``    in   10     ``clk``     input 5.5 ns              payload symbol count
-``s_axi_*``        --   --     ``cfg_clk`` 9.0 ns each way           AXI4-Lite slave
-=================  ===  =====  ==========  ========================  ======================================
+==================  ===  =====  ===========  ========================  ======================================
+Port                Dir  Width  Clock        Budget                    Meaning
+==================  ===  =====  ===========  ========================  ======================================
+``clk``             in   1      --           10 ns                     core clock
+``cfg_clk``         in   1      --           20 ns, edges on ``clk``   configuration clock
+``rst_n``           in   1      ``clk``      input 4.0 ns              core reset, active low, synchronized
+``cfg_rst_n``       in   1      ``cfg_clk``  input 9.0 ns              configuration reset, active low
+``test_mode``       in   1      --           static                    1 in test, 0 in functional mode
+``scan_en``         in   1      ``clk``      input 4.0 ns (shift)      scan shift enable
+``scan_in[7:0]``    in   8      per chain    input 4.0 ns (shift)      chain 7 is on ``cfg_clk``
+``scan_out[7:0]``   out  8      per chain    output 4.5 ns (shift)     chain outputs
+``bin_valid``       in   1      ``clk``      input 4.0 ns              beat valid
+``bin_ready``       out  1      ``clk``      output 4.5 ns             beat ready, from a register
+``bin_i[23:0]``     in   24     ``clk``      input 4.0 ns              lane ``l`` at ``[12l+11:12l]``
+``bin_q[23:0]``     in   24     ``clk``      input 4.0 ns              lane ``l`` at ``[12l+11:12l]``
+``bin_index``       in   12     ``clk``      input 4.0 ns              first carrier of the beat
+``bin_sym_start``   in   1      ``clk``      input 4.0 ns              first beat of a symbol
+``bin_pilot[1:0]``  in   2      ``clk``      input 4.0 ns              pilot flag per lane
+``bin_header``      in   1      ``clk``      input 4.0 ns              header symbol
+``llr_valid``       out  1      ``clk``      output 4.5 ns             word valid, from a register
+``llr_ready``       in   1      ``clk``      input 4.5 ns              decoder ready
+``llr_data``        out  120    ``clk``      output 4.5 ns             LLR ``i`` at ``[5i+4:5i]``
+``llr_last``        out  1      ``clk``      output 4.5 ns             last word of a segment
+``hdr_valid``       in   1      ``clk``      input 5.5 ns              select valid
+``hdr_table``       in   2      ``clk``      input 5.5 ns              payload table
+``hdr_symbols``     in   10     ``clk``      input 5.5 ns              payload symbol count
+``s_axi_*``         --   --     ``cfg_clk``  9.0 ns each way           AXI4-Lite slave
+==================  ===  =====  ===========  ========================  ======================================
 
 The budgets of ``llr_ready`` and ``bin_ready``, which the requirements leave
 open, are the neighbours' half-cycle figures: ``llr_ready`` arrives 4.5 ns
@@ -93,27 +93,27 @@ All registers are 32 bits wide, on ``cfg_clk``, at word-aligned addresses.
 Unlisted bits read 0 and are ignored on write. Register writes honour
 ``s_axi_wstrb``.
 
-========  ==============  ====  =========================================================  ==============
-Address   Name            Type  Fields                                                     Reset
-========  ==============  ====  =========================================================  ==============
-0x0000    ``ID``          RO    block identifier                                           0x46455101
-0x0004    ``CTRL``        RW    [0] ``LMS_EN``, [1] ``DD_EN``, [2] ``NOISE_EN``,          0x0000000F
+========  ==============  ====  ===========================================================  ==============
+Address   Name            Type  Fields                                                       Reset
+========  ==============  ====  ===========================================================  ==============
+0x0000    ``ID``          RO    block identifier                                             0x46455101
+0x0004    ``CTRL``        RW    [0] ``LMS_EN``, [1] ``DD_EN``, [2] ``NOISE_EN``,          0  x0000000F
                                 [3] ``PLAN_4096`` (1: 4,096 carriers, 0: 2,048)
-0x0008    ``STEP``        RW    [3:0] ``MU_SHIFT``, [11:8] ``NOISE_SHIFT``                 0x00000404
-0x000C    ``PILOT``       RW    [11:0] ``PILOT_I``, [27:16] ``PILOT_Q``, two's complement  0x00000400
-0x0010    ``FRAME``       RW    [1:0] ``HDR_TABLE``, [11:8] ``HDR_SYMBOLS`` (0 reads as     0x00000100
+0x0008    ``STEP``        RW    [3:0] ``MU_SHIFT``, [11:8] ``NOISE_SHIFT``                   0x00000404
+0x000C    ``PILOT``       RW    [11:0] ``PILOT_I``, [27:16] ``PILOT_Q``, two's complement    0x00000400
+0x0010    ``FRAME``       RW    [1:0] ``HDR_TABLE``, [11:8] ``HDR_SYMBOLS`` (0 reads as      0x00000100
                                 written and acts as 1)
-0x0014    ``INIT_VAR``    RW    [17:0] variance written by the sweeps                      0x00000100
-0x0018    ``INIT_SCALE``  RW    [17:0] scale written by the sweeps                         0x000009FF
-0x001C    ``CMD``         RW    write 1: [0] ``SWEEP``, [1] ``FLUSH``; read: [0] sweep     0x00000000
+0x0014    ``INIT_VAR``    RW    [17:0] variance written by the sweeps                        0x00000100
+0x0018    ``INIT_SCALE``  RW    [17:0] scale written by the sweeps                           0x000009FF
+0x001C    ``CMD``         RW    write 1: [0] ``SWEEP``, [1] ``FLUSH``; read: [0] sweep       0x00000000
                                 request busy, [1] flush request busy
-0x0020    ``STATUS``      RO    [0] ``READY``, [1] ``SWEEP_ACTIVE``, [2] ``CORE_RESET``,   --
+0x0020    ``STATUS``      RO    [0] ``READY``, [1] ``SWEEP_ACTIVE``, [2] ``CORE_RESET``,     --
                                 [3] ``SEL_PENDING``, [5:4] ``CUR_TABLE``, [6]
                                 ``CUR_VALID``, [15:8] ``INDEX_ERRORS``
-0x2000    ``TABLE``       WO    table ``t = addr[12:11]``, word ``addr[10:2]`` holds        --
+0x2000    ``TABLE``       WO    table ``t = addr[12:11]``, word ``addr[10:2]`` holds         --
 to                              carriers ``8w`` to ``8w+7``, carrier ``8w+n`` at bits
 0x3FFF                          ``[4n+3:4n]``
-========  ==============  ====  =========================================================  ==============
+========  ==============  ====  ===========================================================  ==============
 
 The reset values of ``INIT_VAR`` and ``INIT_SCALE`` agree: 0x9FF is the
 specification's scale of a variance of 256.

@@ -10,7 +10,7 @@ per symbol. The block is one flat hard macro on IHP SG13G2, top module and
 sign-off level ``hussar_feq``, clocked at 100 MHz.
 
 This document is the reference for the RTL, the reference model
-(``model/feq_model.py``) and the testbench. Where the RTL and this document
+and the testbench. Where the RTL and this document
 disagree, the RTL is wrong.
 
 Data flow
@@ -30,29 +30,29 @@ segment carries ``llr_last``. The next segment starts at LLR 0 of a new word.
 Units
 -----
 
-==================  ====================  ==========================================================
-Unit                Module                Function
-==================  ====================  ==========================================================
-Ingress             ``feq_ingress``       input register and skid, carrier count, symbol and
-                                          segment tracking, table select, bubbles
-Tone map            ``feq_tonemap``       two 1024x32 table SRAMs, table reads, AXI table writes
-Carrier store       ``feq_carrier_store`` four 1024x64 state SRAMs, read issue, write-back with a
-                                          one-entry write buffer per lane, sweeps
-Equalizer           ``feq_equalizer``     ``y = w x``
-LMS update          ``feq_lms``           ``w += mu e conj(x)``
-Noise tracker       ``feq_noise``         variance update and LLR scale (pipelined reciprocal)
-Demapper            ``feq_demapper``      max-log LLRs, scaled and saturated
-Lane                ``feq_lane``          one lane, instantiated ``LANES`` times
-Packer              ``feq_packer``        compaction, 48-slot buffer, fill loop, segment ends,
-                                          output register and skid
-Registers           ``feq_regs``          AXI4-Lite slave and configuration registers
-                                          (``cfg_clk``)
-Wrappers            ``feq_sram_1024x64``, the only modules that instantiate kit cells or macros
+==================  =====================  ==========================================================
+Unit                Module                 Function
+==================  =====================  ==========================================================
+Ingress             ``feq_ingress``        input register and skid, carrier count, symbol and
+                                           segment tracking, table select, bubbles
+Tone map            ``feq_tonemap``        two 1024x32 table SRAMs, table reads, AXI table writes
+Carrier store       ``feq_carrier_store``  four 1024x64 state SRAMs, read issue, write-back with a
+                                           one-entry write buffer per lane, sweeps
+Equalizer           ``feq_equalizer``      ``y = w x``
+LMS update          ``feq_lms``            ``w += mu e conj(x)``
+Noise tracker       ``feq_noise``          variance update and LLR scale (pipelined reciprocal)
+Demapper            ``feq_demapper``       max-log LLRs, scaled and saturated
+Lane                ``feq_lane``           one lane, instantiated ``LANES`` times
+Packer              ``feq_packer``         compaction, 48-slot buffer, fill loop, segment ends,
+                                           output register and skid
+Registers           ``feq_regs``           AXI4-Lite slave and configuration registers
+                                           (``cfg_clk``)
+Wrappers            ``feq_sram_1024x64``,  the only modules that instantiate kit cells or macros
                     ``feq_sram_1024x32``,
                     ``feq_clock_gate``,
                     ``feq_reset_sync``
-Top                 ``hussar_feq``        instances and the clock-domain handshakes
-==================  ====================  ==========================================================
+Top                 ``hussar_feq``         instances and the clock-domain handshakes
+==================  =====================  ==========================================================
 
 Ports
 -----
@@ -343,7 +343,7 @@ Stage    Datapath                                             Write-back path
 5        equalizer sums, round, saturate (``y``)
 6        ``y`` held                                           decision and error ``e``
 7        ``y`` held                                           LMS products, ``E``
-8        level, ``rho`` and the per-bit distance products      ``w'`` and ``v'``
+8        level, ``rho`` and the per-bit distance products     ``w'`` and ``v'``
 9        products with ``f``, rounding, saturation            normalize ``z``, quotient bit 6
 10       lane output register with the LLR count              quotient bits 5 and 4
 11       packer: lane 1 merged at its offset                  quotient bits 3 and 2
@@ -500,6 +500,74 @@ total                     41,000
 
 The hold repair into the SRAM inputs (about 320 delay cells) and scan are not
 in the budget; the floorplan's margin covers them.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist with every flop counted at
+the area of its scan twin. On the checkout of run 8 the cells take
+644,448 um2. A margin of 20% for the clock trees, the hold repair into the
+SRAM inputs and timing repair brings that to 773,337 um2, and the six SRAMs
+add 1,336,150 um2. At the starting utilization of 45%, cells and macros over
+the core, the core is 4.69 mm2, which at 1.6 to 1 gives 2,738.88 by
+1,712.34 um, rounded to whole sites and rows. The die adds 10 um on every
+side. The placed design of run 8 reads 42.9%, and 20.2% of the area outside
+the macros holds standard cells. The outline is fixed at RTL freeze.
+
+==========================  ===========================================================
+Region                      Contents and size
+==========================  ===========================================================
+north row, R0               bank 0, table SRAM 0, bank 1, west to east, flush with the
+                            core's north edge, pins facing south
+second row, MX              bank 2, table SRAM 1, bank 3, pins facing north
+lane channel                320 um between the rows: lane 0 west, the table read in the
+                            centre, lane 1 east, each lane's units beside its banks
+vertical channels           four of 188 um, one beside each row end and two between the
+                            macros, for logic and the wires from the bins up and from
+                            the lanes down
+south band                  720 um: ingress under the bin pins, demappers, the packer
+                            in the centre above the LLR pins, registers at the west
+==========================  ===========================================================
+
+Each row of three macros is 1,985.6 um wide, so the 753 um left over splits
+into the four equal vertical channels. Every macro has a halo of 20 um. The
+inner channels get a soft blockage 40 um deep at their mouth on the lane
+channel's side, where global routing first overflowed (run table, *Channel
+mouths*).
+
+Pins
+~~~~
+
+The FFT and the decoder sit side by side below the block, so both wide
+interfaces are on the south edge in their neighbours' order, on Metal2 at a
+pitch of 6.72 um. From west to east: lane 0 ``bin_i`` and ``bin_q``, then
+lane 1, each bus from its MSB; ``bin_index``, the flags, ``bin_valid`` and
+``bin_ready``; then, east of the centre, LLR 0 to LLR 23 of ``llr_data``,
+each LLR from its MSB, and ``llr_last``, ``llr_valid`` and ``llr_ready``. The
+west edge, on Metal3, carries ``hdr_*``, the AXI4-Lite slave, the resets,
+``test_mode``, ``scan_en``, both clocks and the scan ports.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps 2.2 um wide run north to
+south at a pitch of 37.8 um and are the block's supply pins; TopMetal2 is
+left to the chip. Over each SRAM, Metal5 straps 3 um wide at a pitch of 20 um
+run east to west across the macro's upright Metal4 pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and reach the TopMetal1 straps. Signals use Metal2
+to Metal5.
+
+The strap pitch follows from the current that a rail segment carries between
+two feeds. The flow's vectorless estimate at the slow corner is 145 mW
+(40 mW of it in the SRAMs), or about 120 mA. With straps at 37.8 um each
+rail is fed every 37.8 um, and the estimate gives a worst static drop of
+0.52% on VDD and 0.50% on VSS when the grid is fed over all its pins (run
+table, *Power grid of the floorplan*). Each TopMetal1 strap carries about
+2.3 mA. The chip's TopMetal2 straps cross the block's TopMetal1 straps at the
+pitch of the sign-off configuration's power sources, and the drop along
+TopMetal1 between crossings counts in the block's 3% per rail. These figures
+are estimates until sign-off's drop analysis has run on the routed layout
+with the workload's activity.
 
 Clocks
 ------
