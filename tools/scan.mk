@@ -1,0 +1,91 @@
+# Every input here is a result of the flow, read by path and never named as
+# a prerequisite, so that these targets can't start a stage of the flow.
+
+.PHONY: scan-shift scan-shift-fault clock-report views
+
+SCAN_DIR = $(BUILD_DIR)/scan
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_REPORT ?= $(REPORTS)/3_scan_chains.txt
+
+# $(call scan_shift,NETLIST,FOLDER): shift through every chain of the
+# netlist, in four states from X, with the kit's cell and memory models
+define scan_shift
+	test -f $(1) || { echo "SCAN FAIL no netlist $(1)"; exit 1; }
+	test -f $(SCAN_REPORT) || { echo "SCAN FAIL no stitching report $(SCAN_REPORT)"; exit 1; }
+	test ! $(1) -ot $(SCAN_REPORT) || { echo "SCAN FAIL $(1) is older than $(SCAN_REPORT)"; exit 1; }
+	mkdir -p $(2)
+	tclsh tests/scan/scan_chains.tcl $(SCAN_REPORT) $(1) $(2)/scan_chains.vh
+	{ echo +define+FUNCTIONAL; echo +incdir+$(2); realpath $(KIT_MODELS) $(1) tests/scan/hussar_feq_scan_tb.sv; } > $(2)/files.f
+	TIMEFORMAT='scan shift simulation: %1R s'; time { $(SIM_EXE) sim -f $(2)/files.f --top hussar_feq_scan_tb \
+	    --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS) > $(2)/run.log 2>&1; echo $$? > $(2)/status; }
+	grep '^SCAN' $(2)/run.log || tail -20 $(2)/run.log
+endef
+
+scan-shift:
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+	[ $$(cat $(SCAN_DIR)/status) -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/run.log
+
+# The same simulation on a copy of the netlist with one link broken (cut,
+# skip or invert) must fail on that chain alone.
+SCAN_FAULT ?= cut
+SCAN_FAULT_CHAIN ?= 3
+
+scan-shift-fault:
+	test -f $(SCAN_NETLIST) || { echo "SCAN FAIL no netlist $(SCAN_NETLIST)"; exit 1; }
+	mkdir -p $(SCAN_DIR)/fault
+	tclsh tests/scan/cut_link.tcl $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_FAULT_CHAIN) $(SCAN_FAULT) \
+	    $(SCAN_DIR)/fault/netlist.v
+	$(call scan_shift,$(SCAN_DIR)/fault/netlist.v,$(SCAN_DIR)/fault)
+	[ $$(cat $(SCAN_DIR)/fault/status) -ne 0 ]
+	grep -q '^SCAN FAIL chain $(SCAN_FAULT_CHAIN) ' $(SCAN_DIR)/fault/run.log
+	grep -q '^SCAN FAIL 1 of 8 chains' $(SCAN_DIR)/fault/run.log
+	@echo "scan shift fails on the $(SCAN_FAULT) link of chain $(SCAN_FAULT_CHAIN) alone"
+
+# Liberty of each corner, cells first
+VIEWS_DIR = $(BUILD_DIR)/views
+CORNERS_LIBERTY_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+CORNERS_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# $(call layout_session,SCRIPT,CORNER,DATABASE,LOG,SETTINGS): one corner in
+# a session of its own, since a session with both mixes their clock latency
+define layout_session
+	env LIBERTY_FILES="$(strip $(CORNERS_LIBERTY_$(2)))" CORNER=$(2) DATABASE=$(3) \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SET_RC=$(PLATFORM_DIR)/setRC.tcl $(5) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(TOOL_THREADS) flow/$(1).tcl > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
+endef
+
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+
+clock-report:
+	test -f $(CLOCK_DB) || { echo "clock report: no database $(CLOCK_DB)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)/logs
+	$(call layout_session,clock_report,slow,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_slow.log,\
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_slow.txt)
+	$(call layout_session,clock_report,fast,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_fast.log,\
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_fast.txt)
+	for corner in slow fast; do cat $(VIEWS_DIR)/clock_insertion_$$corner.txt; echo; done > $(VIEWS_DIR)/clock_insertion.txt
+	cat $(VIEWS_DIR)/clock_insertion.txt
+
+VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+
+views:
+	test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
+	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
+	for sdc in func interface; do \
+	    sed '/^[[:space:]]*set_driving_cell/d' constraints/$$sdc.sdc > $(VIEWS_DIR)/constraints/$$sdc.sdc; \
+	done
+	! grep -n set_driving_cell $(VIEWS_DIR)/constraints/*.sdc
+	$(call layout_session,views,slow,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_slow.log,\
+	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR) VIEW_COMMON=1)
+	$(call layout_session,views,fast,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_fast.log,\
+	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR))
+	if [ -f $(VIEWS_GDS) ] && [ ! $(VIEWS_GDS) -ot $(VIEWS_DB) ]; then \
+	    cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds; \
+	else \
+	    echo "views: no GDS of $(VIEWS_DB) at $(VIEWS_GDS)"; exit 1; \
+	fi
+	ls -l $(VIEWS_DIR)/$(TOP)*
