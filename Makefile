@@ -8,6 +8,7 @@ JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/scan.mk
 
 .PHONY: ci function model-check
 
@@ -18,7 +19,7 @@ model-check:
 function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-CI_STEPS := model-check function xcheck place check-floorplan early equivalence
+CI_STEPS := model-check function xcheck place check-floorplan early equivalence scan-shift
 
 # the steps run in this order, and make stops at the first that fails
 ci:

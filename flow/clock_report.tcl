@@ -1,0 +1,81 @@
+foreach liberty $::env(LIBERTY_FILES) {
+    read_liberty $liberty
+}
+read_db $::env(DATABASE)
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics on a routed database, placement estimates before
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(CLOCK_REPORT)].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set parasitics "extracted"
+} else {
+    source $::env(SET_RC)
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# Each sink counts with the midpoint of its early and late arrival, which
+# takes the symmetric 5% derates back out. Both clocks rise at time 0.
+proc insertion {pins} {
+    set delays {}
+    set early {}
+    set late {}
+    foreach pin $pins {
+        set minimum [get_property $pin arrival_min_rise]
+        set maximum [get_property $pin arrival_max_rise]
+        if {![string is double -strict $minimum] || ![string is double -strict $maximum]} {
+            error "[get_full_name $pin] has no clock arrival"
+        }
+        lappend delays [expr {($minimum + $maximum) / 2}]
+        lappend early $minimum
+        lappend late $maximum
+    }
+    set low [tcl::mathfunc::min {*}$delays]
+    set high [tcl::mathfunc::max {*}$delays]
+    set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    format "%6d  %6.3f  %6.3f  %6.3f  %6.3f  %6.3f  %6.3f" [llength $pins] $low $mean $high \
+        [expr {$high - $low}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+set lines {}
+lappend lines "corner $::env(CORNER), database $::env(DATABASE)"
+lappend lines "constraints $::env(CONSTRAINTS), propagated clocks, parasitics $parasitics"
+lappend lines ""
+lappend lines "times in ns"
+lappend lines "clock    sinks       count     min    mean     max    skew   early    late"
+foreach clock {clk cfg_clk} {
+    set flops {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $pin
+        } else {
+            lappend flops $pin
+        }
+    }
+    if {![llength $flops]} { error "$clock reaches no register" }
+    lappend lines [format "%-8s %-10s %s" $clock registers [insertion $flops]]
+    if {[llength $macros]} {
+        lappend lines [format "%-8s %-10s %s" $clock memories [insertion $macros]]
+    }
+}
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

@@ -1,0 +1,59 @@
+lassign $argv report_file netlist_file header_file
+
+# chains of the stitching report, with their members in shift order
+set clocks {}
+set lengths {}
+set members {}
+set chain ""
+set report [open $report_file]
+while {[gets $report line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) flops (\d+)$} $line -> chain clock length]} {
+        if {[dict exists $lengths $chain]} { error "chain $chain is listed twice" }
+        dict set clocks $chain $clock
+        dict set lengths $chain $length
+        dict set counts $chain 0
+    } elseif {[regexp {^\s+(\S+)$} $line -> flop] && $chain ne ""} {
+        set flop [string map {\\ {}} $flop]
+        if {[dict exists $members $flop]} { error "$flop stands in chains [dict get $members $flop] and $chain" }
+        dict set members $flop $chain
+        dict incr counts $chain
+    } elseif {[string trim $line] ne ""} {
+        error "unexpected line in $report_file: $line"
+    }
+}
+close $report
+
+set chains {0 1 2 3 4 5 6 7}
+if {[lsort -integer [dict keys $lengths]] ne $chains} {
+    error "$report_file holds chains [dict keys $lengths], expected $chains"
+}
+foreach chain $chains {
+    if {[dict get $lengths $chain] != [dict get $counts $chain]} {
+        error "chain $chain lists [dict get $counts $chain] flops and counts [dict get $lengths $chain]"
+    }
+}
+
+# Every scan flop of the netlist must be on exactly one chain of the report.
+set flops {}
+set netlist [open $netlist_file]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*sg13g2_sdf\S+\s+\\?(\S+)\s+\(} $line -> name]} { dict set flops $name 1 }
+}
+close $netlist
+
+set unchained [lmap flop [dict keys $flops] { expr {[dict exists $members $flop] ? [continue] : $flop} }]
+if {[llength $unchained]} {
+    error "[llength $unchained] scan flops of the netlist are on no chain, such as [lindex $unchained 0]"
+}
+set absent [lmap flop [dict keys $members] { expr {[dict exists $flops $flop] ? [continue] : $flop} }]
+if {[llength $absent]} {
+    error "[llength $absent] chain members are not scan flops of the netlist, such as [lindex $absent 0]"
+}
+
+set header [open $header_file w]
+set ordered [lmap chain $chains { dict get $lengths $chain }]
+puts $header "localparam integer CHAIN_LENGTH \[0:7\] = '{[join $ordered {, }]};"
+set names [lmap chain $chains { string cat \" [dict get $clocks $chain] \" }]
+puts $header "localparam string CHAIN_CLOCK \[0:7\] = '{[join $names {, }]};"
+close $header
+puts "scan chains: $ordered flops, [dict size $flops] scan flops in the netlist"
