@@ -68,6 +68,8 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Plain fill cells only, widest first: the kit's decap cells break rule M1.b,
+# and the wide ones keep the count of fill instances down.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export SKIP_REPORT_METRICS = 1

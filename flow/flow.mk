@@ -20,7 +20,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: synth floorplan place cts global-route check-floorplan early equivalence picture clean-flow
+.PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
+    picture final-picture clean-flow signoff
 
 # synthesis, at the planned two lanes for the flow and at one lane for the count
 synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
@@ -78,6 +79,37 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 
 global-route: $(RESULTS)/5_1_grt.odb
 
+# detailed routing with antenna repair, then fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# final database, its DEF and netlist, extraction and the final report
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def &: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+finish: $(RESULTS)/6_final.gds
+
+# The drop is judged with the supply fed only where the chip's TopMetal2
+# straps cross the block's TopMetal1 straps: east-west straps every 200 um for
+# each net, VDD at 50 um from the south edge and VSS 100 um above it.
+CHIP_STRAP_PITCH := 200
+CHIP_VDD_OFFSET := 50
+CHIP_VSS_OFFSET := 150
+
+signoff/$(TOP).power.toml: $(RESULTS)/6_final.def flow/power_sources.tcl
+	tclsh flow/power_sources.tcl $< $@ $(CHIP_STRAP_PITCH) $(CHIP_VDD_OFFSET) $(CHIP_VSS_OFFSET)
+
+power-sources: signoff/$(TOP).power.toml
+
+# the layout files that the sign-off configuration names
+signoff-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds signoff/$(TOP).power.toml
+	ls -l $^
+
 # a script of our own on the placed layout, with the flow's settings
 define run_script
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) > /dev/null \
@@ -109,9 +141,24 @@ equivalence: $(EQUIV_DIR)/inputs/netlist.v $(SYNTH_DIR)/lanes2/$(TOP).v
 
 picture: $(BUILD_DIR)/$(TOP)_placed.png
 
+final-picture: $(BUILD_DIR)/$(TOP)_final.png
+
+$(BUILD_DIR)/$(TOP)_final.png: $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOGS)/6_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_picture.log; exit 1; }
+
 $(BUILD_DIR)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOGS)/3_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/3_picture.log; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(EQUIV_DIR)
+
+# Every stage to GDS, the whole sign-off and the project's own checks. The
+# sign-off run needs about 31 GB at this size, so it takes four cores.
+SIGNOFF_JOBS ?= 4
+
+signoff: signoff-layout xcheck check-floorplan
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory clock-report views final-picture
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)

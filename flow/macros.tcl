@@ -63,22 +63,27 @@ foreach inst [$block getInsts] {
 }
 
 # Soft blockages keep global placement out of the mouths of the channels
-# between the macros of each row, on the side of the lane channel, where
-# global routing crowds at the macros' corners.
+# between the macros of each row, where global routing crowds at the macros'
+# corners. Each reaches the mouth's depth into the lane channel beyond the
+# halo and as far back into the channel itself, because cells at the inner
+# end of a channel turn all their wires into its mouth. It also covers the
+# lane channel over both corners, where the wires that leave the mouth
+# sideways turn round the macro.
 set depth [expr {round($::env(CHANNEL_MOUTH_DEPTH) * $dbu)}]
-set halo [expr {round($halo_x * $dbu)}]
 foreach row $rows {
     set orientation [lindex $row 0]
     set insts [lrange $row 1 end]
     foreach west [lrange $insts 0 end-1] east [lrange $insts 1 end] {
-        set x0 [expr {[[$west getBBox] xMax] + $halo}]
-        set x1 [expr {[[$east getBBox] xMin] - $halo}]
+        set x0 [expr {[[$west getBBox] xMax] - $depth}]
+        set x1 [expr {[[$east getBBox] xMin] + $depth}]
         if {$orientation eq "R0"} {
-            set y1 [expr {[[$west getBBox] yMin] - round($halo_y * $dbu)}]
-            set y0 [expr {$y1 - $depth}]
+            set edge [[$west getBBox] yMin]
+            set y0 [expr {$edge - round($halo_y * $dbu) - $depth}]
+            set y1 [expr {$edge + $depth}]
         } else {
-            set y0 [expr {[[$west getBBox] yMax] + round($halo_y * $dbu)}]
-            set y1 [expr {$y0 + $depth}]
+            set edge [[$west getBBox] yMax]
+            set y0 [expr {$edge - $depth}]
+            set y1 [expr {$edge + round($halo_y * $dbu) + $depth}]
         }
         set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
         $blockage setSoft

@@ -26,6 +26,21 @@ proc walk_band {flops eastward} {
     lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# A scan port had no load or a tie cell as driver when the ports were
+# buffered, so it gets its own port buffer here, beside its pin.
+proc port_buffer {port name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_1]
+    set buffer [odb::dbInst_create $block $master $name]
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # scan flops by clock port, and those whose data comes straight from a port
 set domains {}
 set port_fed {}
@@ -71,11 +86,20 @@ foreach {clock count first} $plan {
         set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
         set index [expr {$first + $chain}]
-        set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set port [$block findBTerm "scan_in\[$index\]"]
+        set input [$port getNet]
+        set buffered 0
         foreach load [$input getITerms] {
             if {[regexp {^sg13g2_buf_} [[[$load getInst] getMaster] getName]]} {
                 set input [[[$load getInst] findITerm X] getNet]
+                set buffered 1
             }
+        }
+        if {!$buffered} {
+            set buffer [port_buffer $port scan_in_buffer_$index]
+            [$buffer findITerm A] connect $input
+            set input [odb::dbNet_create $block scan_in_buffered_$index]
+            [$buffer findITerm X] connect $input
         }
         set previous $input
         foreach flop $members {
@@ -96,13 +120,20 @@ foreach {clock count first} $plan {
             $driver_input connect $previous
         } else {
             set tie $driver
-            $port connect $previous
+            set port_net [$port getNet]
+            $tie disconnect
+            set buffer [port_buffer $port scan_out_buffer_$index]
+            [$buffer findITerm A] connect $previous
+            [$buffer findITerm X] connect $port_net
         }
-        set tie_net [$tie getNet]
-        if {[string match sg13g2_tie* [[[$tie getInst] getMaster] getName]] &&
-            [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-            odb::dbInst_destroy [$tie getInst]
-            odb::dbNet_destroy $tie_net
+        if {[string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} {
+            set tie_net [$tie getNet]
+            if {$tie_net eq "NULL"} {
+                odb::dbInst_destroy [$tie getInst]
+            } elseif {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+                odb::dbInst_destroy [$tie getInst]
+                odb::dbNet_destroy $tie_net
+            }
         }
 
         puts $report "chain $index clock $clock flops [llength $members]"

@@ -11,31 +11,39 @@ which ``scan_en`` is free, so that shift paths are timed too. Placed figures
 are taken with ideal clocks and before hold repair. Area is that of cells
 and macros, and utilization counts both over the core.
 
-===  ==========================  ============  ========  ========  =========  ========  =========
-Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  Area
-===  ==========================  ============  ========  ========  =========  ========  =========
-1    first synthesis, two lanes  synthesis     -0.35 e   --        --         --        1.961 mm2
-2    first full placement        placement     +0.065    0         not read   --        42.8%
-3    later RTL                   tree          +0.721    0         +0.100     --        43.6%
-3                                global route  +0.835    0         +0.100     20        43.8%
-4    later RTL, new grid straps  synthesis     -0.35 e   --        --         --        1.916 mm2
-4                                placement     -0.431    -26.08    not read   --        42.8%
-5    test_mode low in the flow   synthesis     +0.12 e   --        --         --        1.911 mm2
-5                                placement     +0.537    0         not read   --        42.9%
-5                                global route  +0.857    0         +0.100     39        43.9%
-6    one lane, for the count     synthesis     +0.09 e   --        --         --        1.665 mm2
-7    channel mouths blocked      placement     +0.639    0         -0.492     --        42.9%
-7                                tree          +0.852    0         +0.100     --        43.7%
-7                                global route  +0.923    0         +0.100     13        43.9%
-8    macros on the site grid     placement     +0.528    0         -0.522     --        42.9%
-8                                tree          +0.746    0         +0.100     --        43.6%
-8                                global route  +0.735    0         +0.100     7         43.8%
-===  ==========================  ============  ========  ========  =========  ========  =========
+===  ==========================  ============  ========  ========  =========  ========  =====  =========
+Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area
+===  ==========================  ============  ========  ========  =========  ========  =====  =========
+1    first synthesis, two lanes  synthesis     -0.35 e   --        --         --        --     1.961 mm2
+2    first full placement        placement     +0.065    0         not read   --        --     42.8%
+3    later RTL                   tree          +0.721    0         +0.100     --        --     43.6%
+3                                global route  +0.835    0         +0.100     20        --     43.8%
+4    later RTL, new grid straps  synthesis     -0.35 e   --        --         --        --     1.916 mm2
+4                                placement     -0.431    -26.08    not read   --        --     42.8%
+5    test_mode low in the flow   synthesis     +0.12 e   --        --         --        --     1.911 mm2
+5                                placement     +0.537    0         not read   --        --     42.9%
+5                                global route  +0.857    0         +0.100     39        --     43.9%
+6    one lane, for the count     synthesis     +0.09 e   --        --         --        --     1.665 mm2
+7    channel mouths blocked      placement     +0.639    0         -0.492     --        --     42.9%
+7                                tree          +0.852    0         +0.100     --        --     43.7%
+7                                global route  +0.923    0         +0.100     13        --     43.9%
+8    macros on the site grid     placement     +0.528    0         -0.522     --        --     42.9%
+8                                tree          +0.746    0         +0.100     --        --     43.6%
+8                                global route  +0.735    0         +0.100     7         --     43.8%
+9    mouth blockages deeper      global route  +0.880    0         +0.100     1         --     --
+9                                routed        +0.888 s  0         -0.015 s   --        0 r    43.6%
+10   corners blocked, scan port  global route  +0.926    0         +0.100     0         --     43.9%
+     buffers
+10                               routed        +0.861 s  0         +0.066 s   --        0      43.6%
+===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
-Figures marked e are synthesis's estimate of the layout. Overflow is the
-number of tracks over the global router's adjusted capacity, summed over all
-layers. DRC counts wait for detailed routing. Hold after the tree and at
-global routing is the repair's result against its margin of 0.1 ns. Runs 1
+Figures marked e are synthesis's estimate of the layout, and those marked s
+are sign-off's reading of the routed layout with extracted parasitics, at
+the worst corner of either mode. Overflow is the number of tracks over the
+global router's adjusted capacity, summed over all layers, after repair.
+DRC counts marked r are the router's own markers, and the others are the
+kit's deck at sign-off. Hold after the tree and
+at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
 
@@ -59,4 +67,8 @@ Record                                      Decision
 *Equivalence of the placed netlist*         the job's form, and an RTL fix for reads past an
                                             array's end
 *Early sign-off of the placed layout*       port entries that the sign-off configuration needs
+*Detailed routing*                          mouth blockages into the channels and over the macros'
+                                            corners, port buffers on the scan ports (runs 9, 10)
+*Sign-off of the routed layout*             the whole sign-off on run 10, two open items of the
+                                            configuration
 ==========================================  =========================================================

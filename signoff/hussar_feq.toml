@@ -1,10 +1,21 @@
-include = "signoff/hussar_feq.limits.toml"
+include = ["signoff/hussar_feq.limits.toml", "signoff/hussar_feq.power.toml"]
 design = "design.json"
+
+# cfg_clk is the chip top's clk divided by two, brought in at its own pin with
+# its rising edges on those of clk, and the constraints time the two together
+related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hussar_feq/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final.gds"
+
+# The workload's activity counts from its first beat to its last word. The
+# feed points are in the included file, which the flow writes from the DEF.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 [[mode]]
 name = "func"
@@ -78,3 +89,8 @@ reason = "scan chains are stitched after the first global placement"
 patch = "tests/faults/regs_bvalid_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of both responses is always 0"
