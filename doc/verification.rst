@@ -62,6 +62,13 @@ there. A transfer at the next rising edge is decided at that sample, because
 the falling edge of ``clk`` after a rising edge of ``cfg_clk`` and samples at
 the falling edge before the next one.
 
+While a valid input is low, the inputs that it qualifies carry random values:
+the bins, index and flags while ``bin_valid`` is low, ``hdr_table`` and
+``hdr_symbols`` while ``hdr_valid`` is low, and the AXI addresses, data and
+strobes while their valid is low. Outputs are judged only where the interface
+defines them, so ``llr_data`` and ``llr_last`` are compared only in cycles with
+``llr_valid`` high, and the AXI data and responses only with their valid high.
+
 The stimulus is carried out by four threads, which meet at barriers:
 
 =========  ====================================================================
@@ -77,12 +84,20 @@ control    core and configuration resets, started after a delay, a number of
 Between two barriers the threads run freely, so the generator puts into one
 stretch only work whose outcome does not depend on the interleaving. A write
 or read can be marked to overlap the next one, which is then presented while
-the first still waits for its response. Separate processes take the write
-responses and read data in order, with random ``bready`` and ``rready``
-delays, and check each against the access that it answers. The monitor runs
-every cycle. It drives ``llr_ready`` by the current mode,
-compares every word that transfers with the next expected word and checks the
-rules of the links and resets:
+the first still waits for its response.
+
+The write thread presents the address and the data of a write zero to two
+``cfg_clk`` cycles after its start, and in one write of four it holds one of
+them back by three to eight more cycles, either one first. When a core reset
+starts, the stream thread goes on presenting beats until ``bin_ready`` falls,
+so the reset meets a pipeline that is still taking beats.
+
+Separate processes take the write responses and read data in order, with
+random ``bready`` and ``rready`` delays, and check each against the access
+that it answers. The monitor runs
+every cycle. It drives ``llr_ready`` by the current mode, compares every word
+that transfers with the next expected word and checks the rules of the links
+and resets:
 
 * a word that is not taken is held unchanged while ``llr_ready`` is low;
 * the slave takes a write's address and data in the same cycle, and holds at
@@ -230,31 +245,52 @@ Run                Covers
                    selects where the later applies, random input gaps
 ``backpressure``   random ``llr_ready`` drops of up to 30 cycles and
                    single-cycle drops, with and without input gaps; every word
-                   is compared and counted
+                   is compared and counted; ``CMD.FLUSH`` in mid-symbol while
+                   ``llr_ready`` is held low, once after 8 beats (pipeline
+                   stalled) and once after 15 (input skid also full), the
+                   segment ending exactly once and the rest of the frame masked
 ``frame_ends``     24 segments whose LLR counts leave every remainder 0 to 23,
                    each followed by an idle gap, with a deadline of 16 cycles
                    on its last word; a segment ending in masked carriers after
                    an exact word (all-zero last word); a last beat that
                    completes the last word; a header with no select (masked
                    payload); a payload cut short by the next header; a payload
-                   ended by ``CMD.FLUSH``
-``crossings``      256 table writes into both table macros while the other
-                   table in the same macro streams, with random gaps; reads of
-                   registers during writes; ``CMD.FLUSH``, ``CMD.SWEEP`` and
-                   both in one write, each acting once
+                   ended by ``CMD.FLUSH``; a remainder that does not fit in its
+                   word followed in the next cycle by a beat of 24 LLRs;
+                   ``HDR_SYMBOLS`` lowered below the header count between the
+                   symbols of an open header, so that the next header start
+                   begins a new header; a select in the cycle of a payload
+                   start, with another table in the select register, holding
+                   for all three symbols of its payload
+``crossings``      576 table writes into both table macros while the other
+                   table in the same macro streams, in two stretches with
+                   random gaps and ``llr_ready`` drops of up to 16 cycles, so
+                   that stalls fall between a table read and the use of its
+                   word; reads of registers during writes; ``CMD.FLUSH``,
+                   ``CMD.SWEEP`` and both in one write, each acting once;
+                   ``SWEEP_ACTIVE`` read during a software sweep and after it
 ``reset_core``     core reset alone at its minimum length in mid-traffic; an
                    AXI read, register write and table write in the first cycle
                    after it; the core reset started in each of 20 cycles from
                    the start of a register write followed by a table write
                    (the table write must be carried out after the sweep when
                    the reset starts with it, later either outcome is
-                   accepted); a flush request waiting through a core reset
+                   accepted); a flush request waiting through a core reset;
+                   a core reset while a word waits at the pins with
+                   ``llr_ready`` held low
 ``reset_cfg``      4,096-carrier plan with default settings; configuration reset
                    alone in mid-traffic with a read in flight, the stream
                    unchanged; an access in the first cycle after it; the reset
                    started in each of 24 cycles of a table write, a register
                    write and a flush request; afterwards both tables of the
-                   written macro are used in full
+                   written macro are used in full; 48 resets started in the
+                   first 12 cycles of a table write that rewrites a word with
+                   its own value while the other table of its macro streams
+                   at full rate, each followed by a table write that must
+                   land at its own address; a ``CMD.SWEEP`` whose wait is
+                   held up by words that cannot leave (``llr_ready`` low),
+                   withdrawn by the reset, after which every carrier keeps its
+                   state
 ``reset_both``     both resets together at their minimum lengths from random
                    traffic with gaps and ``llr_ready`` drops; accesses in the
                    first cycle after them; both resets started in each of 12
@@ -267,7 +303,8 @@ Run                Covers
                    short last symbols ended by the next symbol start, short
                    symbols in a row, payload starts with and without a select
                    inside an open header, random gaps and single-cycle drops
-``axi_tables``     reset values of every register, every strobe pattern,
+``axi_tables``     reset values of every register, strobe patterns of
+                   ``PILOT``, ``INIT_VAR`` and ``INIT_SCALE``,
                    unlisted bits and addresses, register addresses that are not
                    word-aligned, table writes whose address bits 1:0 are not 0,
                    overlapped reads and writes, writes to ``ID`` and
@@ -275,20 +312,50 @@ Run                Covers
                    strobes other than 0xF, writes refused to the table of the
                    current header symbol, of a pending select and of the current
                    payload symbol, writes accepted during a masked symbol,
-                   ``STATUS`` fields, ``INDEX_ERRORS`` from a wrong index,
+                   ``STATUS`` fields, ``INDEX_ERRORS`` from a wrong index and
+                   from an index that differs from the count in bit 0 alone,
                    beats before the first symbol and beats after the last beat
                    up to saturation, ``HDR_SYMBOLS`` 0; the tables are then
                    used to show what was and was not written
-``arith``          six settings of ``CTRL``, ``STEP``, ``PILOT``, ``INIT_VAR``
-                   and ``INIT_SCALE`` (LMS on pilots only, no updates, step
-                   shifts 0 and 15, pilot values at full scale, variances 5 and
-                   262,143), with sweeps that load the new initial values, and bins from
-                   near-noiseless to very noisy
+``arith``          eight settings of ``CTRL``, ``STEP``, ``PILOT``,
+                   ``INIT_VAR`` and ``INIT_SCALE`` (LMS on pilots only, no
+                   updates, step shifts 0 and 15, pilot values at full scale,
+                   pilot values 0x555 and 0x2AA and their complements so that
+                   every bit of the reference is set on some pilot, variances 5
+                   and 262,143), with sweeps that load the new initial values,
+                   and bins from near-noiseless to very noisy; BPSK carriers
+                   and pilots with errors of -512 on both axes and other pairs
+                   near the ceiling of ``E``, followed by a symbol near the
+                   decision boundary that shows the variance in its LLRs; the
+                   hard reciprocals (below)
 =================  ============================================================
 
 Random input gaps in ``mixed``, ``backpressure``, ``crossings`` and
 ``short_symbols`` bring reads and write-backs of a lane to one bank. The
 write-buffer assertion in the RTL checks those cycles.
+
+A read of ``STATUS`` outside a sweep compares every bit, except
+``CUR_TABLE`` while ``CUR_VALID`` is low.
+
+The decision point of a data carrier never has bits 0 to 4 set, so only the
+pilot values of ``arith`` reach those bits of the LMS reference. The flagged
+pilots of one symbol are data carriers in the next, where the updated
+coefficient and variance change their LLRs.
+
+The hard cases of the reciprocal are the variances whose quotient
+``(2^25 - 1) / (z * 2^xs)`` lies within 1/256 of an integer. ``arith`` sets
+each of them that is a sum of two squares up to 511^2 (494 variances) on two
+carriers of each lane, as the ``E`` of a BPSK carrier with ``NOISE_SHIFT`` 0.
+With updates off, the next symbol reads them back on 12-bit carriers whose
+bins are chosen, with the model, so that as many of their LLRs as possible
+change when ``f`` moves by one, up on one carrier and down on the other.
+
+With ``llr_ready`` held low and one word per beat, the block takes 15 beats
+before ``bin_ready`` falls: one word in the output register, one in the output
+skid, 12 beats in stages 1 to 12 and one in the input skid. The flush in
+``backpressure`` is written only after the stream has stopped, so the point
+that it ends the segment at is fixed, and it can act only once ``llr_ready``
+rises again.
 
 Figures
 -------
@@ -310,12 +377,11 @@ Limits of the checks
 
 Some outcomes are not fixed by the specification, and the runs avoid them:
 
-* a flush while a select is pending, or in the middle of a symbol;
-* whether the table of a symbol whose last beat has passed is still in use,
-  so ``CUR_VALID`` and ``CUR_TABLE`` are read only inside a symbol and no
-  table is written while it may count as in use;
+* a flush while a select is pending;
 * ``STATUS.SWEEP_ACTIVE`` during the initialization sweep, and the busy bits
-  of ``CMD`` other than their final 0.
+  of ``CMD`` other than their final 0;
+* an AXI master that lowers a valid before its handshake, which the protocol
+  forbids. The master of the testbench holds every valid until its ready.
 
 The cases of the interface document in which a table write meets a select or
 a symbol start in the same cycle depend on the cycle in which the

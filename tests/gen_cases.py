@@ -33,6 +33,7 @@ READY_HIGH, READY_BURSTS, READY_SINGLE = 0, 1, 2
 E_WORD, E_CUT, E_SWITCH, E_OUTCOMES, E_END = 1, 2, 3, 4, 15
 
 STATUS_READY = 1 << 0
+STATUS_SWEEP_ACTIVE = 1 << 1
 STATUS_SEL_PENDING = 1 << 3
 STATUS_CUR_VALID = 1 << 6
 STATUS_ERRORS = 0xFF << 8
@@ -277,12 +278,9 @@ class Case:
                   | put(timeout, 31, 0))
 
     def read_status(self):
-        mask = STATUS_READY | STATUS_SEL_PENDING | STATUS_ERRORS
-        core = self.core
-        if core.started and not core.complete:
-            mask |= STATUS_CUR_VALID
-            if core.symbol_table is not None:
-                mask |= 0x30
+        mask = 0xFFFFFFCF
+        if self.core.symbol_table is not None:
+            mask |= 0x30
         self.read(fm.REG_STATUS, mask)
 
     def set_reg(self, addr, value):
@@ -453,6 +451,26 @@ def case_backpressure():
     case.symbol(False, 1, explicit=0, pilot_rate=0.05)
     case.mode(gap=30, gap_max=6, ready=READY_SINGLE, low=40)
     case.symbol(True, 0, explicit=0)
+
+    # a flush while llr_ready is held low and the pipeline is stalled
+    for beats in (8, 15):
+        case.idle()
+        case.mode()
+        case.symbol(True, 0, explicit=1, select=(0, 2), select_at=0, mode=SEL_SAME)
+        case.drain()
+        case.wait(STREAM, 24)
+        case.mode(ready=READY_BURSTS, low=100)
+        case.symbol(False, 0, beats=beats)
+        case.wait(STREAM, 300)
+        case.mode()
+        case.wait_beats(WRITE, 1024 + beats)
+        case.wait(WRITE, 60)
+        case.write(fm.REG_CMD, 2)
+        case.barrier()
+        case.poll(fm.REG_CMD, 0, 2)
+        case.barrier()
+        case.run(1024 - beats, 2 * beats)
+        case.symbol(False, 0, explicit=0)
     case.finish()
     return case
 
@@ -519,6 +537,36 @@ def case_frame_ends():
     case.barrier()
     case.drain(deadline)
     case.symbol(False, 1, explicit=8)
+
+    # a remainder that does not fit in the word, with a full beat in the next cycle
+    case.idle()
+    case.load_table(3, [1] + [0] * 2045 + [12, 12])
+    case.set_reg(fm.REG_FRAME, 0x102)
+    case.barrier()
+    case.mode()
+    case.symbol(True, 2, explicit=1, select=(3, 1), select_at=0, mode=SEL_SAME)
+    case.symbol(False, 3, explicit=0)
+    case.symbol(True, 2, explicit=0)
+
+    # HDR_SYMBOLS lowered below the header count while the header is open
+    case.idle()
+    case.set_reg(fm.REG_FRAME, 0x300)
+    case.barrier()
+    case.mode(gap=10, gap_max=3)
+    case.symbol(True, 0, explicit=64)
+    case.symbol(True, 0, explicit=64)
+    case.idle()
+    case.set_reg(fm.REG_FRAME, 0x200)
+    case.barrier()
+    case.symbol(True, 0, explicit=64)
+    case.drain(deadline)
+    case.symbol(True, 0, explicit=64)
+
+    # a select taken in the cycle of a payload start, with an older select's table
+    # still in the select register, holds for every symbol of its payload
+    case.symbol(False, 1, explicit=64, select=(1, 3), select_at=0, mode=SEL_SAME)
+    case.symbol(False, 1, explicit=64)
+    case.symbol(False, 1, explicit=64)
     case.finish()
     return case
 
@@ -529,9 +577,10 @@ def case_crossings():
     case.load_table(0, header_map(rng))
     case.load_table(2, block_map(rng))
     case.barrier()
-    case.mode(gap=30, gap_max=3)
 
-    # table writes into both macros while their other tables stream
+    # table writes into both macros while their other tables stream, with stalls
+    # between a table read and the capture of its word
+    case.mode(gap=30, gap_max=3, ready=READY_BURSTS, low=20, burst=12)
     later_header = header_map(rng)
     later_payload = random_map(rng)
     case.symbol(True, 0, explicit=32, select=(2, 3), select_at=16)
@@ -545,12 +594,25 @@ def case_crossings():
     for _ in range(3):
         case.symbol(False, 2, explicit=0, pilot_rate=0.03)
     case.idle()
-    case.set_reg(fm.REG_FRAME, 0x101)
+    case.set_reg(fm.REG_FRAME, 0x301)
     case.barrier()
+    case.mode(gap=30, gap_max=3, ready=READY_BURSTS, low=25, burst=16)
     case.symbol(True, 1, explicit=16, select=(3, 2), select_at=3)
+    case.symbol(True, 1, explicit=0)
+    case.symbol(True, 1, explicit=0)
     case.symbol(False, 3, explicit=1024, sigma=9)
+    later_header = header_map(rng)
+    later_payload = block_map(rng)
+    case.wait_beats(WRITE, 1)
+    for word in range(160):
+        case.write(table_address(0, word % 128),
+                   pack_codes(later_header[8 * word % 1024:8 * word % 1024 + 8]),
+                   overlap=word % 2 == 0)
+        case.write(table_address(2, word % 128),
+                   pack_codes(later_payload[8 * word % 1024:8 * word % 1024 + 8]))
 
     # a flush with the segment open, exactly one last word
+    case.mode(gap=30, gap_max=3)
     case.idle()
     case.write(fm.REG_CMD, 2)
     case.barrier()
@@ -564,10 +626,14 @@ def case_crossings():
     case.write(fm.REG_INIT_VAR, 600)
     case.write(fm.REG_INIT_SCALE, fm.llr_scale(600))
     case.write(fm.REG_CMD, 1, sweep_check=True)
+    case.barrier()
+    case.read(fm.REG_STATUS, STATUS_SWEEP_ACTIVE, value=STATUS_SWEEP_ACTIVE)
     for word in range(8):
         case.write(table_address(2, word), pack_codes(random_map(rng, 8, codes=range(1, 13))))
     case.barrier()
     case.poll(fm.REG_CMD, 0, 1)
+    case.barrier()
+    case.read(fm.REG_STATUS, STATUS_SWEEP_ACTIVE, value=0)
     case.barrier()
     case.symbol(True, 1, explicit=8, select=(3, 2), select_at=2)
     case.symbol(False, 3, explicit=0)
@@ -674,6 +740,16 @@ def case_reset_core():
     case.poll(fm.REG_CMD, 0, 3)
     case.barrier()
 
+    # a core reset while a word waits at the pins with llr_ready low
+    case.load_table(0, header)
+    case.barrier()
+    case.mode(ready=READY_BURSTS, low=100)
+    case.symbol(True, 0, beats=14)
+    case.reset(core=True, delay=200)
+    case.barrier()
+    case.mode(gap=20, gap_max=3)
+    case.ready()
+
     # traffic after the last reset
     case.load_table(0, header)
     case.load_table(1, payload)
@@ -724,11 +800,43 @@ def case_reset_cfg():
     case.read(fm.REG_INIT_SCALE)
     case.barrier()
 
+    # resets meet a table write that waits behind a table read of its macro, whose
+    # other table streams at full rate. The waiting write leaves the word as it was,
+    # and the write after the reset must land at its own address.
+    case.mode()
+    case.select(2, 6)
+    same = pack_codes(case.core.tables[3][0:8])
+    for chunk in range(48):
+        case.run(256, 512 * (chunk % 8), start=chunk % 8 == 0)
+        case.write(table_address(3, 0), same, unchecked=True)
+        case.reset(cfg=True, trigger=TRIGGER_WRITE, delay=chunk % 12)
+        case.barrier()
+        codes = [rng.randrange(1, 13) for _ in range(8)]
+        case.write(table_address(3, 16 + chunk), pack_codes(codes))
+        case.barrier()
+    case.idle()
+
     # both tables of the second macro are intact
     case.symbol(True, 0, explicit=1, select=(2, 1), select_at=0, mode=SEL_SAME)
     case.symbol(False, 2, explicit=64)
     case.symbol(True, 0, explicit=1, select=(3, 1), select_at=0, mode=SEL_SAME)
     case.symbol(False, 3, explicit=64)
+    case.idle()
+
+    # a sweep request withdrawn while its wait is held up by words that cannot leave
+    case.mode(ready=READY_BURSTS, low=100)
+    case.symbol(True, 0, beats=12)
+    case.wait(STREAM, 400)
+    case.mode(gap=15, gap_max=3)
+    case.wait_beats(WRITE, 12)
+    case.wait(WRITE, 40)
+    case.write(fm.REG_CMD, 1, models=[])
+    case.reset(cfg=True, trigger=TRIGGER_WRITE, delay=80)
+    case.barrier()
+    case.read(fm.REG_CMD)
+    case.barrier()
+    case.run(2048 - 12, 24, header=True)
+    case.symbol(False, 1, explicit=8, select=(1, 1), select_at=0, mode=SEL_SAME)
     case.finish()
     return case
 
@@ -880,6 +988,13 @@ def case_axi_tables():
         case.barrier()
         case.read(fm.REG_PILOT)
         case.barrier()
+    for register in (fm.REG_INIT_VAR, fm.REG_INIT_SCALE):
+        for strb in (0x1, 0x2, 0x4, 0x8, 0x6, 0x9):
+            case.write(register, rng.getrandbits(32), strb)
+            case.barrier()
+            case.read(register)
+            case.barrier()
+    case.write(fm.REG_INIT_SCALE, 0x9FF)
     case.write(fm.REG_STEP, 0xFFFFFFFF)
     case.write(fm.REG_INIT_VAR, 0xFFFFFFFF, 0x5)
     case.write(fm.REG_ID, 0)
@@ -921,7 +1036,8 @@ def case_axi_tables():
     case.beat([(3, 3), (4, 4)], 2)
     case.beat([(5, 5), (6, 6)], 0, True, True)
     case.beat([(7, 7), (8, 8)], 6)
-    case.run(400, 4, header=True)
+    case.beat([(9, 9), (10, 10)], 5)
+    case.run(399, 6, header=True)
     case.drain()
     case.wait(STREAM, 24)
     case.barrier()
@@ -992,6 +1108,7 @@ def case_arith():
     case.load_table(0, random_map(rng, codes=[1, 2, 3, 4, 13]))
     case.load_table(1, random_map(rng, codes=list(range(1, 14))))
     case.load_table(2, block_map(rng))
+    case.load_table(3, uniform_map(1, 2048))
     case.barrier()
     case.mode(gap=10, gap_max=2)
     settings = [
@@ -1001,6 +1118,8 @@ def case_arith():
         (0x0, 0x0404, 0x00000400, 5),
         (0x6, 0x0808, 0x04000C00, 262143),
         (0x7, 0x0002, 0x00000400, 0),
+        (0x7, 0x0000, 0x02AA0555, None),
+        (0x5, 0x0200, 0x0D550AAA, None),
     ]
     for number, (ctrl, step, pilot, init) in enumerate(settings):
         case.set_reg(fm.REG_CTRL, ctrl)
@@ -1020,6 +1139,84 @@ def case_arith():
         case.symbol(False, table, explicit=512, sigma=sigma, pilot_rate=0.03)
         case.symbol(False, table, explicit=200 if number == 0 else 0, sigma=sigma)
         case.idle()
+
+    # errors of -512 on both axes put E just past its ceiling, on BPSK carriers and
+    # on pilots, which share the reference 1024 here
+    for register, value in ((fm.REG_CTRL, 0x4), (fm.REG_STEP, 0x0000), (fm.REG_PILOT, 0x400),
+                            (fm.REG_INIT_VAR, 0x100), (fm.REG_INIT_SCALE, 0x9FF)):
+        case.set_reg(register, value)
+    case.write(fm.REG_CMD, 1)
+    case.barrier()
+    case.poll(fm.REG_CMD, 0, 1)
+    case.barrier()
+    case.symbol(True, 0, explicit=1, select=(3, 2), select_at=0, mode=SEL_SAME)
+    errors = [(-512, -512), (-512, -511), (-511, -512), (-512, 0), (0, -512), (512, 512),
+              (511, -512), (-400, -300)]
+    for number in range(16):
+        bins = []
+        for lane in range(fm.LANES):
+            error_r, error_i = errors[(number + lane) % len(errors)]
+            bins.append((1024 - error_r, -error_i))
+        pilots = 3 if number >= len(errors) else 0
+        case.beat(bins, fm.LANES * number, number == 0, pilots=pilots)
+    case.run(1024 - 16, 32)
+
+    # the next symbol near the decision boundary, where the LLRs show the variance
+    for number in range(16):
+        bins = []
+        for lane in range(fm.LANES):
+            offset = 30 + 25 * (fm.LANES * number + lane)
+            bins.append((offset if number % 2 else -offset, 0))
+        case.beat(bins, fm.LANES * number, number == 0)
+    case.run(1024 - 16, 32)
+
+    # reciprocals just above or just below an integer, the hard cases of the
+    # division, read back through LLRs that change when f moves by one
+    hard = []
+    for variance in range(1, 262144):
+        scale = fm.llr_scale(variance)
+        divisor = variance << (scale >> 8)
+        remainder = ((1 << 25) - 1) % divisor
+        if 256 * remainder < divisor or 256 * (divisor - remainder) < divisor:
+            hard.append(variance)
+    squares = {}
+    for first in range(512):
+        for second in range(first + 1):
+            squares.setdefault(first * first + second * second, (first, second))
+    targets = [variance for variance in hard if variance in squares][:512]
+    case.idle()
+    case.load_table(1, uniform_map(12, 2048))
+    case.barrier()
+    case.symbol(True, 0, explicit=1, select=(3, 1), select_at=0, mode=SEL_SAME)
+    for number in range(1024):
+        bins = []
+        for lane in range(fm.LANES):
+            if number // 2 < len(targets):
+                error_r, error_i = squares[targets[number // 2]]
+            else:
+                error_r, error_i = rng.randrange(512), rng.randrange(512)
+            bins.append((1024 - error_r, error_i))
+        case.beat(bins, fm.LANES * number, number == 0)
+    case.idle()
+    case.set_reg(fm.REG_CTRL, 0x0)
+    case.barrier()
+    case.symbol(True, 0, explicit=1, select=(1, 1), select_at=0, mode=SEL_SAME)
+    for number in range(1024):
+        bins = []
+        for lane in range(fm.LANES):
+            scale = case.core.states[fm.LANES * number + lane][3]
+            other = scale + (1 if number % 2 else -1)
+            best, most = (0, 0), -1
+            for _ in range(48):
+                point = (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                now = fm.demap_dimension(point[0], 6, scale) + fm.demap_dimension(point[1], 6, scale)
+                moved = (fm.demap_dimension(point[0], 6, other)
+                         + fm.demap_dimension(point[1], 6, other))
+                changed = sum(a != b for a, b in zip(now, moved))
+                if changed > most:
+                    best, most = point, changed
+            bins.append(best)
+        case.beat(bins, fm.LANES * number, number == 0)
     case.finish()
     return case
 
