@@ -166,7 +166,9 @@ AXI read and write in the same cycle              independent; a read of a regis
 table write to the table in use                   refused with SLVERR. A table is in use when it is the
                                                   table of the last symbol that started (``CUR_TABLE``
                                                   with ``CUR_VALID``; header symbols use ``HDR_TABLE``),
-                                                  or the table of a pending select
+                                                  the table of a pending select, or the table of an
+                                                  earlier symbol whose beat still waits in stage 1 for
+                                                  its table read
 table write to a table selected in the same       the write is checked before the select is captured, so
 cycle                                             it is accepted; the select then sees the written word
 table write to the table a symbol start applies   checked against the table in use before that beat; if
