@@ -77,7 +77,7 @@ First review
        bypassed in test mode; the core copies a table write into its own
        registers before it drives the SRAM; minimum lengths count the
        synchronizer.
-     - ``test=resets`` (each reset alone in mid-traffic, both together, at
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` (each reset alone in mid-traffic, both together, at
        minimum length, in each cycle of a table write and a register
        transfer, access in the first cycle after each reset)
    * - R8

@@ -17,5 +17,5 @@ foreach net [[ord::get_db_block] getNets] {
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set margin 40
-save_image -resolution 3 -area [list -$margin -$margin \
+save_image -resolution 4 -area [list -$margin -$margin \
     [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]] $::env(PICTURE)
