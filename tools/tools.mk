@@ -57,3 +57,16 @@ xcheck:
 	$(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top hussar_feq_xcheck_tb --timescale 1ns/1ps > $(XCHECK_DIR)/run.log 2>&1; \
 	    status=$$?; tail -3 $(XCHECK_DIR)/run.log; \
 	    [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log
+
+# The routed netlist against the RTL, in a folder of its own with the same job
+EQUIV_FINAL_DIR = $(BUILD_DIR)/eqcheck_final
+
+.PHONY: equivalence-final
+equivalence-final: signoff-layout
+	test -f $(RESULTS)/6_final.odb || { echo "no routed database $(RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(EQUIV_FINAL_DIR)/inputs
+	EQUIV_NETLIST=$(EQUIV_FINAL_DIR)/inputs/netlist.v $(call run_script,export_final,6_export_final)
+	rm -rf $(EQUIV_FINAL_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/lanes2/stages $(EQUIV_FINAL_DIR)/inputs/stages
+	$(call equivalence_reference,$(EQUIV_FINAL_DIR)/inputs/reference.v,$(RTL_FILES))
+	$(call equivalence_check,$(EQUIV_FINAL_DIR))
