@@ -25,3 +25,6 @@ CI_STEPS := model-check function xcheck place check-floorplan early equivalence 
 ci:
 	@for step in $(CI_STEPS); do echo "== make $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# the routed netlist is also proved equal to the RTL before sign-off runs
+signoff: equivalence-final
