@@ -94,3 +94,9 @@ says = "XCHECK FAIL"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of both responses is always 0"
+
+[[fault]]
+patch = "tests/faults/second_row_r0.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "is R0, not MX"
