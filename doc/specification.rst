@@ -530,10 +530,13 @@ south band                  720 um: ingress under the bin pins, demappers, the p
 ==========================  ===========================================================
 
 Each row of three macros is 1,985.6 um wide, so the 753 um left over splits
-into the four equal vertical channels. Every macro has a halo of 20 um. The
-inner channels get a soft blockage 40 um deep at their mouth on the lane
-channel's side, where global routing first overflowed (run table, *Channel
-mouths*).
+into the four equal vertical channels. Every macro has a halo of 20 um. Each
+inner channel gets a soft blockage at its mouth on the lane channel's side,
+40 um into the lane channel and 40 um back into the channel, and the
+blockages also cover the lane channel over the macro corners, 40 um past
+each macro's edge. Global placement keeps out of them, while legalization
+and repair may still use them. They took global routing from 39 tracks of
+overflow to none (run table, *Channel mouths* and *Detailed routing*).
 
 Pins
 ~~~~
@@ -629,7 +632,9 @@ scan shift     ``shift``       ``scan_en = 1``,              ``clk`` and ``cfg_c
 
 Every flop is a scan flop, swapped after the floorplan and stitched by
 placement into eight chains, seven on ``clk`` and one on ``cfg_clk``. No chain
-crosses clocks or ends on a synchronizer's first stage. Clock gates are the
+crosses clocks or ends on a synchronizer's first stage. Every scan port gets a
+port buffer beside its pin when the chains are stitched, as every other port
+has one. Clock gates are the
 kit's integrated clock gate with test enable (``sg13g2_slgcp_1``) behind
 ``feq_clock_gate``; ``scan_en`` drives their test enable.
 
