@@ -388,3 +388,18 @@ a symbol start in the same cycle depend on the cycle in which the
 configuration side checks the write, which is not visible at the ports. They
 are not aimed at. The write buffer's fill is not visible at the ports either,
 so the testbench only provides the traffic for the RTL's own assertion.
+
+The carrier store's assertions are enabled by the synchronized core reset
+alone. From a start state of all ones that reset is released before the first
+reset has reached the registers, so the assertions fire in the first cycles of
+a run that starts so. Sign-off's netlist simulations, which start from random
+and all-ones states, carry no assertions, and every run here starts from
+zeros, so no result depends on it; the assertions are not trusted before the
+first reset.
+
+The two mutants of the default draw that survive are listed here because no
+legal input shows them: a stage-1 valid that loses its reset (the first edge
+inside any core reset clears it, since ``advance`` is high and ``bin_ready``
+low throughout the reset) and ``s_axi_wvalid`` stuck at 1 in the write
+accept (it only shows if the master lowers ``s_axi_wvalid`` before its
+handshake, which AXI forbids).
