@@ -23,6 +23,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
+# The outline was frozen at RTL freeze, as sized from 644,447.7 um2 of cells
+# (every flop at its scan twin's area), grown by 20% and placed with the
+# macros at 45%. The sizing script still reports the utilization of the netlist.
+export DIE_AREA = 0 0 2759.040 1735.020
+export CORE_AREA = 10.080 11.340 2748.960 1723.680
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_core.tcl
 export CORE_TARGET_UTILIZATION = 45
 export CORE_GROWTH_PERCENT = 20
@@ -60,6 +65,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+# Placement estimates read the clk tree about 0.15 ns longer than extraction
+# does after routing, so the stage count is set from the routed clock report:
+# cfg_clk arrived 1.265 ns (slow) and 0.560 ns (fast) before clk, and a stage
+# adds 0.124 and 0.052 ns.
+export CFG_CLK_DELAY_CELL = sg13g2_buf_4
+export CFG_CLK_DELAY_STAGES = 10
 export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100

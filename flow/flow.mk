@@ -158,7 +158,11 @@ clean-flow:
 # sign-off run needs about 31 GB at this size, so it takes four cores.
 SIGNOFF_JOBS ?= 4
 
+# SIGNOFF_FLAGS=--record renews the figures of runs/signoff.csv after a
+# change that moves them.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-layout xcheck check-floorplan
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report views final-picture
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

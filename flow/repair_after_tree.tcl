@@ -1,3 +1,53 @@
+# mean clock arrival at the registers of a clock, memories left out
+proc register_arrival {clock} {
+    set block [ord::get_db_block]
+    set late 0.0
+    set early 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        incr count
+    }
+    if {!$count} { error "$clock reaches no register" }
+    list [expr {$late / $count}] [expr {$early / $count}]
+}
+
+# cfg_clk delay chain
+# The chip top holds the clk and cfg_clk pins together and both clocks are
+# timed as one, so the far shorter cfg_clk tree is delayed at its root by a
+# chain of buffers, as many as the settings give, to meet the clk tree.
+set block [ord::get_db_block]
+set root_net [[$block findBTerm cfg_clk] getNet]
+set root_load [lindex [$root_net getITerms] 0]
+lassign [[$root_load getInst] getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+lassign [register_arrival clk] clk_late clk_early
+lassign [register_arrival cfg_clk] tree_late tree_early
+set chain {}
+for {set index 0} {$index < $::env(CFG_CLK_DELAY_STAGES)} {incr index} {
+    set buffer [insert_buffer -net [$root_net getName] -buffer_cell $::env(CFG_CLK_DELAY_CELL) \
+        -location $location -buffer_name cfg_clk_delay_$index -net_name cfg_clk_delayed_$index]
+    lappend chain [get_full_name $buffer]
+}
+if {[llength $chain]} { set_dont_touch [get_cells $chain] }
+estimate_parasitics -placement
+lassign [register_arrival cfg_clk] chain_late chain_early
+
+set report [open $::env(REPORTS_DIR)/4_clock_balance.txt w]
+puts $report "mean register arrival in ns, slow corner late and fast corner early, estimated from placement"
+puts $report [format "clk                %6.3f  %6.3f" $clk_late $clk_early]
+puts $report [format "cfg_clk, tree      %6.3f  %6.3f" $tree_late $tree_early]
+puts $report [format "cfg_clk, chain     %6.3f  %6.3f" $chain_late $chain_early]
+puts $report "chain of [llength $chain] stages at [$root_net getName]"
+close $report
+puts [format "clock balance: %d stages on cfg_clk, gap to clk %.3f ns late and %.3f ns early" \
+    [llength $chain] [expr {$clk_late - $chain_late}] [expr {$clk_early - $chain_early}]]
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before the repair that the tree step skipped.
 set ::clock_tree_built 1

@@ -40,24 +40,29 @@ set space_y [expr {ceil($::env(CORE_DIE_SPACE) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $space_x}]
 set die_height [expr {$core_height + 2 * $space_y}]
 
+set sized_width $core_width
+set sized_height $core_height
 if {![info exists ::env(CORE_AREA)] || $::env(CORE_AREA) eq ""} {
     set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
     set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $space_x $space_y \
         [expr {$space_x + $core_width}] [expr {$space_y + $core_height}]]
+    set outline "sized"
 } else {
     lassign $::env(CORE_AREA) x0 y0 x1 y1
     set core_width [expr {$x1 - $x0}]
     set core_height [expr {$y1 - $y0}]
+    set outline "frozen"
 }
 
 set report [open $::env(REPORTS_DIR)/2_core_size.txt w]
 puts $report [format "cell area with scan flops  %12.1f um2" $cell_area]
 puts $report [format "grown by %s%%               %12.1f um2" $::env(CORE_GROWTH_PERCENT) $grown_area]
 puts $report [format "macro area                 %12.1f um2" $macro_area]
-puts $report [format "core                       %8.2f x %.2f um" $core_width $core_height]
+puts $report [format "core sized from netlist    %8.2f x %.2f um" $sized_width $sized_height]
+puts $report [format "core, %-6s               %8.2f x %.2f um" $outline $core_width $core_height]
 puts $report [format "utilization now            %12.1f %%" \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "utilization grown          %12.1f %%" \
     [expr {100 * ($grown_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
-puts "core $::env(CORE_AREA) in die $::env(DIE_AREA)"
+puts "core $::env(CORE_AREA) in die $::env(DIE_AREA), $outline"
