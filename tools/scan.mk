@@ -47,6 +47,8 @@ CORNERS_LIBERTY_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 CORNERS_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+CORNERS_LIBERTY_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
 # $(call layout_session,SCRIPT,CORNER,DATABASE,LOG,SETTINGS): one corner in
 # a session of its own, since a session with both mixes their clock latency
@@ -82,6 +84,8 @@ views:
 	$(call layout_session,views,slow,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_slow.log,\
 	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR) VIEW_COMMON=1)
 	$(call layout_session,views,fast,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_fast.log,\
+	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR))
+	$(call layout_session,views,typ,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_typ.log,\
 	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR))
 	if [ -f $(VIEWS_GDS) ] && [ ! $(VIEWS_GDS) -ot $(VIEWS_DB) ]; then \
 	    cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds; \
