@@ -3,13 +3,13 @@ Hussar-FEQ integration
 
 ``hussar_feq`` is a flat hard macro on IHP SG13G2, 2,759.04 by 1,735.02 um,
 with its origin at the lower left corner. It contains six SRAM macros and
-47,745 standard cells, the clock tree and repair included. Both wide
+47,284 standard cells, the clock tree and repair included. Both wide
 interfaces sit on the south edge, below the packer, and every other port
 sits on the west edge. Signals are routed on Metal1 to Metal5, the supply
 grid ends in TopMetal1 straps that are the block's supply pins, and
 TopMetal2 is left to the chip.
 
-Every figure below comes from run 10 of the run table, from its final
+Every figure below comes from run 11 of the run table, from its final
 database (``6_final.odb``) or its stitching report (``3_scan_chains.txt``),
 and the views are written from the same database. The pin positions agree
 with the placed DEF (``3_place.def``). The memories' Liberty views are the
@@ -39,10 +39,13 @@ File                        Contents
                             memories ``slow_1p08V_125C``)
 ``hussar_feq_fast.lib``     timing model at the fast corner (cells ``fast_1p32V_m40C``,
                             memories ``fast_1p32V_m55C``)
+``hussar_feq_typ.lib``      timing model at the typical corner (cells ``typ_1p20V_25C``,
+                            memories ``typ_1p20V_25C``)
 ``hussar_feq.v``            netlist without the cells that have no signal pins, such as
                             fill cells
 ``hussar_feq_slow.spef``,   extracted parasitics, one file per corner
-``hussar_feq_fast.spef``
+``hussar_feq_fast.spef``,
+``hussar_feq_typ.spef``
 ``hussar_feq.sdc``          functional constraints as the timer resolved them, with the
                             reference pins of the port budgets
 ``hussar_feq_pins.csv``     every pin with direction, edge, layer and centre, sorted along
@@ -51,7 +54,7 @@ File                        Contents
 ==========================  =================================================================
 
 The models are of the functional mode, with ``scan_en`` and ``test_mode``
-held low. The kit has one set of extraction rules, so both SPEF files carry
+held low. The kit has one set of extraction rules, so the three SPEF files carry
 the same parasitics.
 
 Outline and pins
@@ -111,25 +114,21 @@ in ns.
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  4,586  1.748  1.840  1.950  0.202  1.660  2.047
-slow    ``clk``      memories   6      0.554  0.801  1.112  0.559  0.526  1.168
-slow    ``cfg_clk``  registers  164    0.552  0.575  0.585  0.033  0.524  0.615
-fast    ``clk``      registers  4,586  0.792  0.823  0.861  0.070  0.752  0.904
-fast    ``clk``      memories   6      0.251  0.370  0.524  0.273  0.238  0.550
-fast    ``cfg_clk``  registers  164    0.258  0.263  0.266  0.007  0.245  0.279
+slow    ``clk``      registers  4,586  1.730  1.835  1.947  0.216  1.644  2.044
+slow    ``clk``      memories   6      0.545  0.795  1.103  0.559  0.517  1.159
+slow    ``cfg_clk``  registers  164    1.802  1.822  1.830  0.028  1.712  1.922
+fast    ``clk``      registers  4,586  0.781  0.820  0.859  0.078  0.742  0.902
+fast    ``clk``      memories   6      0.246  0.365  0.517  0.271  0.233  0.543
+fast    ``cfg_clk``  registers  164    0.785  0.789  0.792  0.006  0.746  0.831
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
 The chip balances its own registers against the block's at the block's pins,
 so a clock pin leads the chip's registers of that clock by the block's mean
-insertion delay. The ``cfg_clk`` tree is 1.27 ns shorter than the ``clk``
-tree at the slow corner and 0.56 ns shorter at the fast corner. That is more
-than the 0.3 ns allowed between the pins, so the chip can balance only one
-of the two clocks exactly. With ``clk`` balanced and the pins held together,
-the block's ``cfg_clk`` registers are clocked up to 1.27 ns before chip
-registers that are aligned with ``clk``. The chip's timing with the models
-shows this in full. AXI inputs into the block lose that time from their
-9.0 ns budget, and AXI outputs reach such chip registers early by the same
-amount, which the chip must cover as hold.
+insertion delay. The ``cfg_clk`` tree starts with a chain of ten buffers at
+its root, which delays it to meet the ``clk`` tree: their mean register
+arrivals differ by 0.013 ns at the slow corner and 0.031 ns at the fast
+corner. With both pins held within the 0.3 ns above, the chip can therefore
+balance both clocks against the same registers of its own.
 
 Resets
 ------
@@ -182,10 +181,11 @@ stitched netlist, which starts from unknown register states and takes about
 a second. It passes on ``3_place.v`` and on ``6_final.v`` of the run. The scan
 inputs have an input budget of 4.0 ns and the outputs an output budget of
 4.5 ns, each on its own chain's clock. A chip that joins chain 7 with a
-chain on ``clk`` must time that link itself. A link from ``scan_out[7]``
-into a ``clk`` chain needs a lockup latch or hold repair, because the
-block's ``cfg_clk`` registers are clocked about 1.27 ns before its ``clk``
-registers at the slow corner.
+chain on ``clk`` must time that link itself. The two trees' mean arrivals lie within
+0.031 ns of each other, but the spread of the ``clk`` registers (0.216 ns at
+the slow corner) and the pin skew allowed between the clocks remain, so a
+link from ``scan_out[7]`` into a ``clk`` chain needs a lockup latch or its
+own hold check at the chip.
 
 Power
 -----
@@ -213,7 +213,7 @@ The budgets are those of *Hussar-FEQ interface*, section Ports. Each counts
 from the mean arrival of the clock at the block's registers, not from the
 clock pin, so the insertion delay above lies between the pin and the
 reference. At the slow corner, for example, a bin may reach its pin up to
-4.0 + 1.840 = 5.84 ns after the edge at the ``clk`` pin. Every minimum delay
+4.0 + 1.835 = 5.835 ns after the edge at the ``clk`` pin. Every minimum delay
 is 0, so an input must hold until the edge has reached the registers.
 
 =============================================  =====  ===========  =====================

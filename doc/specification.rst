@@ -588,6 +588,13 @@ repeats it: table writes, ``CMD.SWEEP`` and ``CMD.FLUSH``. The core copies a
 table write's address and data into its own registers before it drives the
 SRAM, so a configuration reset can never change them under the macro.
 
+Because the paths between the clocks are timed as single-cycle paths, the
+two trees are built to the same insertion delay at the registers: the
+``cfg_clk`` tree, with 164 sinks against 4,586 on ``clk``, starts with a
+chain of buffers at its root, as many as bring its mean register arrival to
+that of ``clk``. The chip then balances both pins against the same registers
+of its own, within the 0.3 ns pin skew that the integration notes allow.
+
 Resets
 ------
 

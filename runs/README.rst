@@ -35,6 +35,10 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 10   corners blocked, scan port  global route  +0.926    0         +0.100     0         --     43.9%
      buffers
 10                               routed        +0.861 s  0         +0.066 s   --        0      43.6%
+11   cfg_clk tree delayed to     tree          +0.906    0         +0.100     --        --     43.6%
+     meet clk, outline fixed
+11                               global route  +0.682    0         +0.100     1         --     43.7%
+11                               routed        +0.685 s  0         +0.050 s   --        0      43.4%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -69,6 +73,9 @@ Record                                      Decision
 *Early sign-off of the placed layout*       port entries that the sign-off configuration needs
 *Detailed routing*                          mouth blockages into the channels and over the macros'
                                             corners, port buffers on the scan ports (runs 9, 10)
-*Sign-off of the routed layout*             the whole sign-off on run 10, two open items of the
-                                            configuration
+*Sign-off of the routed layout*             the whole sign-off on run 10 (two open items of the
+                                            configuration) and on run 11 (``SIGNOFF PASS``), and
+                                            the rebuild of the layout and views (run 11)
+*Balance of the two clock trees*            a chain of ten buffers at the ``cfg_clk`` root (runs
+                                            10, 11)
 ==========================================  =========================================================

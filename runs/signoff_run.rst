@@ -58,3 +58,97 @@ the slow corner, fed over the whole length of every TopMetal1 strap at
 reconciled. Both lie far below the limit. The memories are black boxes to
 both decks, as the kit's macros are, and the kit's density rules were not
 run, as the configuration does not ask for them.
+
+Run 11
+------
+
+Run 11 has the ``cfg_clk`` tree delayed to meet ``clk`` (record *Balance of
+the two clock trees*) and the outline fixed in the flow's settings at the
+size of RTL freeze, and the configuration holds the two entries that run 10
+lacked. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt the level from the
+netlist to GDS, proved the routed netlist equal to the RTL, ran the
+project's own checks (four-state reset simulation, floorplan and settings
+check, scan shift through all eight chains of ``6_final.v``, clock report,
+views, picture) and then the whole sign-off with ``-j 4``, which took 38
+minutes:
+
+::
+
+    PASS  bench        16 of 16 items passed, 135 s
+    PASS  slack        42 of 42 items passed, 264 s
+    PASS  ir           2 of 2 items passed, 1126 s
+    PASS  lvs          11 of 11 items passed, 1380 s
+    PASS  gatesim      24 of 24 items passed, 2111 s
+    PASS  mutants      2 of 2 items passed, 2201 s
+    PASS  drc          3 of 3 items passed, 2236 s
+            note: density was not checked
+    PASS  faults       2 of 2 items passed, 18 s
+    figures: bench_words_per_100_cycles=100 bench_llr_latency_max=13 ...
+    power_mw=84.432 period_ns=10 setup_slack_ns=0.68545 hold_slack_ns=0.050484
+    SIGNOFF PASS hussar_feq: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every check that applies passed; the four that did not apply have nothing
+listed to judge (no frozen start database, no committed views, no hardened
+block inside, and ``record`` because this run wrote the figures of
+``runs/signoff.csv`` rather than comparing them).
+
+=========================  ===================  ========================
+Figure                     Result               Limit
+=========================  ===================  ========================
+setup slack, slow corner   +0.685 ns            0
+hold slack, fast corner    +0.050 ns            0
+hold slack, slow, typical  +0.245, +0.123 ns    0
+shift setup, slow corner   +26.6 ns             0
+port skew, ``clk``         0.086 ns (slow)      0.5 ns
+port skew, ``cfg_clk``     0.017 ns (slow)      0.6 ns
+DRC markers                0 (862 rules)        0, no waiver
+LVS                        clean, 238,830       clean
+                           instances
+router violations          0                    0
+antenna violations         0                    0
+utilization                43.4%                45% at the start
+power, workload            84.4 mW              --
+IR drop, VDD               0.042% (0.51 mV)     3%
+IR drop, VSS               0.055% (0.66 mV)     3%
+LLR words per 100 cycles   100                  at least 100
+LLR latency                13 cycles            at most 14
+line, branch coverage      850/850, 361/362     90%
+=========================  ===================  ========================
+
+The worst setup path runs from ``hdr_symbols[5]`` to
+``u_ingress.symbol_last``, against the header's input budget of 5.5 ns, and
+the worst hold path from ``bin_i[12]`` into the ingress skid register, both
+at input ports of ``clk``. Utilization is sign-off's cell area (700,003 um2)
+and the macros' area (1,336,150 um2) over the core (4,689,894 um2).
+
+The notes of the run that say what a check left out: the sign-off's own RTL
+comparison rests 533 of its 15,874 compare points, all in the demapper's
+distance registers, on 20,000 random cycles rather than a proof, and the
+equivalence check of the routed netlist, which ``make signoff`` runs before
+sign-off, is a full proof of the whole netlist with ``scan_en`` held at 0.
+Both leave the scan outputs uncompared, which the scan shift simulation
+covers. The DRC deck did not run the kit's density rules, which the
+configuration does not ask for, and the memories are black boxes to DRC and
+LVS. Mutation testing left the two survivors listed in *Hussar-FEQ
+verification*.
+
+Rebuild of the layout and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make finish`` and ``make views`` were run a second time from the same
+checkout into a second, empty build folder, at the same thread count of
+eight. The synthesized netlist, the final DEF, the final netlist, the LEF,
+the three Liberty views, the SDC and the pin order file came out byte for
+byte equal to those of the run; the two GDS files differ only in the
+date stamps of their library and structure headers (one and 274 records)
+and in nothing else. The views were not committed, since ``make views``
+rebuilds them; their checksums from run 11, for comparison at the chip:
+
+::
+
+    dee8dfc5d50839de79bfb5c7898ba1eef81dcdd4032cbf4f3f2a8a9361dd5433  hussar_feq.lef
+    66aeeb052002728a3a19f43b738b6f08cb6757092bcb089e0d1efb356b661f40  hussar_feq_slow.lib
+    edd23170e8b4f28a5b705867e64c7378e185fa2a944a5c920d53ed7a29613689  hussar_feq_typ.lib
+    685b17c4ea72eff14450abcc5bd6fa75e1da7cf40b10ca8e8aa368bb91a29fb1  hussar_feq_fast.lib
+    fb80efae81520abbf8839be2bfacaa8390be949ef619710ab010020e1aad4a9e  hussar_feq_pins.csv
+    aa36130b852175df5c863c1b989318599866df6ae438faa12a7a4062d1464dea  hussar_feq.v

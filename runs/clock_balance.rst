@@ -1,0 +1,55 @@
+Balance of the two clock trees
+==============================
+
+Run 10 built the ``cfg_clk`` tree for its 164 registers alone, so that it
+reached them 1.265 ns before the ``clk`` tree reached its 4,586 registers at
+the slow corner, and 0.560 ns before at the fast corner (``make
+clock-report`` on the routed database of run 10: mean register arrivals of
+1.840 and 0.575 ns slow, 0.823 and 0.263 ns fast). The two clocks are timed
+as one, with single-cycle paths between them, so the difference was spent
+from every path between the domains and had to be balanced at the chip,
+which the pin skew allowed by the integration notes (0.3 ns) could not do.
+
+Run 11 delays the ``cfg_clk`` tree at its root with a chain of
+``sg13g2_buf_4``, inserted in the hook that follows the tree
+(``flow/repair_after_tree.tcl``) before timing repair, and marked
+``dont_touch``. The number of stages is a setting (``CFG_CLK_DELAY_STAGES``
+in ``flow/config.mk``), taken from the routed gap of run 10 and the delay of
+one stage: 1.265 / 0.124 = 10.2 at the slow corner, 0.560 / 0.052 = 10.8 at
+the fast corner, so ten stages. The hook writes the estimate of the result
+into ``4_clock_balance.txt``:
+
+::
+
+    mean register arrival in ns, slow corner late and fast corner early, estimated from placement
+    clk                 2.097   0.926
+    cfg_clk, tree       0.655   0.307
+    cfg_clk, chain      1.931   0.795
+    chain of 10 stages at cfg_clk
+
+The placement estimate reads the ``clk`` tree about 0.15 ns longer than
+extraction does after routing, so the estimated gap of 0.166 ns is not the
+routed one. The clock report of run 11, on the routed database with
+extracted parasitics:
+
+=======  ===========  =====  ==========  =====
+Corner   Clock        Sinks  Mean (ns)   Skew
+=======  ===========  =====  ==========  =====
+slow     ``clk``      4,586  1.835       0.216
+slow     ``cfg_clk``  164    1.822       0.028
+fast     ``clk``      4,586  0.820       0.078
+fast     ``cfg_clk``  164    0.789       0.006
+=======  ===========  =====  ==========  =====
+
+The means now differ by 0.013 ns (slow) and 0.031 ns (fast). Sign-off's
+slack and electrical groups on run 11 (``--only slack,electrical``) passed
+with setup +0.685 ns (slow, ``hdr_symbols[5]`` into the ingress) and hold
++0.050 ns (fast, ``bin_i[12]`` into the ingress skid), against +0.861 and
++0.066 ns in run 10. Both worst paths start at input ports of the ``clk``
+domain, not between the clocks. The repair after the tree added 459 hold
+buffers.
+
+Decision: keep the chain of ten stages. The stage count is fixed, not
+computed by the hook, so that a run repeats exactly; a change of the tree
+that moves the routed gap by more than half a stage (0.06 ns) calls for a
+new count from the clock report.
