@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
 .PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
-    picture final-picture clean-flow signoff
+    picture final-picture clean-flow signoff utilization
 
 # synthesis, at the planned two lanes for the flow and at one lane for the count
 synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
@@ -162,7 +162,12 @@ SIGNOFF_JOBS ?= 4
 # change that moves them.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-layout xcheck check-floorplan
+# utilization and cell density of the final layout
+utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
+	$(call run_script,utilization,6_utilization)
+	cat $(REPORTS)/6_utilization.txt
+
+signoff: signoff-layout xcheck check-floorplan utilization
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report views final-picture
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

@@ -120,6 +120,9 @@ The worst setup path runs from ``hdr_symbols[5]`` to
 the worst hold path from ``bin_i[12]`` into the ingress skid register, both
 at input ports of ``clk``. Utilization is sign-off's cell area (700,003 um2)
 and the macros' area (1,336,150 um2) over the core (4,689,894 um2).
+``make utilization``, the project's script on the final database, reads the
+same cell area from 47,284 cells, fill cells left out, and gives 43.4% and
+a standard-cell density of 20.9% outside the macros.
 
 The notes of the run that say what a check left out: the sign-off's own RTL
 comparison rests 533 of its 15,874 compare points, all in the demapper's
