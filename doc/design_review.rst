@@ -152,8 +152,11 @@ Second review
      - serious
      - The integration notes give a maximum skew between the two pins that
        the top must hold in every corner, and the block's SDC adds it to the
-       uncertainty of every path between the clocks.
-     - sign-off ``slack`` with the inter-clock uncertainty in the SDC
+       uncertainty of every path between the clocks. The ``cfg_clk`` tree is
+       delayed at its root to the insertion delay of the ``clk`` tree, so
+       that the top can balance both pins against the same registers.
+     - sign-off ``slack`` with the inter-clock uncertainty in the SDC; the
+       clock report of run 11 (mean arrivals 1.835 and 1.822 ns, slow)
    * - S4
      - A software sweep requested with a partly filled word waited for that
        word to leave, which needed beats that ``bin_ready`` held back.
