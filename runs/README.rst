@@ -35,8 +35,9 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 10   corners blocked, scan port  global route  +0.926    0         +0.100     0         --     43.9%
      buffers
 10                               routed        +0.861 s  0         +0.066 s   --        0      43.6%
-11   cfg_clk tree delayed to     tree          +0.906    0         +0.100     --        --     43.6%
+11   cfg_clk tree delayed to     placement     +0.745    0         -0.514     --        --     42.9%
      meet clk, outline fixed
+11                               tree          +0.906    0         +0.100     --        --     43.6%
 11                               global route  +0.682    0         +0.100     1         --     43.7%
 11                               routed        +0.685 s  0         +0.050 s   --        0      43.4%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
