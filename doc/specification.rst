@@ -501,6 +501,12 @@ total                     41,000
 The hold repair into the SRAM inputs (about 320 delay cells) and scan are not
 in the budget; the floorplan's margin covers them.
 
+The lane pipeline carries the full 12-bit carrier number from stage 4 to the
+write-back, although its bit 0 is the lane's number and constant within a
+lane. Synthesis keeps registers as written, so nine flops per lane hold that
+constant bit. They cost about 0.05% of the cells and were left in at RTL
+freeze.
+
 Floorplan
 ---------
 
