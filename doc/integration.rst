@@ -206,6 +206,19 @@ so on to 1,650 um, and ``VSS`` straps at y = 150, 350 and so on to 1,550 um.
 The drop along TopMetal1 and below is the block's share of the 3% budget per
 rail, and the chip's drop up to those crossings is the chip's share.
 
+Fill and density
+----------------
+
+The block has fill cells in its rows but no Activ, GatPoly or metal fill,
+and its GDS does not meet the kit's minimum densities on its own: on the
+final GDS of run 11 Activ reads 30.3% (35% needed), Metal1 22.6%, Metal2 to
+Metal5 11.2 to 16.3% (35% needed) and TopMetal1 11.5% (25% needed); no layer
+exceeds a maximum. The chip's fill step must therefore fill the block's
+area on every layer up to TopMetal1, and the chip's timing must be run with
+that fill extracted. The block's timing views do not include fill
+capacitance. The LEF's obstructions cover the whole outline on Metal1 to
+TopMetal1 for routing only; they are not a fill keep-out.
+
 Port budgets
 ------------
 

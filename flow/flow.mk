@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
 .PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
-    picture final-picture clean-flow signoff utilization
+    picture final-picture clean-flow signoff utilization density
 
 # synthesis, at the planned two lanes for the flow and at one lane for the count
 synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
@@ -161,6 +161,19 @@ SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record renews the figures of runs/signoff.csv after a
 # change that moves them.
 SIGNOFF_FLAGS ?=
+
+# The kit's density rules on the final GDS, which has no fill of its own.
+# They fail on the block alone; the figures are for the chip's fill step.
+DENSITY_DIR := $(BUILD_DIR)/density
+PYTHON_EXE ?= python3
+density: $(RESULTS)/6_final.gds
+	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	status=0; $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	    --path=$< --topcell=$(TOP) --density_only --density_thr=4 --run_dir=$(DENSITY_DIR) \
+	    > $(DENSITY_DIR)/run.log 2>&1 || status=$$?; \
+	grep -h 'Density % =' $(DENSITY_DIR)/*density.log | sed 's/^.* : //' | tee $(DENSITY_DIR)/summary.txt; \
+	test -s $(DENSITY_DIR)/summary.txt || { tail -20 $(DENSITY_DIR)/run.log; exit 1; }; \
+	echo "density: the deck exited with $$status"; exit $$status
 
 # utilization and cell density of the final layout
 utilization: $(RESULTS)/6_final.odb flow/utilization.tcl

@@ -79,4 +79,6 @@ Record                                      Decision
                                             the rebuild of the layout and views (run 11)
 *Balance of the two clock trees*            a chain of ten buffers at the ``cfg_clk`` root (runs
                                             10, 11)
+*Density of the unfilled block*             fill left to the chip's fill step; the platform's metal
+                                            fill alone falls short (run 11)
 ==========================================  =========================================================
