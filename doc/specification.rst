@@ -603,6 +603,21 @@ chain of buffers at its root, as many as bring its mean register arrival to
 that of ``clk``. The chip then balances both pins against the same registers
 of its own, within the 0.3 ns pin skew that the integration notes allow.
 
+The gap between the two trees' mean register arrivals must stay within
+0.1 ns at the slow and at the fast corner. The constraints add 0.3 ns to the
+setup and hold uncertainty of every path between the clocks for the skew
+between the two pins, and that is the only margin between the domains that
+the chip can rely on. The chip balances each pin to the block's insertion
+delay of its clock, so a gap between the trees reaches the chip as skew
+between the pins and is spent from the same 0.3 ns. A third of it is given
+to the block, which leaves 0.2 ns to the chip's own trees. The paths between
+the clocks are also held after the tree to a hold margin of 0.1 ns, and a
+gap within the bound cannot move a path so repaired by more than that
+margin. Setup between the clocks has more than 1 ns to spare at the slow
+corner (run 12: 1.362 ns from ``cfg_clk`` to ``clk``), so hold sets the
+bound. The clock report of ``make signoff`` fails when either corner's gap
+is over the bound.
+
 Resets
 ------
 

@@ -47,6 +47,7 @@ proc insertion {pins} {
     set low [tcl::mathfunc::min {*}$delays]
     set high [tcl::mathfunc::max {*}$delays]
     set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set ::register_mean [expr {$mean}]
     format "%6d  %6.3f  %6.3f  %6.3f  %6.3f  %6.3f  %6.3f" [llength $pins] $low $mean $high \
         [expr {$high - $low}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
@@ -70,12 +71,36 @@ foreach clock {clk cfg_clk} {
     }
     if {![llength $flops]} { error "$clock reaches no register" }
     lappend lines [format "%-8s %-10s %s" $clock registers [insertion $flops]]
+    set mean($clock) $::register_mean
     if {[llength $macros]} {
         lappend lines [format "%-8s %-10s %s" $clock memories [insertion $macros]]
     }
 }
 
+# worst paths between the clocks
+lappend lines ""
+lappend lines "paths between the clocks, worst slack in ns"
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+    set slacks {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+        if {![llength $paths]} { error "no $delay path from $from to $to" }
+        lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    lappend lines [format "%-8s to %-8s setup %7.3f  hold %7.3f" $from $to {*}$slacks]
+}
+
+# The gap between the trees' mean register arrivals is held to the bound
+# that the specification derives from the pin skew between the clocks.
+set gap [expr {$mean(cfg_clk) - $mean(clk)}]
+set limit $::env(CLOCK_GAP_LIMIT)
+set verdict [expr {abs($gap) <= $limit ? "PASS" : "FAIL"}]
+lappend lines ""
+lappend lines [format "clock balance %s: cfg_clk minus clk %+.3f ns, bound %.3f ns, corner %s" \
+    $verdict $gap $limit $::env(CORNER)]
+
 set report [open $::env(CLOCK_REPORT) w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+if {$verdict ne "PASS"} { exit 1 }

@@ -154,6 +154,10 @@ $(BUILD_DIR)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 clean-flow:
 	rm -rf $(FLOW_WORK) $(EQUIV_DIR)
 
+# largest gap between the mean register arrivals of clk and cfg_clk, at the
+# slow and the fast corner, as the specification derives it
+CLOCK_GAP_LIMIT ?= 0.100
+
 # Every stage to GDS, the whole sign-off and the project's own checks. The
 # sign-off run needs about 31 GB at this size, so it takes four cores.
 SIGNOFF_JOBS ?= 4

@@ -53,3 +53,36 @@ Decision: keep the chain of ten stages. The stage count is fixed, not
 computed by the hook, so that a run repeats exactly; a change of the tree
 that moves the routed gap by more than half a stage (0.06 ns) calls for a
 new count from the clock report.
+
+Check of the balance
+--------------------
+
+From run 12 the clock report of ``make signoff`` also gives the worst setup
+and hold slack of the paths between the clocks in each direction, and fails
+when the mean register arrivals of the two trees differ by more than the
+0.1 ns that *Hussar-FEQ specification*, section Clocks, derives. On the
+routed database of run 12:
+
+::
+
+    paths between the clocks, worst slack in ns
+    clk      to cfg_clk  setup   6.423  hold   0.604
+    cfg_clk  to clk      setup   1.362  hold   0.966
+    clock balance PASS: cfg_clk minus clk -0.013 ns, bound 0.100 ns, corner slow
+
+    paths between the clocks, worst slack in ns
+    clk      to cfg_clk  setup   8.147  hold   0.067
+    cfg_clk  to clk      setup   6.070  hold   0.225
+    clock balance PASS: cfg_clk minus clk -0.031 ns, bound 0.100 ns, corner fast
+
+The check was seen to fail on a layout built to GDS with the chain taken
+out (``CFG_CLK_DELAY_STAGES=0``, the same checkout otherwise, in a build
+folder of its own). The slow corner stopped the report with
+
+::
+
+    cfg_clk  registers     164   0.552   0.575   0.585   0.033   0.524   0.615
+    clock balance FAIL: cfg_clk minus clk -1.265 ns, bound 0.100 ns, corner slow
+
+and ``make clock-report`` exited with an error. This is the gap of run 10,
+which had no chain.
