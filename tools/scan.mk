@@ -65,9 +65,9 @@ clock-report:
 	test -f $(CLOCK_DB) || { echo "clock report: no database $(CLOCK_DB)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)/logs
 	$(call layout_session,clock_report,slow,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_slow.log,\
-	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_slow.txt)
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_slow.txt)
 	$(call layout_session,clock_report,fast,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_fast.log,\
-	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_fast.txt)
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_fast.txt)
 	for corner in slow fast; do cat $(VIEWS_DIR)/clock_insertion_$$corner.txt; echo; done > $(VIEWS_DIR)/clock_insertion.txt
 	cat $(VIEWS_DIR)/clock_insertion.txt
 
