@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
 .PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
-    picture final-picture clean-flow signoff utilization density
+    picture final-picture units-picture clean-flow signoff utilization density
 
 # synthesis, at the planned two lanes for the flow and at one lane for the count
 synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
@@ -147,6 +147,15 @@ $(BUILD_DIR)/$(TOP)_final.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOGS)/6_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/6_picture.log; exit 1; }
 
+units-picture: $(BUILD_DIR)/$(TOP)_units.png
+
+# The script needs the KLayout program rather than its Python module, because
+# the text is drawn with Qt fonts.
+$(BUILD_DIR)/$(TOP)_units.png: $(RESULTS)/6_final.def flow/picture_units.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py -rd def_file=$< -rd picture=$@ \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    > $(LOGS)/6_units_picture.log 2>&1 || { tail -20 $(LOGS)/6_units_picture.log; exit 1; }
+
 $(BUILD_DIR)/$(TOP)_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl > $(LOGS)/3_picture.log 2>&1 \
 	    || { tail -20 $(LOGS)/3_picture.log; exit 1; }
@@ -186,5 +195,5 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 
 signoff: signoff-layout xcheck check-floorplan utilization
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) --no-print-directory clock-report views final-picture
+	$(MAKE) --no-print-directory clock-report views final-picture units-picture
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
