@@ -188,6 +188,33 @@ density: $(RESULTS)/6_final.gds
 	test -s $(DENSITY_DIR)/summary.txt || { tail -20 $(DENSITY_DIR)/run.log; exit 1; }; \
 	echo "density: the deck exited with $$status"; exit $$status
 
+# Static IR drop of the routed layout in the layout tool, from the final
+# report's own estimate to sign-off's inputs, one change at a time. The
+# workload's power of each instance is read from sign-off's power table, so
+# a sign-off run must have made it first.
+IR_DIR = $(BUILD_DIR)/ir
+IR_POWER_TABLE ?= $(BUILD_DIR)/signoff/$(TOP)/power/instances.tsv
+IR_POWER_SOURCES ?= $(CURDIR)/signoff/$(TOP).power.toml
+IR_LIBERTY_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+IR_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+.PHONY: ir-compare
+ir-compare:
+	test -f $(RESULTS)/6_final.odb || { echo "ir compare: no database $(RESULTS)/6_final.odb"; exit 1; }
+	test -f $(IR_POWER_TABLE) || { echo "ir compare: no power table $(IR_POWER_TABLE)"; exit 1; }
+	mkdir -p $(IR_DIR)
+	rm -f $(IR_DIR)/ir_compare.txt
+	env LIBERTY_CORNERS="slow {$(strip $(IR_LIBERTY_slow))} fast {$(strip $(IR_LIBERTY_fast))}" \
+	    DATABASE=$(RESULTS)/6_final.odb CONSTRAINTS=$(RESULTS)/6_final.sdc SPEF=$(RESULTS)/6_final.spef \
+	    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SUPPLY_VOLTAGE=1.2 \
+	    POWER_SOURCES=$(IR_POWER_SOURCES) POWER_TABLE=$(IR_POWER_TABLE) IR_DIR=$(IR_DIR) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(TOOL_THREADS) flow/ir_compare.tcl > $(IR_DIR)/ir_compare.log 2>&1 \
+	    || { tail -20 $(IR_DIR)/ir_compare.log; exit 1; }
+	test -s $(IR_DIR)/ir_compare.txt || { tail -20 $(IR_DIR)/ir_compare.log; exit 1; }
+	cat $(IR_DIR)/ir_compare.txt
+
 # utilization and cell density of the final layout
 utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 	$(call run_script,utilization,6_utilization)

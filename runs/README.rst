@@ -81,4 +81,9 @@ Record                                      Decision
                                             10, 11)
 *Density of the unfilled block*             fill left to the chip's fill step; the platform's metal
                                             fill alone falls short (run 11)
+*Carrier bits in the lane pipelines*        the lane carries only the bits above its number; the
+                                            netlist is unchanged (runs 11, 12)
+*The two drop estimates*                    the flow's estimate rests on vectorless power and signal
+                                            wire resistance; sign-off's inputs reproduce its figure
+                                            (run 11)
 ==========================================  =========================================================
