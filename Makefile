@@ -8,6 +8,7 @@ JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/fill.mk
 include tools/scan.mk
 
 .PHONY: ci function model-check

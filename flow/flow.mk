@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
 .PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
-    picture final-picture units-picture clean-flow signoff utilization density
+    picture final-picture units-picture clean-flow signoff utilization
 
 # synthesis, at the planned two lanes for the flow and at one lane for the count
 synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
@@ -107,7 +107,7 @@ signoff/$(TOP).power.toml: $(RESULTS)/6_final.def flow/power_sources.tcl
 power-sources: signoff/$(TOP).power.toml
 
 # the layout files that the sign-off configuration names
-signoff-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds signoff/$(TOP).power.toml
+signoff-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final_filled.gds signoff/$(TOP).power.toml
 	ls -l $^
 
 # a script of our own on the placed layout, with the flow's settings
@@ -175,18 +175,7 @@ SIGNOFF_JOBS ?= 4
 # change that moves them.
 SIGNOFF_FLAGS ?=
 
-# The kit's density rules on the final GDS, which has no fill of its own.
-# They fail on the block alone; the figures are for the chip's fill step.
-DENSITY_DIR := $(BUILD_DIR)/density
 PYTHON_EXE ?= python3
-density: $(RESULTS)/6_final.gds
-	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
-	status=0; $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
-	    --path=$< --topcell=$(TOP) --density_only --density_thr=4 --run_dir=$(DENSITY_DIR) \
-	    > $(DENSITY_DIR)/run.log 2>&1 || status=$$?; \
-	grep -h 'Density % =' $(DENSITY_DIR)/*density.log | sed 's/^.* : //' | tee $(DENSITY_DIR)/summary.txt; \
-	test -s $(DENSITY_DIR)/summary.txt || { tail -20 $(DENSITY_DIR)/run.log; exit 1; }; \
-	echo "density: the deck exited with $$status"; exit $$status
 
 # Static IR drop of the routed layout in the layout tool, from the final
 # report's own estimate to sign-off's inputs, one change at a time. The

@@ -8,10 +8,14 @@ related_clocks = [["clk", "cfg_clk"]]
 [files]
 synth = "build/flow/results/ihp-sg13g2/hussar_feq/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final_filled.gds"
 
 # The workload's activity counts from its first beat to its last word. The
 # feed points are in the included file, which the flow writes from the DEF.
+# The block's GDS carries the kit's fill, so the kit's density rules run too.
+[decks]
+density = true
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "traffic_start_ns"
