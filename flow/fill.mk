@@ -14,10 +14,10 @@ FILL_SHIFTS := 0 2.683 5.367
 # the kit's Activ, GatPoly and metal fill in the top cell of the final GDS
 $(RESULTS)/6_final_filled.gds: $(RESULTS)/6_final.gds flow/fill.py
 	rm -rf $(FILL_WORK) && mkdir -p $(FILL_WORK)
-	set -o pipefail; $(FILL_ENV) $(PYTHON_EXE) flow/fill.py run $< $@.tmp --work $(FILL_WORK) $(FILL_MACROS) \
+	set -o pipefail; $(FILL_ENV) $(PYTHON_EXE) flow/fill.py run $< $(FILL_WORK)/filled.gds --work $(FILL_WORK) $(FILL_MACROS) \
 	    --shifts $(FILL_SHIFTS) | tee $(FILL_WORK)/run.log
-	set -o pipefail; $(PYTHON_EXE) flow/fill.py check $< $@.tmp $(FILL_MACROS) | tee $(FILL_WORK)/check.log
-	mv $@.tmp $@
+	set -o pipefail; $(PYTHON_EXE) flow/fill.py check $< $(FILL_WORK)/filled.gds $(FILL_MACROS) | tee $(FILL_WORK)/check.log
+	mv $(FILL_WORK)/filled.gds $@
 
 fill: $(RESULTS)/6_final_filled.gds
 
