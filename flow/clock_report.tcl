@@ -3,6 +3,23 @@ foreach liberty $::env(LIBERTY_FILES) {
 }
 read_db $::env(DATABASE)
 
+# The flow leaves the cuts at a tenth of the kit's resistance, so the
+# technology LEF's values are put back before the extraction, as sign-off
+# does.
+set tech [ord::get_db_tech]
+set lef [open $::env(TECH_LEF)]
+set cut 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+close $lef
+
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 set_propagated_clock [all_clocks]
@@ -19,9 +36,23 @@ if {$routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file rootname $::env(CLOCK_REPORT)].spef
     write_spef $spef
+
+    # capacitance 12% up at the slow corner and down at the fast one, as
+    # sign-off takes the kit's one set of extraction rules
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $::env(CORNER)]
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+        error "clock report: $spef has no capacitance unit of 1 PF"
+    }
+    set file [open $spef w]
+    puts -nonewline $file $text
+    close $file
+    unset text
     read_spef $spef
     file delete $spef
-    set parasitics "extracted"
+    set parasitics "extracted, kit cut resistance, capacitance x$scale"
 } else {
     source $::env(SET_RC)
     estimate_parasitics -placement
