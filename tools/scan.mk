@@ -65,31 +65,37 @@ clock-report:
 	test -f $(CLOCK_DB) || { echo "clock report: no database $(CLOCK_DB)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)/logs
 	$(call layout_session,clock_report,slow,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_slow.log,\
-	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_slow.txt)
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_slow.txt)
 	$(call layout_session,clock_report,fast,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_fast.log,\
-	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_fast.txt)
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_fast.txt)
 	for corner in slow fast; do cat $(VIEWS_DIR)/clock_insertion_$$corner.txt; echo; done > $(VIEWS_DIR)/clock_insertion.txt
 	cat $(VIEWS_DIR)/clock_insertion.txt
 
 VIEWS_DB ?= $(RESULTS)/6_final.odb
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_GDS ?= $(RESULTS)/6_final_filled.gds
+VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc $(TOP)_pins.csv \
+    $(foreach corner,slow typ fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+VIEWS_SETTINGS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR)
 
+# Every view is written afresh from the signed-off database, then listed with
+# its checksum. A view that is missing or empty fails the target.
 views:
 	test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
+	test -f $(VIEWS_GDS) || { echo "views: no GDS at $(VIEWS_GDS)"; exit 1; }
+	test ! $(VIEWS_GDS) -ot $(VIEWS_DB) || { echo "views: $(VIEWS_GDS) is older than $(VIEWS_DB)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES) SHA256SUMS)
 	for sdc in func interface; do \
 	    sed '/^[[:space:]]*set_driving_cell/d' constraints/$$sdc.sdc > $(VIEWS_DIR)/constraints/$$sdc.sdc; \
 	done
 	! grep -n set_driving_cell $(VIEWS_DIR)/constraints/*.sdc
 	$(call layout_session,views,slow,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_slow.log,\
-	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR) VIEW_COMMON=1)
-	$(call layout_session,views,fast,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_fast.log,\
-	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR))
-	$(call layout_session,views,typ,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_typ.log,\
-	    CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR))
-	if [ -f $(VIEWS_GDS) ] && [ ! $(VIEWS_GDS) -ot $(VIEWS_DB) ]; then \
-	    cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds; \
-	else \
-	    echo "views: no GDS of $(VIEWS_DB) at $(VIEWS_GDS)"; exit 1; \
-	fi
-	ls -l $(VIEWS_DIR)/$(TOP)*
+	    $(VIEWS_SETTINGS) VIEW_COMMON=1 CHIP_CONSTRAINTS=$(CURDIR)/constraints/func.sdc)
+	$(call layout_session,views,fast,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_fast.log,$(VIEWS_SETTINGS))
+	$(call layout_session,views,typ,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_typ.log,$(VIEWS_SETTINGS))
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
+	for view in $(VIEWS_FILES); do \
+	    test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > SHA256SUMS
+	cat $(VIEWS_DIR)/SHA256SUMS
