@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/fill.mk
 include tools/scan.mk
+include flow/views.mk
 
 .PHONY: ci function model-check
 

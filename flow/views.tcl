@@ -8,12 +8,23 @@ foreach liberty $::env(LIBERTY_FILES) {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set top [$block getName]
+set tech [ord::get_db_tech]
 
-# The constraints are a copy without set_driving_cell, because the timing
-# model would otherwise count the board-side driver into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
-set_propagated_clock [all_clocks]
+# The flow's set_layer_rc leaves the cuts in the database at a tenth of the
+# kit's resistance, so the technology LEF's values are put back before the
+# extraction, as sign-off does.
+set lef [open $::env(TECH_LEF)]
+set cut 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+close $lef
 
 # parasitics
 set routed 0
@@ -25,22 +36,143 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $views/${top}_$corner.spef
-    read_spef $views/${top}_$corner.spef
+    set spef $views/${top}_$corner.spef
+    write_spef $spef
+
+    # The kit has one set of extraction rules. The slow and fast corners take
+    # its capacitance 12% up and down (max and min RC), as sign-off does,
+    # through the unit of the SPEF's capacitances.
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+        error "views: $spef has no capacitance unit of 1 PF"
+    }
+    set file [open $spef w]
+    puts -nonewline $file $text
+    close $file
+    unset text
+    read_spef $spef
 } else {
     puts "views: $name is not routed, so no SPEF is written and the model rests on placement estimates"
     source $::env(SET_RC)
     estimate_parasitics -placement
 }
 
+# The constraints are read after the parasitics, so that each port budget's
+# reference register is the one nearest the mean arrival with the wires. They
+# are a copy without set_driving_cell, so that no arc of the model holds the
+# board-side driver. The SPEF is read again because a load set after it is
+# timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+set_propagated_clock [all_clocks]
+if {$routed} {
+    read_spef $spef
+}
+
+# a constraint file with the files it sources in place, the helper aside
+proc inline_constraints {path} {
+    set file [open $path]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set text {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> part]} {
+            append text [inline_constraints [file join [file dirname $path] $part]]
+        } elseif {[regexp {^\s*source\s+(\S+)} $line -> helper]} {
+            if {[file tail $helper] ne "sdc.tcl"} { error "views: $path sources $helper" }
+        } else {
+            append text $line \n
+        }
+    }
+    return $text
+}
+
 # timing model of this corner alone
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
-puts "views: $views/${top}_$corner.lib from $name"
+set model $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $model.raw
+
+# The model writer leaves the on-chip variation out of the clock-to-output
+# arcs: their early and late tables come out equal, with or without
+# set_timing_derate. Every delay on those paths carries the same derate, so
+# the early tables (those with an sdf_cond) are scaled by the early derate
+# and the others by the late one.
+set derates {}
+foreach line [split [inline_constraints $::env(CONSTRAINTS)] \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind value]} {
+        dict set derates $side $kind $value
+    }
+}
+foreach side {early late} {
+    if {![dict exists $derates $side cell] || ![dict exists $derates $side net]
+            || [dict get $derates $side cell] != [dict get $derates $side net]} {
+        error "views: the $side derates of $::env(CONSTRAINTS) are not one factor for cells and nets"
+    }
+}
+set in [open $model.raw]
+set out [open $model w]
+set arc ""
+set early 0
+set scale ""
+set scaled 0
+while {[gets $in line] >= 0} {
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set arc ""
+        set early 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> arc]} {
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+        set early 1
+    } elseif {$arc in {rising_edge falling_edge combinational} && [regexp {^\s*cell_(rise|fall)\(} $line]} {
+        set scale [dict get $derates [expr {$early ? "early" : "late"}] cell]
+        incr scaled
+    } elseif {$scale ne "" && [regexp {^\s*\}} $line]} {
+        set scale ""
+    } elseif {$scale ne "" && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        set line $head[join [lmap number [split $numbers ,] { format %.5f [expr {$number * $scale}] }] ,]$tail
+    }
+    puts $out $line
+}
+close $in
+close $out
+file delete $model.raw
+puts "views: $model from $name, $scaled clock-to-output tables scaled by the derates"
 
 # The views without a corner come from one session only.
 if {![info exists ::env(VIEW_COMMON)]} { exit }
 
-write_abstract_lef -bloat_occupied_layers $views/$top.lef
+# The abstract keeps its obstructions on the signal layers alone. The supply
+# straps above them stand as pins, and every layer above the straps is left
+# free for the chip.
+set abstract $views/$top.abstract.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+set signal_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [$block getMaxRoutingLayer]} {
+        lappend signal_layers [$layer getName]
+    }
+}
+set in [open $abstract]
+set out [open $views/$top.lef w]
+set section ""
+set keep 1
+while {[gets $in line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set section obs
+    } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+        set section ""
+        set keep 1
+    } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        set keep [expr {$layer in $signal_layers}]
+    }
+    if {$keep} {
+        puts $out $line
+    }
+}
+close $in
+close $out
+file delete $abstract
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -52,7 +184,21 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical $views/$top.v
-write_sdc $views/$top.sdc
+
+# The chip's SDC is the functional constraints in one file. Each port budget
+# names the register that this session finds nearest the mean arrival of its
+# clock, in place of the helper that finds it.
+set text [inline_constraints $::env(CHIP_CONSTRAINTS)]
+foreach clock [regexp -all -inline {\[at_mean_arrival \S+\]} $text] {
+    regexp {\[at_mean_arrival (\S+)\]} $clock -> clock_name
+    set words [at_mean_arrival $clock_name]
+    if {[lsearch $words -reference_pin] < 0} { error "views: no reference register for $clock_name" }
+    set pin [get_full_name [lindex $words [lsearch $words -reference_pin]+1]]
+    set text [string map [list $clock "\[list -clock $clock_name -reference_pin \[get_pins {$pin}\]\]"] $text]
+}
+set sdc [open $views/$top.sdc w]
+puts -nonewline $sdc $text
+close $sdc
 
 # Signal pins by edge, each edge from its south or west end, then the
 # supply straps from west to east.

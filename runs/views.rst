@@ -1,0 +1,216 @@
+Hand-off views
+==============
+
+The hand-off views were rebuilt from the final database of run 11
+(``6_final.odb``) and checked against its DEF, its GDS, the documents and
+sign-off's timing of the same run. ``make views`` writes every view in one
+folder, one timing corner to a session, in about 10 s on four threads. The
+fill stage was not yet in place, so these builds took the unfilled GDS with
+``VIEWS_GDS=$(RESULTS)/6_final.gds``. By default the target takes
+``6_final_filled.gds`` and fails while that file is missing.
+
+Views
+-----
+
+===========================  ===================================================
+File                         Contents
+===========================  ===================================================
+``hussar_feq.gds``           layout, a copy of ``VIEWS_GDS``
+``hussar_feq.lef``           abstract: signal pins, ``VDD`` and ``VSS`` straps as
+                             pins, obstructions on Metal1 to Metal5
+``hussar_feq_slow.lib``      timing model, slow corner
+``hussar_feq_typ.lib``       timing model, typical corner
+``hussar_feq_fast.lib``      timing model, fast corner
+``hussar_feq.v``             netlist without the cells that have no signal pins
+``hussar_feq_slow.spef``     parasitics, capacitance scaled by 1.12
+``hussar_feq_typ.spef``      parasitics, nominal
+``hussar_feq_fast.spef``     parasitics, capacitance scaled by 0.88
+``hussar_feq.sdc``           functional constraints in one file
+``hussar_feq_pins.csv``      pin order with direction, edge, layer and centre
+``SHA256SUMS``               checksum list of the eleven files above
+===========================  ===================================================
+
+``SHA256SUMS`` is written by ``sha256sum`` in the views folder, one line per
+view with its name relative to the folder, so ``sha256sum -c SHA256SUMS``
+verifies a copy. The target first deletes every view, then fails if any of
+them is missing or empty after the sessions. This was seen once with an
+empty file as ``VIEWS_GDS`` (``views: hussar_feq.gds is missing or empty``)
+and once with the default GDS, which does not exist yet
+(``views: no GDS at .../6_final_filled.gds``). Two builds of run 11 gave the
+same checksums for every file.
+
+The checks are ``make check-views`` (``check-sums``, ``check-sdc``,
+``check-lef`` and ``check-liberty``), which read the views, the DEF, the
+documents and sign-off's output by path. ``check-sums`` failed on a copy of
+the views with one pin centre changed in the pin order
+(``hussar_feq_pins.csv: FAILED``) and on a list with one line deleted.
+
+Parasitics and timing models
+----------------------------
+
+Three faults of the earlier views script made the timing models optimistic
+against sign-off, and all three were fixed in the views script:
+
+* The database carries the flow's ``set_layer_rc`` cut resistances, 2 ohm
+  for Via1 to Via4 where the kit's technology LEF gives 20. The resistance
+  of every cut is now read from the technology LEF before extraction, as
+  sign-off does.
+* The three SPEF files carried the same nominal parasitics. Sign-off scales
+  the capacitance to 1.12 at the slow corner and 0.88 at the fast corner,
+  and the views now do the same through ``*C_UNIT``.
+* The constraints were read before the parasitics, so each port budget's
+  reference register was chosen on a layout without wires. They are now
+  read after the SPEF, which is read a second time afterwards.
+
+With the first two faults the mean ``clk`` arrival at the slow corner was
+1.834 ns on the views' SPEF, against 1.975 ns on sign-off's, so the earlier
+models carried a clock tree 0.14 ns faster than sign-off's. On the new SPEF
+it is 1.992 ns.
+
+A fourth fault lay in the model writer itself. Its clock-to-output tables
+come out the same with and without ``set_timing_derate``, and the early
+table (the group with an ``sdf_cond``) equals the late one to within
+2 ps (``llr_data[106]``: 2.5908 and 2.5928 ns at the first index). Every
+delay on those paths carries the same 5% derate, so the views script now
+scales the early tables by 0.95 and the late ones by 1.05, with the factors
+read from the constraints. It scales 680 tables per corner. The model came
+out byte-identical with and without ``set_driving_cell`` in the
+constraints.
+
+Liberty check
+-------------
+
+``check-liberty`` times the block twice at each of the slow and the fast
+corner, in sessions of OpenSTA. The block session reads the views' netlist
+with the parasitics that sign-off extracted for that corner and
+``constraints/func.sdc``. Sign-off lists only the worst path of each
+endpoint, which covers every output but only 68 of the inputs for setup, so
+the session gives the figures for every port. It agrees with sign-off to
+within 0.0016 ns on every output and never exceeds sign-off's figure of an
+input. The model session reads the corner's Liberty in a wrapper that
+instantiates the block. The clocks, uncertainties, case analysis, drivers
+and loads are the block's own. Each port budget takes the reference
+register's arrival as a fixed offset, late for a maximum delay and early for
+a minimum one, as the timer takes it in the block. The wrapper's clocks are
+propagated, because with ideal clocks the timer moves every check of the
+model by its clock tree delay (1.9 ns at the slow corner). The check fails
+when the model's slack on any port exceeds the block's by more than
+0.01 ns.
+
+The largest differences, model slack minus block slack, in ns:
+
+======  ======  ===========================  ===========================
+Corner  Check   Earlier views script         Fixed views script
+======  ======  ===========================  ===========================
+slow    setup   +0.453 (``scan_out[1]``)     +0.024 (``scan_in[1]``)
+slow    hold    +0.163 (``bin_pilot[1]``)    +0.052 (``s_axi_wdata[31]``)
+fast    setup   +0.140 (``llr_data[48]``)    +0.011 (``scan_in[1]``)
+fast    hold    +0.108 (``bin_index[8]``)    +0.025 (``s_axi_wdata[31]``)
+slow    setup   -0.139 (``bin_i[10]``)       -0.049 (``bin_valid``)
+slow    hold    -0.072 (``s_axi_wdata[11]``) -0.054 (``s_axi_araddr[2]``)
+======  ======  ===========================  ===========================
+
+With the fixed script, 236 comparisons at the slow corner and 114 at the
+fast corner are still optimistic by more than 0.01 ns, so ``check-liberty``
+fails on run 11:
+
+::
+
+    liberty slow: hold s_axi_wdata[31]: model 0.6907, block 0.6387, optimistic by 0.0520 ns
+    LIBERTY FAIL slow: 236 findings
+    LIBERTY FAIL fast: 114 findings
+
+Two experiments separate the causes of what remains. With the block timed
+on the views' own SPEF instead of sign-off's, setup is optimistic by
+0.005 ns at most, but hold at ``s_axi_wdata[31]`` is still optimistic by
+0.053 ns. With the board-side driver replaced by an ideal 0.1 ns input
+transition on both sides as well, the model matches the block to within
++0.001 ns on every port at both corners. The remaining differences
+therefore have two causes:
+
+* The views are extracted by the router's own extractor, sign-off by its
+  own. On the same layout the router's extraction gives the short nets
+  about 8% more capacitance (median over all nets) and the same
+  resistance. This leaves setup at ``scan_in[1]`` 0.024 ns optimistic and
+  the hold of the ``llr_data`` outputs up to 0.034 ns optimistic at the slow
+  corner. The options of the extractor that were tried (coupling threshold,
+  context depth, coupling reach) did not close the gap.
+* The model gives each input one lumped capacitance. In the block the
+  board-side driver drives the routed net to the port buffer, and on a
+  long net that differs from a lumped load. The port buffer of
+  ``s_axi_wdata[31]`` is placed 1.1 mm from its pin (0.18 pF), and 69 of
+  the 166 inputs have more than 0.05 pF on their pins. The fix belongs to
+  the layout: port buffers beside their pins, as the specification's Modes
+  section states for every port.
+
+The largest pessimistic difference, 0.069 ns of hold at
+``s_axi_araddr[2]`` with ideal transitions, was not traced further.
+
+The check was seen to fail on the views of the earlier script (382
+findings at the slow corner, 380 at the fast corner).
+
+SDC check
+---------
+
+The chip's SDC is the functional constraints in one file, with the
+interface constraints in place of their ``source`` line and the helper that
+finds the reference registers replaced by the registers it found in the
+slow session (``u_store.gen_capture[2].word[19]$_DFF_PP0_/CLK`` for
+``clk``, ``u_regs.table_data[23]$_DFFE_PP0P_/CLK`` for ``cfg_clk``).
+``check-sdc`` runs it in a safe Tcl interpreter that records each command,
+and compares the result with the budgets of *Hussar-FEQ interface*, section
+Ports, the chain clocks of *Hussar-FEQ integration*, section Scan, the
+functional clocks and case analysis of *Hussar-FEQ specification*, section
+Modes, the 0.3 ns between the clocks of its section Clocks, and the
+uncertainty, driver and load of the sign-off limits. It passes on the new
+SDC:
+
+::
+
+    SDC PASS .../hussar_feq.sdc: 2 clocks, 670 port delays on 335 ports as budgeted
+
+The earlier SDC, written by ``write_sdc``, had no ``source`` line and no
+path, and every budget was present and equal to the interface document's.
+It failed on its 166 inputs, which had no driving cell because it was
+written from the copy of the constraints without ``set_driving_cell``. The
+check also failed on ``constraints/func.sdc`` itself (its ``source`` lines),
+on a copy with the header select budget at 5.0 ns, on one with 0.3 ns of
+setup uncertainty from ``clk`` to ``cfg_clk``, on one with a reference
+register that is not in the netlist, and on one with a ``source`` line in
+front.
+
+LEF check
+---------
+
+``check-lef`` reads the LEF, the DEF and the GDS (with the kit's stream
+map) and the pin order. On run 11 it found one fault in the earlier LEF:
+
+::
+
+    lef: the LEF obstructs 4237335 um2 of TopMetal1 beyond the straps
+
+The abstract writer obstructs every layer in use over the whole outline, so
+TopMetal1 was closed around the supply straps. The views script now keeps
+the obstructions only on the signal layers (Metal1 to Metal5, the block's
+top routing layer), so the straps stand on TopMetal1 as pins alone and
+TopMetal2 carries nothing. The new LEF passes:
+
+::
+
+    LEF PASS .../hussar_feq.lef: outline 2759.04 x 1735.02 um, 338 signal pins on Metal2, Metal3,
+    144 straps of VDD, VSS on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal2 free
+
+It takes 8 s. It failed on a copy of the LEF with ``bin_header`` moved one
+pin pitch east (shape against the DEF, label in the GDS and row of the pin
+order), on one with an obstruction on TopMetal2, and on one without the
+Metal3 obstruction (727,725 um2 of Metal3 metal uncovered).
+
+Not checked
+-----------
+
+The typical model was written but not compared, although sign-off has
+typical figures. The filled GDS does not exist yet, so neither the views
+nor the LEF check have seen it. The SDC names the reference registers of
+the slow session, and their distance from the mean arrival at the fast
+corner was not measured. The shift mode has no view. The clock insertion
+report was not run with these builds.
