@@ -179,3 +179,64 @@ Second review
      - The interface document gives both 4.5 ns, the SDC sets them, and the
        sign-off configuration holds them by name.
      - sign-off ``sdc`` and ``slack``
+
+Review of run 11
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The cell budget said that nine flops per lane held carrier bit 0,
+       which is constant within a lane.
+     - minor
+     - The lane carries only the bits above its number and ties the number
+       at the write-back. Synthesis had already dropped the flops, so the
+       netlist is unchanged.
+     - bench, coverage and mutants on the new RTL, equivalence of the
+       placed and routed netlists (record *Carrier bits in the lane
+       pipelines*)
+   * - T2
+     - The block's GDS failed the kit's density rules on its own.
+     - serious
+     - The kit's fill generators fill the final GDS, and sign-off runs the
+       density rules. Activ and Metal1 to Metal5 still miss their minimums
+       and are listed as pending.
+     - sign-off ``drc`` with density, ``fill-check`` (record *Fill of the
+       block*)
+   * - T3
+     - The flow's drop estimate and sign-off's differed by twenty times.
+     - minor
+     - Traced to vectorless power and signal-wire resistance in the flow;
+       sign-off's inputs reproduce its figure. No fault of sign-off.
+     - ``make ir-compare`` (record *The two drop estimates*)
+   * - T4
+     - The ``cfg_clk`` chain count was fixed from one report and nothing
+       checked the balance after a change.
+     - serious
+     - The clock report fails over a gap of 0.1 ns, derived in
+       *Hussar-FEQ specification*, section Clocks. Extracted as sign-off
+       extracts, ten stages gave 0.107 ns, so run 13 has eleven.
+     - clock report of ``make signoff``, seen to fail at -1.265 ns with no
+       chain (record *Balance of the two clock trees*)
+   * - T5
+     - The README listed NumPy, which nothing imports, and its picture did
+       not show the data flow.
+     - minor
+     - NumPy is gone from the list; the picture shows the cells by unit,
+       the SRAMs by full name and the pin groups.
+     - ``make units-picture``
+   * - T6
+     - The views had no checksum list, and the models had not been held to
+       the block.
+     - serious
+     - ``make views`` writes ``SHA256SUMS``; the LEF, SDC and Liberty
+       checks compare the views with the layout and sign-off. The models
+       stay optimistic by up to 0.052 ns at some ports, listed as pending.
+     - ``make check-views`` (record *Hand-off views*)

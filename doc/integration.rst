@@ -9,53 +9,55 @@ sits on the west edge. Signals are routed on Metal1 to Metal5, the supply
 grid ends in TopMetal1 straps that are the block's supply pins, and
 TopMetal2 is left to the chip.
 
-Every figure below comes from run 11 of the run table, from its final
-database (``6_final.odb``) or its stitching report (``3_scan_chains.txt``),
-and the views are written from the same database. The pin positions agree
-with the placed DEF (``3_place.def``). The memories' Liberty views are the
-kit's own at every corner, so none of the figures rests on an abstract or
-typical-only model.
+Figures below come from run 11 of the run table and its sign-off unless a
+section names another run. Run 12 changed only register names, so its
+layout is that of run 11. Run 13 adds an eleventh stage to the ``cfg_clk``
+delay chain, and its sign-off with the filled GDS had not ended at this
+revision, so the clock figures of run 13 below are the project's clock
+report and not yet sign-off's. The memories' Liberty views are the kit's own at every
+corner, so none of the figures rests on an abstract or typical-only model.
 
 Views
 -----
 
 ``make views`` writes the views below into ``build/views/`` from the final
-database, and ``make clock-report`` adds the clock report. Each corner is
-written in a session of its own, with only that corner's Liberty loaded, so
-that the fast model does not take the slow corner's clock latency. The
-timing models are written from a copy of the functional constraints without
-``set_driving_cell``, because the model would otherwise count the board-side
-driver of the clock ports into every arc. At the chip, the chip's own cells
-drive the ports.
+database, with the checksum list ``SHA256SUMS`` (``sha256sum -c SHA256SUMS``
+verifies a copy), and ``make signoff`` builds them. Each corner is written
+in a session of its own, with only that corner's Liberty loaded, so that the
+fast model does not take the slow corner's clock latency. The timing models
+are written from a copy of the functional constraints without
+``set_driving_cell``, with the kit's cut resistances and with the
+capacitance scaled to each corner as sign-off scales it. ``make
+check-views`` holds the views to the layout, the documents and sign-off
+(record *Hand-off views*).
 
-==========================  =================================================================
-File                        Contents
-==========================  =================================================================
-``hussar_feq.gds``          layout, the flow's final GDS with the memories merged
-``hussar_feq.lef``          abstract with the signal pins and their antenna areas, the
-                            ``VDD`` and ``VSS`` straps, and obstructions on Metal1 to
-                            TopMetal1 over the whole outline
-``hussar_feq_slow.lib``     timing model at the slow corner (cells ``slow_1p08V_125C``,
-                            memories ``slow_1p08V_125C``)
-``hussar_feq_fast.lib``     timing model at the fast corner (cells ``fast_1p32V_m40C``,
-                            memories ``fast_1p32V_m55C``)
-``hussar_feq_typ.lib``      timing model at the typical corner (cells ``typ_1p20V_25C``,
-                            memories ``typ_1p20V_25C``)
-``hussar_feq.v``            netlist without the cells that have no signal pins, such as
-                            fill cells
-``hussar_feq_slow.spef``,   extracted parasitics, one file per corner
-``hussar_feq_fast.spef``,
-``hussar_feq_typ.spef``
-``hussar_feq.sdc``          functional constraints as the timer resolved them, with the
-                            reference pins of the port budgets
-``hussar_feq_pins.csv``     every pin with direction, edge, layer and centre, sorted along
-                            each edge
-``clock_insertion.txt``     clock insertion delay per clock and corner
-==========================  =================================================================
+==========================  ===============================================  ==============================
+File                        Contents                                         Checked against
+==========================  ===============================================  ==============================
+``hussar_feq.gds``          layout with the memories merged and the kit's    sign-off's DRC, LVS and
+                            fill in the top cell                             density on the same file
+``hussar_feq.lef``          abstract: signal pins with antenna areas,        ``check-lef``: the DEF, the
+                            ``VDD`` and ``VSS`` straps on TopMetal1 as       GDS and the pin order
+                            pins, obstructions on Metal1 to Metal5
+``hussar_feq_slow.lib``     timing model, slow corner (cells and             ``check-liberty``: the block's
+                            memories ``slow_1p08V_125C``)                    port slacks at sign-off
+``hussar_feq_fast.lib``     timing model, fast corner (cells                 ``check-liberty``, as above
+                            ``fast_1p32V_m40C``, memories
+                            ``fast_1p32V_m55C``)
+``hussar_feq_typ.lib``      timing model, typical corner                     not compared
+``hussar_feq.v``            netlist without the cells that have no signal    the equivalence check proves
+                            pins, such as fill cells                         the routed netlist equal to
+                                                                             the RTL
+``hussar_feq_*.spef``       extracted parasitics, slow, typical and fast     --
+``hussar_feq.sdc``          functional constraints in one file, with the     ``check-sdc``: the budgets
+                            reference registers of the port budgets          and clocks below
+``hussar_feq_pins.csv``     every pin with direction, edge, layer and        ``check-lef``
+                            centre, sorted along each edge
+==========================  ===============================================  ==============================
 
 The models are of the functional mode, with ``scan_en`` and ``test_mode``
-held low. The kit has one set of extraction rules, so the three SPEF files carry
-the same parasitics.
+held low. The shift mode has no view. The SDC sources nothing and names no
+path outside the view set.
 
 Outline and pins
 ----------------

@@ -40,6 +40,10 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 11                               tree          +0.906    0         +0.100     --        --     43.6%
 11                               global route  +0.682    0         +0.100     1         --     43.7%
 11                               routed        +0.685 s  0         +0.050 s   --        0      43.4%
+12   carrier bits above the      routed        as 11     --        as 11      --        --     43.4%
+     lane number only
+13   eleventh cfg_clk chain      routed        --        --        --         --        --     --
+     stage
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -77,10 +81,14 @@ Record                                      Decision
 *Sign-off of the routed layout*             the whole sign-off on run 10 (two open items of the
                                             configuration) and on run 11 (``SIGNOFF PASS``), and
                                             the rebuild of the layout and views (run 11)
-*Balance of the two clock trees*            a chain of ten buffers at the ``cfg_clk`` root (runs
-                                            10, 11)
+*Balance of the two clock trees*            a chain of buffers at the ``cfg_clk`` root, ten in runs
+                                            11 and 12, eleven from run 13, and a bound of 0.1 ns
 *Density of the unfilled block*             fill left to the chip's fill step; the platform's metal
                                             fill alone falls short (run 11)
+*Fill of the block*                         the kit's fill generators in a finishing stage; Activ
+                                            and Metal1 to Metal5 stay under their minimums (run 11)
+*Hand-off views*                            the views' extraction and models made to match
+                                            sign-off; the LEF, SDC and Liberty checks (run 11)
 *Carrier bits in the lane pipelines*        the lane carries only the bits above its number; the
                                             netlist is unchanged (runs 11, 12)
 *The two drop estimates*                    the flow's estimate rests on vectorless power and signal
