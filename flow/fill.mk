@@ -7,9 +7,9 @@ FILL_MACROS := $(addprefix --macro ,$(SRAMS))
 
 # The kit's metal fill lies on a fixed grid from the origin (8.05 um in x on
 # TopMetal1), and the gaps between the TopMetal1 straps (18.9 um pitch) take
-# a column only where that grid falls right. Three runs at a third of that
-# pitch apart fill nearly every gap.
-FILL_SHIFTS := 0 2.683 5.367
+# a column only where that grid falls right. Three runs about a third of
+# that pitch apart, on the kit's 5 nm grid, fill nearly every gap.
+FILL_SHIFTS := 0 2.685 5.365
 
 # the kit's Activ, GatPoly and metal fill in the top cell of the final GDS
 $(RESULTS)/6_final_filled.gds: $(RESULTS)/6_final.gds flow/fill.py

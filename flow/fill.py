@@ -12,6 +12,9 @@ TOPMETAL1, TOPMETAL2 = 126, 134
 EDGESEAL = (39, 0)
 FILL, NOFILL = 22, 23
 
+# the kit's drawing grid, which the fill must keep after a shifted run
+GRID = 0.005
+
 FRONT_END = [ACTIV, GATPOLY]
 FILLED = FRONT_END + METALS + [TOPMETAL1]
 
@@ -153,6 +156,10 @@ def run(args):
     layout, top = read(args.source)
     dbu = layout.dbu
     shifts = [int(round(float(value) / dbu)) for value in args.shifts]
+    grid = int(round(GRID / dbu))
+    for value, shift in zip(args.shifts, shifts):
+        if shift % grid:
+            sys.exit(f"fill: the shift {value} um is off the {GRID * 1000:.0f} nm grid")
     fill = {}
     started = time.time()
 
@@ -252,6 +259,7 @@ def check(args):
 
     dbu = original.dbu
     inside = db.Region(original_top.bbox().enlarged(-int(round(EDGE_INSET / dbu)), -int(round(EDGE_INSET / dbu))))
+    grid = int(round(GRID / dbu))
     cells = cell_outlines(original, original_top)
     macros = macro_outlines(original, original_top, args.macro)
     if args.macro and macros.is_empty():
@@ -262,6 +270,10 @@ def check(args):
         outside = region.not_inside(inside)
         if not outside.is_empty():
             faults.append(f"{outside.count()} fill shapes on {layer}/{FILL} leave the fill region")
+        off_grid = [polygon for polygon in region.each()
+                    if any(point.x % grid or point.y % grid for point in polygon.each_point_hull())]
+        if off_grid:
+            faults.append(f"{len(off_grid)} fill shapes on {layer}/{FILL} are off the {GRID * 1000:.0f} nm grid")
         if region.merged().count() != region.count():
             faults.append(f"fill shapes on {layer}/{FILL} touch or overlap each other")
         if layer in FRONT_END and not region.overlapping(cells).is_empty():
