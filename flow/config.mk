@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export SCAN_CHAINS_CORE = 7
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
 

@@ -62,7 +62,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/placed_checks.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl flow/placed_checks.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb

@@ -42,3 +42,31 @@ foreach inst [$block getInsts] {
 }
 if {$open} { error "$open supply pins are not connected" }
 puts "placed: [llength $macros] macros legal, every supply pin connected"
+
+# Every port buffer stands beside its pin, so that the port's own net is a
+# short stub. The flow puts each at its pin's place on the core's edge, about
+# 14 um from the pin; legal placement may move it by some sites, not along
+# its net. 40 um of wire is about 8 fF.
+set reach 40.0
+set dbu [$block getDbUnitsPerMicron]
+set far {}
+set buffered 0
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0)
+                        + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $reach} { lappend far [format "%s %.0f um" [$bterm getName] $distance] }
+    incr buffered
+}
+if {[llength $far]} {
+    error "[llength $far] of $buffered port buffers stand more than $reach um from their pins: [join [lrange $far 0 9] {, }]"
+}
+puts [format "placed: %d port buffers within %.0f um of their pins, the farthest %.1f um" $buffered $reach $farthest]
