@@ -211,5 +211,7 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 
 signoff: signoff-layout xcheck check-floorplan utilization
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) --no-print-directory clock-report views final-picture units-picture
+	$(MAKE) --no-print-directory clock-report final-picture units-picture
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k check-views

@@ -10,55 +10,16 @@ set block [ord::get_db_block]
 set top [$block getName]
 set tech [ord::get_db_tech]
 
-# The flow's set_layer_rc leaves the cuts in the database at a tenth of the
-# kit's resistance, so the technology LEF's values are put back before the
-# extraction, as sign-off does.
-set lef [open $::env(TECH_LEF)]
-set cut 0
-while {[gets $lef line] >= 0} {
-    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
-        set cut 0
-    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        [$tech findLayer $layer] setResistance $ohms
-    }
+# The parasitics are sign-off's own extraction of this corner, so that the
+# models and the SPEF view time the block as sign-off timed it. A second
+# extraction here read short nets about 8% higher than sign-off's (record
+# Hand-off views).
+set spef $views/${top}_$corner.spef
+if {![file exists $::env(SIGNOFF_SPEF)]} {
+    error "views: no sign-off parasitics at $::env(SIGNOFF_SPEF)"
 }
-close $lef
-
-# parasitics
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $views/${top}_$corner.spef
-    write_spef $spef
-
-    # The kit has one set of extraction rules. The slow and fast corners take
-    # its capacitance 12% up and down (max and min RC), as sign-off does,
-    # through the unit of the SPEF's capacitances.
-    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
-        error "views: $spef has no capacitance unit of 1 PF"
-    }
-    set file [open $spef w]
-    puts -nonewline $file $text
-    close $file
-    unset text
-    read_spef $spef
-} else {
-    puts "views: $name is not routed, so no SPEF is written and the model rests on placement estimates"
-    source $::env(SET_RC)
-    estimate_parasitics -placement
-}
+file copy -force $::env(SIGNOFF_SPEF) $spef
+read_spef $spef
 
 # The constraints are read after the parasitics, so that each port budget's
 # reference register is the one nearest the mean arrival with the wires. They
@@ -68,9 +29,7 @@ if {$routed} {
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 set_propagated_clock [all_clocks]
-if {$routed} {
-    read_spef $spef
-}
+read_spef $spef
 
 # a constraint file with the files it sources in place, the helper aside
 proc inline_constraints {path} {
