@@ -75,12 +75,23 @@ VIEWS_DB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(RESULTS)/6_final_filled.gds
 VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc $(TOP)_pins.csv \
     $(foreach corner,slow typ fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
-VIEWS_SETTINGS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR)
+VIEWS_SETTINGS = CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR)
 
-# Every view is written afresh from the signed-off database, then listed with
-# its checksum. A view that is missing or empty fails the target.
+# sign-off's parasitics of each corner, which the views take as they are
+VIEWS_PARASITICS ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+VIEWS_SPEF_slow = $(VIEWS_PARASITICS)/slow_1p08V_125C.spef
+VIEWS_SPEF_fast = $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef
+VIEWS_SPEF_typ = $(VIEWS_PARASITICS)/typ_1p20V_25C.spef
+
+# Every view is written afresh from the signed-off database and sign-off's
+# parasitics, then listed with its checksum. A view that is missing or empty
+# fails the target, and so do parasitics older than the database.
 views:
 	test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
+	for spef in $(VIEWS_SPEF_slow) $(VIEWS_SPEF_fast) $(VIEWS_SPEF_typ); do \
+	    test -s $$spef || { echo "views: no sign-off parasitics $$spef"; exit 1; }; \
+	    test ! $$spef -ot $(VIEWS_DB) || { echo "views: $$spef is older than $(VIEWS_DB)"; exit 1; }; \
+	done
 	test -f $(VIEWS_GDS) || { echo "views: no GDS at $(VIEWS_GDS)"; exit 1; }
 	test ! $(VIEWS_GDS) -ot $(VIEWS_DB) || { echo "views: $(VIEWS_GDS) is older than $(VIEWS_DB)"; exit 1; }
 	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
@@ -90,9 +101,9 @@ views:
 	done
 	! grep -n set_driving_cell $(VIEWS_DIR)/constraints/*.sdc
 	$(call layout_session,views,slow,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_slow.log,\
-	    $(VIEWS_SETTINGS) VIEW_COMMON=1 CHIP_CONSTRAINTS=$(CURDIR)/constraints/func.sdc)
-	$(call layout_session,views,fast,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_fast.log,$(VIEWS_SETTINGS))
-	$(call layout_session,views,typ,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_typ.log,$(VIEWS_SETTINGS))
+	    $(VIEWS_SETTINGS) SIGNOFF_SPEF=$(VIEWS_SPEF_slow) VIEW_COMMON=1 CHIP_CONSTRAINTS=$(CURDIR)/constraints/func.sdc)
+	$(call layout_session,views,fast,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_fast.log,$(VIEWS_SETTINGS) SIGNOFF_SPEF=$(VIEWS_SPEF_fast))
+	$(call layout_session,views,typ,$(VIEWS_DB),$(VIEWS_DIR)/logs/views_typ.log,$(VIEWS_SETTINGS) SIGNOFF_SPEF=$(VIEWS_SPEF_typ))
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
 	for view in $(VIEWS_FILES); do \
 	    test -s $(VIEWS_DIR)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; \
