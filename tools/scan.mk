@@ -68,7 +68,9 @@ clock-report:
 	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_slow.txt)
 	$(call layout_session,clock_report,fast,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_fast.log,\
 	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_fast.txt)
-	for corner in slow fast; do cat $(VIEWS_DIR)/clock_insertion_$$corner.txt; echo; done > $(VIEWS_DIR)/clock_insertion.txt
+	$(call layout_session,clock_report,typ,$(CLOCK_DB),$(VIEWS_DIR)/logs/clock_typ.log,\
+	    CONSTRAINTS=$(CURDIR)/constraints/func.sdc CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef CLOCK_REPORT=$(VIEWS_DIR)/clock_insertion_typ.txt)
+	for corner in slow typ fast; do cat $(VIEWS_DIR)/clock_insertion_$$corner.txt; echo; done > $(VIEWS_DIR)/clock_insertion.txt
 	cat $(VIEWS_DIR)/clock_insertion.txt
 
 VIEWS_DB ?= $(RESULTS)/6_final.odb
