@@ -204,12 +204,18 @@ ir-compare:
 	test -s $(IR_DIR)/ir_compare.txt || { tail -20 $(IR_DIR)/ir_compare.log; exit 1; }
 	cat $(IR_DIR)/ir_compare.txt
 
+# every port's own net a short stub to one cell beside its pin
+.PHONY: port-stubs
+port-stubs: $(RESULTS)/6_final.odb flow/port_stubs.tcl
+	$(call run_script,port_stubs,6_port_stubs)
+	grep '^port stubs' $(LOGS)/6_port_stubs.log
+
 # utilization and cell density of the final layout
 utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 	$(call run_script,utilization,6_utilization)
 	cat $(REPORTS)/6_utilization.txt
 
-signoff: signoff-layout xcheck check-floorplan utilization
+signoff: signoff-layout xcheck check-floorplan utilization port-stubs
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report final-picture units-picture
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

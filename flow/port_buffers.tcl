@@ -25,6 +25,8 @@ proc place_beside_pin {inst bterm core} {
     set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # no later repair may remove it and leave the pin on the long net
+    $inst setDoNotTouch 1
 }
 
 set clocks {}
