@@ -170,7 +170,7 @@ if (width, height) != (die.width(), die.height()):
 outline = db.Box(0, 0, width, height)
 
 # layer numbers of the kit's stream map
-drawing_layers, pin_layers, label_layers, die_layer = {}, {}, {}, None
+drawing_layers, pin_layers, fill_layers, label_layers, die_layer = {}, {}, {}, {}, None
 routing_order = []
 with open(map_path) as file:
     for line in file:
@@ -184,6 +184,8 @@ with open(map_path) as file:
             pin_layers[name] = number
             if name in drawing_layers:
                 routing_order.append(name)
+        elif kinds == ["FILL"]:
+            fill_layers[name] = number
         if name == "NAME" and words[1].endswith("/PIN"):
             label_layers[words[1][:-4]] = number
         if name == "DIEAREA":
@@ -210,6 +212,11 @@ def gds_region(number, top_only=False):
     if top_only:
         return db.Region(cell.shapes(index)).merged()
     return db.Region(cell.begin_shapes_rec(index), store).merged()
+
+
+def metal(layer):
+    """A layer's drawn shapes and its fill."""
+    return (gds_region(drawing_layers.get(layer)) + gds_region(fill_layers.get(layer))).merged()
 
 
 def gds_labels(layer):
@@ -339,7 +346,7 @@ if supply_layer is not None:
     gds_supply_pins = pin_shapes[supply_layer]
     if not (gds_supply_pins ^ supply_region).is_empty():
         finding(f"the GDS's {supply_layer} pin shapes differ from the LEF's straps over {(gds_supply_pins ^ supply_region).bbox()}")
-    supply_metal = gds_region(drawing_layers.get(supply_layer))
+    supply_metal = metal(supply_layer)
     hidden = supply_metal - supply_region - macro["obs"].get(supply_layer, db.Region())
     if not hidden.is_empty():
         finding(f"the GDS has {hidden.area() / DBU / DBU:.1f} um2 of {supply_layer} that the LEF shows neither as a pin nor as an obstruction")
@@ -350,9 +357,9 @@ for layer, region in sorted(macro["obs"].items()):
     if layer in free_layers:
         finding(f"the LEF obstructs {layer}, which is left to the chip")
     elif layer == supply_layer:
-        beyond = region - supply_region
-        if not beyond.is_empty():
-            finding(f"the LEF obstructs {beyond.area() / DBU / DBU:.0f} um2 of {layer} beyond the straps")
+        over = region & supply_region
+        if not over.is_empty():
+            finding(f"the LEF obstructs {over.area() / DBU / DBU:.0f} um2 of {layer} over its straps")
     elif layer not in signal_layers:
         finding(f"the LEF obstructs {layer}, which is not a routing layer of the block")
     if not (region - db.Region(outline)).is_empty():
@@ -362,13 +369,13 @@ for layer in signal_layers:
     if (db.Region(outline) - obstruction).is_empty():
         continue
     pins = db.Region([box for pin in lef_signals.values() for pin_layer, box in pin["shapes"] if pin_layer == layer])
-    bare = gds_region(drawing_layers.get(layer)) - obstruction - pins
+    bare = metal(layer) - obstruction - pins
     if not bare.is_empty():
         finding(f"the GDS has {bare.area() / DBU / DBU:.1f} um2 of {layer} outside the LEF's pins and obstructions")
 for layer in free_layers:
     if any(pin_layer == layer for pin in macro["pins"].values() for pin_layer, box in pin["shapes"]):
         finding(f"the LEF has a pin on {layer}, which is left to the chip")
-    for kind, numbers in (("drawing", drawing_layers), ("pin", pin_layers)):
+    for kind, numbers in (("drawing", drawing_layers), ("pin", pin_layers), ("fill", fill_layers)):
         region = gds_region(numbers.get(layer))
         if not region.is_empty():
             finding(f"the GDS has {region.area() / DBU / DBU:.1f} um2 of {layer} {kind} shapes, which is left to the chip")

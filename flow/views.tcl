@@ -101,9 +101,10 @@ puts "views: $model from $name, $scaled clock-to-output tables scaled by the der
 # The views without a corner come from one session only.
 if {![info exists ::env(VIEW_COMMON)]} { exit }
 
-# The abstract keeps its obstructions on the signal layers alone. The supply
-# straps above them stand as pins, and every layer above the straps is left
-# free for the chip.
+# The abstract keeps its obstructions on the signal layers alone, and the
+# supply straps stand as pins. Between the straps their layer holds the
+# block's fill, so it is obstructed there, from strap to strap over the
+# whole height. Every layer above the straps is left free for the chip.
 set abstract $views/$top.abstract.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 set signal_layers {}
@@ -112,16 +113,70 @@ foreach layer [$tech getLayers] {
         lappend signal_layers [$layer getName]
     }
 }
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strap_layers {}
+set spans {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict set strap_layers [[$box getTechLayer] getName] 1
+            lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+}
+if {[dict size $strap_layers] != 1} {
+    error "views: the supply pins are on [dict keys $strap_layers], not on one layer"
+}
+set strap_layer [lindex [dict keys $strap_layers] 0]
+# the straps' x ranges, merged; each range must hold a box over the full
+# height (a strap's pin also has short boxes at its ends)
+set ranges {}
+foreach span [lsort -integer -index 0 $spans] {
+    lassign $span west east south north
+    set full [expr {$south == [$die yMin] && $north == [$die yMax]}]
+    if {[llength $ranges] && $west <= [lindex $ranges end 1]} {
+        lset ranges end 1 [expr {max([lindex $ranges end 1], $east)}]
+        lset ranges end 2 [expr {[lindex $ranges end 2] || $full}]
+    } else {
+        lappend ranges [list $west $east $full]
+    }
+}
+foreach range $ranges {
+    if {![lindex $range 2]} {
+        error "views: the $strap_layer strap at x [expr {[lindex $range 0] / double($dbu)}] um does not span the outline's height"
+    }
+}
+set gaps {}
+set from [$die xMin]
+foreach range $ranges {
+    lassign $range west east full
+    if {$west > $from} { lappend gaps [list $from $west] }
+    set from $east
+}
+if {$from < [$die xMax]} { lappend gaps [list $from [$die xMax]] }
+set strap_obstruction [list "    LAYER $strap_layer ;"]
+foreach gap $gaps {
+    lassign $gap west east
+    lappend strap_obstruction [format "      RECT %.3f %.3f %.3f %.3f ;" \
+        [expr {($west - [$die xMin]) / double($dbu)}] 0.0 \
+        [expr {($east - [$die xMin]) / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+}
+
 set in [open $abstract]
 set out [open $views/$top.lef w]
 set section ""
 set keep 1
+set obstructed 0
 while {[gets $in line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set section obs
     } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
         set section ""
         set keep 1
+        puts $out [join $strap_obstruction \n]
+        set obstructed 1
     } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
         set keep [expr {$layer in $signal_layers}]
     }
@@ -131,6 +186,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
+if {!$obstructed} { error "views: the abstract has no OBS section" }
 file delete $abstract
 
 set physical {}
