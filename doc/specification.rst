@@ -663,8 +663,14 @@ scan shift     ``shift``       ``scan_en = 1``,              ``clk`` and ``cfg_c
 Every flop is a scan flop, swapped after the floorplan and stitched by
 placement into eight chains, seven on ``clk`` and one on ``cfg_clk``. No chain
 crosses clocks or ends on a synchronizer's first stage. Every scan port gets a
-port buffer beside its pin when the chains are stitched, as every other port
-has one. Clock gates are the
+port buffer when the chains are stitched, as every other port has one. The
+flow puts each port buffer at its pin before the repair that follows
+placement and keeps it from later repair, so that a port's own net is a short
+stub, as a timing model's lumped pin capacitance assumes. Placement fails when
+a port buffer stands more than 40 um from its pin, and ``make signoff`` fails
+when a port of the final layout does not reach one cell within 40 um of its
+pin (clock pins, the static ``test_mode`` and the two tied outputs aside).
+Clock gates are the
 kit's integrated clock gate with test enable (``sg13g2_slgcp_1``) behind
 ``feq_clock_gate``; ``scan_en`` drives their test enable.
 
