@@ -67,12 +67,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 # Placement estimates read the clk tree about 0.15 ns longer than extraction
-# does after routing, so the stage count is set from the routed clock report.
-# With the kit's cut resistance and the corners' capacitance, as sign-off
-# extracts, ten stages left cfg_clk 0.107 ns (slow) and 0.071 ns (fast)
-# before clk, over the 0.1 ns bound, and a stage adds about 0.13 and 0.05 ns.
+# does after routing, so the stage count is set from the routed clock report,
+# which extracts as sign-off does. On the layout with the port buffers at
+# their pins, eleven stages left cfg_clk 0.087 ns (slow), 0.027 ns (typical)
+# and 0.012 ns (fast) after clk, and ten left it 0.035, 0.047 and 0.037 ns
+# before; ten keep the larger gap smaller.
 export CFG_CLK_DELAY_CELL = sg13g2_buf_4
-export CFG_CLK_DELAY_STAGES = 11
+export CFG_CLK_DELAY_STAGES = 10
 export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
