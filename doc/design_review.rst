@@ -222,9 +222,12 @@ Review of run 11
      - serious
      - The clock report fails over a gap of 0.1 ns, derived in
        *Hussar-FEQ specification*, section Clocks. Extracted as sign-off
-       extracts, ten stages gave 0.107 ns, so run 13 has eleven.
-     - clock report of ``make signoff``, seen to fail at -1.265 ns with no
-       chain (record *Balance of the two clock trees*)
+       extracts, ten stages gave 0.107 ns on run 11, so run 13 had eleven;
+       the port buffers of run 14 moved the ``clk`` tree, eleven stages
+       then read +0.087 ns and ten -0.035 (slow), -0.047 (typical) and -0.037 ns (fast), so run 14 has ten.
+     - clock report of ``make signoff`` at the slow, typical and fast
+       corner, seen to fail at -1.265 ns with no chain (record *Balance of
+       the two clock trees*)
    * - T5
      - The README listed NumPy, which nothing imports, and its picture did
        not show the data flow.
@@ -237,6 +240,42 @@ Review of run 11
        the block.
      - serious
      - ``make views`` writes ``SHA256SUMS``; the LEF, SDC and Liberty
-       checks compare the views with the layout and sign-off. The models
-       stay optimistic by up to 0.052 ns at some ports, listed as pending.
+       checks compare the views with the layout and sign-off, and ``make
+       signoff`` runs them. On run 13 the models were optimistic by up to
+       0.042 ns (slow, hold); rows T7 and T8 hold the causes and fixes.
      - ``make check-views`` (record *Hand-off views*)
+   * - T7
+     - The views were extracted by the router's own extractor, which reads
+       short nets about 8% higher than sign-off's, so models and SPEF did
+       not time the block as sign-off did.
+     - serious
+     - The views take sign-off's parasitics of each corner and are written
+       after the sign-off run.
+     - ``check-liberty``: on run 14 the models are within 0.0039 ns
+       of the block at every port (record *Hand-off views*)
+   * - T8
+     - Port buffers stood up to 1.1 mm from their pins, so the chip saw up
+       to 0.186 pF of routed net behind a pin that the model shows as one
+       lumped load; with the extraction of row T7 the models of run 13
+       were optimistic at hold by up to 0.042 ns (``s_axi_wdata[31]``).
+     - serious
+     - The flow puts every port buffer at its pin before the repair after
+       placement and keeps it from later repair.
+     - the placed check (fails over 40 um; failed on run 13 with 231 of
+       333) and ``make port-stubs`` of ``make signoff`` (failed on run 13
+       with 211 of 333); ``check-liberty``
+   * - T9
+     - The LEF left TopMetal1 open between the supply straps, where the
+       block's fill lies, so a chip router could route over the fill.
+     - serious
+     - The LEF obstructs TopMetal1 from strap to strap; the LEF check
+       counts fill shapes.
+     - ``check-lef``, which failed on run 13's LEF with 965,350 um2 of
+       TopMetal1 uncovered
+   * - T10
+     - The chip owner had no single list of keep-outs, the block's IR share,
+       the clocks at every corner, the resets' effects and the open items.
+     - minor
+     - *Hussar-FEQ integration* gives each once, from run 14.
+     - read against the list of the hand-off; ``check-sdc`` reads its Scan
+       section

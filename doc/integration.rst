@@ -3,68 +3,80 @@ Hussar-FEQ integration
 
 ``hussar_feq`` is a flat hard macro on IHP SG13G2, 2,759.04 by 1,735.02 um,
 with its origin at the lower left corner. It contains six SRAM macros and
-47,284 standard cells, the clock tree and repair included. Both wide
-interfaces sit on the south edge, below the packer, and every other port
-sits on the west edge. Signals are routed on Metal1 to Metal5, the supply
-grid ends in TopMetal1 straps that are the block's supply pins, and
-TopMetal2 is left to the chip.
+47,531 standard cells, the clock tree and repair included, and no fill
+cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
+in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
+to the chip.
 
-Figures below come from run 11 of the run table and its sign-off unless a
-section names another run. Run 12 changed only register names, so its
-layout is that of run 11. Run 13 adds an eleventh stage to the ``cfg_clk``
-delay chain, and its sign-off with the filled GDS had not ended at this
-revision, so the clock figures of run 13 below are the project's clock
-report and not yet sign-off's. The memories' Liberty views are the kit's own at every
-corner, so none of the figures rests on an abstract or typical-only model.
+Every figure below comes from run 14 of the run table, release 1.0, built
+by ``make signoff`` from a clean checkout of commit dcc174b, unless a
+section names another run. The memories' Liberty views are the kit's own at
+every corner, so none of the figures rests on an abstract or a typical-only
+model.
 
 Views
 -----
 
-``make views`` writes the views below into ``build/views/`` from the final
-database, with the checksum list ``SHA256SUMS`` (``sha256sum -c SHA256SUMS``
-verifies a copy), and ``make signoff`` builds them. Each corner is written
-in a session of its own, with only that corner's Liberty loaded, so that the
-fast model does not take the slow corner's clock latency. The timing models
-are written from a copy of the functional constraints without
-``set_driving_cell``, with the kit's cut resistances and with the
-capacitance scaled to each corner as sign-off scales it. ``make
-check-views`` holds the views to the layout, the documents and sign-off
-(record *Hand-off views*).
+``make signoff`` writes the views below into ``build/views/`` after the
+sign-off run, from the final database and the parasitics that sign-off
+extracted for each corner, with the checksum list ``SHA256SUMS``
+(``sha256sum -c SHA256SUMS`` verifies a copy). ``make views`` writes them
+again from an existing sign-off output. Each timing corner is written in a
+session of its own, with only that corner's Liberty loaded, so that the fast
+model does not take the slow corner's clock latency, and from a copy of the
+functional constraints without ``set_driving_cell``. ``make check-views``
+holds the views to the layout, the documents and sign-off; ``make signoff``
+runs it last (record *Hand-off views*).
 
-==========================  ===============================================  ==============================
-File                        Contents                                         Checked against
-==========================  ===============================================  ==============================
-``hussar_feq.gds``          layout with the memories merged and the kit's    sign-off's DRC, LVS and
-                            fill in the top cell                             density on the same file
-``hussar_feq.lef``          abstract: signal pins with antenna areas,        ``check-lef``: the DEF, the
-                            ``VDD`` and ``VSS`` straps on TopMetal1 as       GDS and the pin order
-                            pins, obstructions on Metal1 to Metal5
-``hussar_feq_slow.lib``     timing model, slow corner (cells and             ``check-liberty``: the block's
-                            memories ``slow_1p08V_125C``)                    port slacks at sign-off
-``hussar_feq_fast.lib``     timing model, fast corner (cells                 ``check-liberty``, as above
-                            ``fast_1p32V_m40C``, memories
-                            ``fast_1p32V_m55C``)
-``hussar_feq_typ.lib``      timing model, typical corner                     not compared
-``hussar_feq.v``            netlist without the cells that have no signal    the equivalence check proves
-                            pins, such as fill cells                         the routed netlist equal to
-                                                                             the RTL
-``hussar_feq_*.spef``       extracted parasitics, slow, typical and fast     --
-``hussar_feq.sdc``          functional constraints in one file, with the     ``check-sdc``: the budgets
-                            reference registers of the port budgets          and clocks below
-``hussar_feq_pins.csv``     every pin with direction, edge, layer and        ``check-lef``
-                            centre, sorted along each edge
-==========================  ===============================================  ==============================
+=============================  =========================================  ===================================
+File                           Contents                                   Checked against
+=============================  =========================================  ===================================
+``hussar_feq.gds``             layout with the memories merged and the    sign-off's DRC, LVS and density on
+                               kit's fill in the top cell                 the same file
+``hussar_feq.lef``             abstract: signal pins with antenna         ``check-lef``: the DEF, the GDS
+                               areas, ``VDD`` and ``VSS`` straps on       with its fill, and the pin order
+                               TopMetal1 as pins, obstructions on
+                               Metal1 to Metal5 and on TopMetal1
+                               between the straps
+``hussar_feq_slow.lib``        timing model, slow corner (cells and       ``check-liberty``: every port's
+                               memories ``slow_1p08V_125C``)              setup and hold slack at sign-off
+``hussar_feq_typ.lib``         timing model, typical corner (cells and    not compared
+                               memories ``typ_1p20V_25C``)
+``hussar_feq_fast.lib``        timing model, fast corner (cells           ``check-liberty``, as above
+                               ``fast_1p32V_m40C``, memories
+                               ``fast_1p32V_m55C``)
+``hussar_feq.v``               netlist without the cells that have no     the equivalence check proves the
+                               signal pins, such as fill cells            routed netlist equal to the RTL
+``hussar_feq_slow.spef``,      sign-off's parasitics of each corner,      they are sign-off's own
+``_typ``, ``_fast``            as sign-off timed the block
+``hussar_feq.sdc``             functional constraints in one file, with   ``check-sdc``: the budgets, clocks
+                               the reference registers of the port        and modes of the documents
+                               budgets
+``hussar_feq_pins.csv``        every pin with direction, edge, layer and  ``check-lef``
+                               centre, sorted along each edge, then the
+                               supply straps
+=============================  =========================================  ===================================
 
-The models are of the functional mode, with ``scan_en`` and ``test_mode``
-held low. The shift mode has no view. The SDC sources nothing and names no
-path outside the view set.
+The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
+1.12), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, capacitance times
+0.88). The models are of the functional mode, with ``scan_en`` and
+``test_mode`` held low; the shift mode has no model, and its port budgets
+are in section Scan. The SDC sources nothing and names no path outside the
+view set. On the models of run 14 the largest difference from the block's
+own slack at any port, model minus block, is +0.0039 ns of setup and
++0.0033 ns of hold; ``check-liberty`` fails at 0.01 ns. Every signal
+input's pin capacitance in the slow model is at most 0.0104 pF, since
+each port reaches a port buffer beside its pin; ``clk`` has 0.0244 pF
+and ``test_mode``, which has no port buffer, 0.0307 pF.
 
 Outline and pins
 ----------------
 
 No pins are placed on the north and east edges. Every signal pin is a
 rectangle on a track at the edge of the outline, 0.2 um wide and 0.72 um
-deep, at a pitch of 6.72 um.
+deep, at a pitch of 6.72 um. Each signal port drives, or is driven by, one
+port buffer within 40 um of its pin; the clock pins feed their trees, and
+``test_mode`` feeds its loads directly.
 
 =====  =======  =====  =============  ================================================
 Edge   Layer    Pins   Span (um)      Order
@@ -95,71 +107,132 @@ significant bit (``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[15:0]``). The two south groups leave a gap of 53.76 um at the
 middle of the edge (x = 1,379.52 um).
 
+Keep-outs
+---------
+
+The whole outline is the block's. The chip places no cell inside it and
+fills nothing inside it below TopMetal2.
+
+=============  ================================================================
+Layer          Over the block
+=============  ================================================================
+Metal1 to      closed: the LEF obstructs the whole outline; the signal pins sit
+Metal5         on Metal2 (south) and Metal3 (west) at the outline's edge
+TopMetal1      the ``VDD`` and ``VSS`` straps are pins; between them the LEF
+               obstructs the layer from strap to strap over the full height,
+               since the block's own fill lies there; no chip routing
+TopMetal2      free for the chip's routing and supply straps; the block has no
+               shape on it
+=============  ================================================================
+
+The block's GDS keeps its drawn shapes and fill 3 um inside the outline, so
+a chip shape that abuts the outline keeps the kit's spacing to them.
+
+Power
+-----
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. They run
+north to south over the full height of the block (y = 0 to 1,735.02 um),
+2.2 um wide, and alternate between the nets every 18.9 um, so each net has
+72 straps at a pitch of 37.8 um. The first ``VSS`` strap is centred at
+x = 30.08 um and the first ``VDD`` strap at x = 48.98 um. The pin order file
+lists every strap.
+
+The chip's east-west TopMetal2 straps must cross the block's TopMetal1
+straps, with vias at every crossing, at the pitch of the power sources in
+the sign-off configuration, because the block's static drop is checked with
+the supply fed only at those points: 200 um per net, with ``VDD`` straps
+centred at y = 50, 250 and so on to 1,650 um, and ``VSS`` straps at y = 150,
+350 and so on to 1,550 um, which gives 648 ``VDD`` and 576 ``VSS`` points.
+
+The budget is 3% of 1.2 V per rail, 36 mV. The block's share is its drop
+from those crossings to its cells, measured by sign-off with the workload's
+power (84.1 mW at the typical corner): 0.069% (0.83 mV) on ``VDD`` and
+0.040% (0.48 mV) on ``VSS``. The chip's add, from its pads to the crossings, may
+therefore take up to 2.93% (35.2 mV) on ``VDD`` and 2.96% (35.5 mV) on ``VSS``.
+
 Clocks
 ------
 
 ``clk`` runs at 10 ns. ``cfg_clk`` runs at 20 ns and is divided from ``clk``
-at the chip top, so that each of its rising edges falls on a rising edge of
-``clk``. The two clocks are timed together, with no synchronizer between
-them. The chip must hold the skew between the ``clk`` and ``cfg_clk`` pins of
-the block to at most 0.3 ns in every corner, and the block's constraints add
-that 0.3 ns to the uncertainty of every path between the two clocks.
+at the chip top, in phase: each of its rising edges falls on a rising edge
+of ``clk``. The two clocks are timed together, with no synchronizer between
+them. The chip must hold the skew between the ``clk`` and ``cfg_clk`` pins
+of the block to at most 0.3 ns, either way, at the slow, the typical and the
+fast corner alike; the block's constraints add that 0.3 ns to the setup and
+hold uncertainty of every path between the two clocks.
 
-The insertion delay is measured from the clock pin to the clock pins of the
-registers, with extracted parasitics and propagated clocks. Each sink counts
-with the midpoint of its early and late arrival, which takes the 5% derates
-back out. Early and late give the extremes with the derates. The memories
-are clocked from the ``clk`` tree ahead of the registers and are listed
-apart. Skew is the spread from the earliest to the latest sink. All times are
-in ns.
+The insertion delay is measured by ``make clock-report`` from the clock pin
+to the clock pins of the registers, with parasitics extracted as sign-off
+extracts them and propagated clocks. Each sink counts with the midpoint of
+its early and late arrival, which takes the 5% derates back out; early and
+late give the extremes with the derates. The memories are clocked from the
+``clk`` tree ahead of the registers and are listed apart. Skew is the spread
+from the earliest to the latest sink. All times are in ns.
 
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  4,586  1.730  1.835  1.947  0.216  1.644  2.044
-slow    ``clk``      memories   6      0.545  0.795  1.103  0.559  0.517  1.159
-slow    ``cfg_clk``  registers  164    1.802  1.822  1.830  0.028  1.712  1.922
-fast    ``clk``      registers  4,586  0.781  0.820  0.859  0.078  0.742  0.902
-fast    ``clk``      memories   6      0.246  0.365  0.517  0.271  0.233  0.543
-fast    ``cfg_clk``  registers  164    0.785  0.789  0.792  0.006  0.746  0.831
+slow    ``clk``      registers  4,586  1.880  1.985  2.121  0.242  1.786  2.227
+slow    ``clk``      memories   6      0.550  0.803  1.137  0.587  0.523  1.194
+slow    ``cfg_clk``  registers  164    1.945  1.950  1.956  0.011  1.848  2.054
+typ     ``clk``      registers  4,586  1.212  1.270  1.352  0.140  1.152  1.420
+typ     ``clk``      memories   6      0.365  0.522  0.732  0.367  0.347  0.769
+typ     ``cfg_clk``  registers  164    1.220  1.223  1.227  0.007  1.159  1.288
+fast    ``clk``      registers  4,586  0.824  0.872  0.927  0.103  0.783  0.974
+fast    ``clk``      memories   6      0.262  0.365  0.511  0.248  0.249  0.536
+fast    ``cfg_clk``  registers  164    0.831  0.835  0.838  0.007  0.789  0.880
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
-The chip balances its own registers against the block's at the block's pins,
-so a clock pin leads the chip's registers of that clock by the block's mean
-insertion delay. The ``cfg_clk`` tree starts with a chain of ten buffers at
-its root, which delays it to meet the ``clk`` tree: their mean register
-arrivals differ by 0.013 ns at the slow corner and 0.031 ns at the fast
-corner. With both pins held within the 0.3 ns above, the chip can therefore
-balance both clocks against the same registers of its own.
+The chip balances its own registers against the block's at the block's
+pins, so a clock pin leads the chip's registers of that clock by the block's
+mean insertion delay. The ``cfg_clk`` tree starts with a chain of ten
+buffers at its root, which delays it to meet the ``clk`` tree: ``cfg_clk``
+minus ``clk`` reads -0.035 ns at the slow, -0.047 ns at the typical and -0.037 ns at the fast corner. The clock report fails when either gap passes
+0.1 ns, the share of the 0.3 ns that the specification gives the block. With
+both pins held within 0.3 ns, the chip can balance both clocks against the
+same registers of its own.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
 Each enters only a two-flop synchronizer on its own clock, which asserts
-and releases the domain's reset at clock edges. Both clocks must therefore
-run while a reset is held. The minimum low times count the synchronizer
-cycles.
+and releases the domain's reset at clock edges and adds two cycles of that
+clock each way. Both clocks must therefore run while a reset is held.
 
-=============  ===========  ============================  ============
-Reset          Clock        Minimum low time              Pin budget
-=============  ===========  ============================  ============
-``rst_n``      ``clk``      4 ``clk`` cycles (40 ns)      input 4.0 ns
-``cfg_rst_n``  ``cfg_clk``  4 ``cfg_clk`` cycles (80 ns)  input 9.0 ns
-both           --           the longer of the two         --
-=============  ===========  ============================  ============
+=====================  ==============================  ==============  ========================================
+Reset                  Minimum low time                Pin budget      Effect
+=====================  ==============================  ==============  ========================================
+``rst_n`` alone        4 ``clk`` cycles (40 ns)        input 4.0 ns    pipeline, packer, skids and counters
+                                                                       cleared; words in flight are lost; the
+                                                                       initialization sweep follows;
+                                                                       configuration registers unchanged; a
+                                                                       pending table write or command waits
+                                                                       and is then carried out
+``cfg_rst_n`` alone    4 ``cfg_clk`` cycles (80 ns)    input 9.0 ns    registers to their defaults; AXI
+                                                                       handshakes dropped; the core keeps
+                                                                       running with the default settings; a
+                                                                       request not yet acknowledged is
+                                                                       withdrawn
+both                   the longer of the two           as above        both effects
+=====================  ==============================  ==============  ========================================
 
-What each reset alone does is stated in *Hussar-FEQ specification*, section
-Resets. In test mode (``test_mode`` high) the raw resets bypass the
-synchronizers and reach the registers directly.
+No port accepts a transfer while the logic behind it is in reset:
+``bin_ready`` and ``llr_valid`` are low during a core reset and the sweep
+that follows, and the AXI ready and valid outputs are low during a
+configuration reset. In test mode (``test_mode`` high) the raw resets bypass
+the synchronizers and reach the registers directly.
 
 Scan
 ----
 
-Every register is a scan flop, stitched into eight chains. Chains 0 to 6 are
-on ``clk`` and chain 7 is on ``cfg_clk``, so no chain crosses clocks and
-none contains a lockup latch. Every flop of a chain captures on the rising
-edge, and no chain ends on the first stage of a reset synchronizer.
+The test ports are ``test_mode`` (static: high in test, low in functional
+use), ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. Every register is
+a scan flop, stitched into eight chains. Chains 0 to 6 are on ``clk`` and
+chain 7 is on ``cfg_clk``, so no chain crosses clocks and none contains a
+lockup latch. Every flop of a chain captures on the rising edge, and no
+chain ends on the first stage of a reset synchronizer.
 
 =====  ===========  ===============  ================  =====
 Chain  Clock        Input            Output            Flops
@@ -174,52 +247,18 @@ Chain  Clock        Input            Output            Flops
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   164
 =====  ===========  ===============  ================  =====
 
-In shift mode ``scan_en`` and ``test_mode`` are high, both clocks run at
-40 ns with coincident rising edges, and both raw resets are held high. A bit
-applied to ``scan_in[n]`` before a rising edge leaves ``scan_out[n]`` after
-as many rising edges as the chain has flops, uninverted. ``make
-scan-shift`` checks this for every chain in a four-state simulation of the
-stitched netlist, which starts from unknown register states and takes about
-a second. It passes on ``3_place.v`` and on ``6_final.v`` of the run. The scan
-inputs have an input budget of 4.0 ns and the outputs an output budget of
-4.5 ns, each on its own chain's clock. A chip that joins chain 7 with a
-chain on ``clk`` must time that link itself. The two trees' mean arrivals lie within
-0.031 ns of each other, but the spread of the ``clk`` registers (0.216 ns at
-the slow corner) and the pin skew allowed between the clocks remain, so a
-link from ``scan_out[7]`` into a ``clk`` chain needs a lockup latch or its
-own hold check at the chip.
-
-Power
------
-
-The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. They run
-north to south over the full height of the block (y = 0 to 1,735.02 um),
-2.2 um wide, and alternate
-between the nets every 18.9 um, so each net has 72 straps at a pitch of
-37.8 um. The first ``VSS`` strap is centred at x = 30.08 um and the first
-``VDD`` strap at x = 48.98 um. The pin order file lists every strap.
-
-TopMetal2 is left to the chip. The chip's east-west TopMetal2 straps must
-cross the block's TopMetal1 straps, with vias at every crossing, at the
-pitch of the power sources in the sign-off configuration, because the
-block's static drop is checked with the supply fed only at those points.
-That pitch is 200 um per net, with ``VDD`` straps centred at y = 50, 250 and
-so on to 1,650 um, and ``VSS`` straps at y = 150, 350 and so on to 1,550 um.
-The drop along TopMetal1 and below is the block's share of the 3% budget per
-rail, and the chip's drop up to those crossings is the chip's share.
-
-Fill and density
-----------------
-
-The block has fill cells in its rows but no Activ, GatPoly or metal fill,
-and its GDS does not meet the kit's minimum densities on its own: on the
-final GDS of run 11 Activ reads 30.3% (35% needed), Metal1 22.6%, Metal2 to
-Metal5 11.2 to 16.3% (35% needed) and TopMetal1 11.5% (25% needed); no layer
-exceeds a maximum. The chip's fill step must therefore fill the block's
-area on every layer up to TopMetal1, and the chip's timing must be run with
-that fill extracted. The block's timing views do not include fill
-capacitance. The LEF's obstructions cover the whole outline on Metal1 to
-TopMetal1 for routing only; they are not a fill keep-out.
+Shift runs at 25 MHz: ``scan_en`` and ``test_mode`` are high, both clocks
+run at 40 ns with coincident rising edges, and both raw resets are held
+high. A bit applied to ``scan_in[n]`` before a rising edge leaves
+``scan_out[n]`` after as many rising edges as the chain has flops,
+uninverted. ``make scan-shift`` checks this for every chain in a four-state
+simulation of the stitched netlist, and ``make signoff`` runs it on the
+final netlist. The scan inputs and ``scan_en`` have an input budget of
+4.0 ns and the outputs an output budget of 4.5 ns, each on its own chain's
+clock. A chip that joins chain 7 with a chain on ``clk`` must time that link
+itself: the spread of the ``clk`` registers and the pin skew allowed between
+the clocks remain, so such a link needs a lockup latch or its own hold
+check at the chip.
 
 Port budgets
 ------------
@@ -228,8 +267,9 @@ The budgets are those of *Hussar-FEQ interface*, section Ports. Each counts
 from the mean arrival of the clock at the block's registers, not from the
 clock pin, so the insertion delay above lies between the pin and the
 reference. At the slow corner, for example, a bin may reach its pin up to
-4.0 + 1.835 = 5.835 ns after the edge at the ``clk`` pin. Every minimum delay
-is 0, so an input must hold until the edge has reached the registers.
+4.0 + 1.985 = 5.985 ns after the edge at the ``clk`` pin. Every
+minimum delay is 0, so an input must hold until the edge has reached the
+registers.
 
 =============================================  =====  ===========  =====================
 Ports                                          Edge   Clock        Budget
@@ -240,13 +280,68 @@ Ports                                          Edge   Clock        Budget
 ``llr_ready``                                  south  ``clk``      input 4.5 ns
 ``hdr_valid``, ``hdr_table``, ``hdr_symbols``  west   ``clk``      input 5.5 ns
 ``s_axi_*``                                    west   ``cfg_clk``  9.0 ns each way
-``test_mode``                                  west   --           static
-``scan_en``, ``scan_in[6:0]``                  west   ``clk``      input 4.0 ns (shift)
-``scan_out[6:0]``                              west   ``clk``      output 4.5 ns (shift)
-``scan_in[7]``                                 west   ``cfg_clk``  input 4.0 ns (shift)
-``scan_out[7]``                                west   ``cfg_clk``  output 4.5 ns (shift)
+``rst_n``                                      west   ``clk``      input 4.0 ns
+``cfg_rst_n``                                  west   ``cfg_clk``  input 9.0 ns
 =============================================  =====  ===========  =====================
 
 An output budget of 4.5 ns means that the output is valid 4.5 ns before the
-next edge reaches the block's registers. The resets' budgets are given
-above.
+next edge reaches the block's registers.
+
+Fill and density
+----------------
+
+The block's GDS carries its own fill, inserted by the kit's fill generators
+in the finishing stage (record *Fill of the block*): Activ and GatPoly
+outside the cells and the SRAMs, Metal1 to Metal5 and TopMetal1 outside the
+SRAMs, and only Metal5 and TopMetal1 over them. TopMetal2 is not filled.
+Sign-off runs the kit's density rules on this GDS. On run 14 they read:
+
+=========  =========  =======  =======
+Layer      Density    Minimum  Maximum
+=========  =========  =======  =======
+Activ      31.86%     35%      55%
+GatPoly    27.04%     15%      --
+Metal1     24.50%     35%      60%
+Metal2     28.46%     35%      60%
+Metal3     26.52%     35%      60%
+Metal4     27.61%     35%      60%
+Metal5     24.35%     35%      60%
+TopMetal1  31.65%     25%      70%
+TopMetal2  0.00%      25%      70%
+=========  =========  =======  =======
+
+GatPoly and TopMetal1 meet their minimums and no layer passes a maximum.
+Activ and Metal1 to Metal5 stay under their global minimums, and Metal1 to
+Metal5 under their minimums in some windows of 800 um; TopMetal2 fails its
+global minimum because the block leaves it to the chip. These are the open
+items below. The chip's fill step must leave the block's outline alone on
+every layer up to TopMetal1, and the chip's own TopMetal2 straps and fill
+count towards TopMetal2 over the block.
+
+The timing includes no fill. Sign-off's extraction, and so every figure and
+view here, reads the routed DEF, which holds no fill shapes: the fill's
+capacitance on Metal1 to Metal5 is left out of the block's timing and of its
+SPEF and Liberty views.
+
+Open items
+----------
+
+Each is listed in ``signoff/pending`` or in *Hussar-FEQ verification*.
+
+===================================  ===========================================================
+Item                                 Reason
+===================================  ===========================================================
+Activ density (``AFil.g``)           31.86% of the 35% minimum; no fill may lie over a cell,
+                                     and fill cells take most of the rows
+Metal1 to Metal5 density (``M1.j``   24.35 to 28.46% of 35%; the routing, the rails and the SRAMs'
+to ``M5.j``, ``M1Fil.h`` to          own layers leave the kit's fill too little room, and
+``M5Fil.h``)                         Metal1 to Metal4 are not filled over the SRAMs
+TopMetal2 density (``TM2.c``)        the chip's layer; the block has no shape on it
+fill in the timing                   the extraction reads no fill (section Fill and density)
+sign-off's RTL comparison            531 of its compare points rest on random cycles; the
+                                     project's equivalence check of the same netlist is a full
+                                     proof
+two surviving mutants                listed in *Hussar-FEQ verification*, limits of the checks
+the typical model                    written, not compared with the block
+the shift mode                       no timing model; its budgets are in section Scan
+===================================  ===========================================================

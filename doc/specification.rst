@@ -604,7 +604,7 @@ that of ``clk``. The chip then balances both pins against the same registers
 of its own, within the 0.3 ns pin skew that the integration notes allow.
 
 The gap between the two trees' mean register arrivals must stay within
-0.1 ns at the slow and at the fast corner. The constraints add 0.3 ns to the
+0.1 ns at the slow, the typical and the fast corner. The constraints add 0.3 ns to the
 setup and hold uncertainty of every path between the clocks for the skew
 between the two pins, and that is the only margin between the domains that
 the chip can rely on. The chip balances each pin to the block's insertion
@@ -614,8 +614,8 @@ to the block, which leaves 0.2 ns to the chip's own trees. The paths between
 the clocks are also held after the tree to a hold margin of 0.1 ns, and a
 gap within the bound cannot move a path so repaired by more than that
 margin. Setup between the clocks has more than 1 ns to spare at the slow
-corner (run 12: 1.362 ns from ``cfg_clk`` to ``clk``), so hold sets the
-bound. The clock report of ``make signoff`` fails when either corner's gap
+corner (run 14: 1.303 ns from ``cfg_clk`` to ``clk``), so hold sets the
+bound. The clock report of ``make signoff`` fails when any corner's gap
 is over the bound.
 
 Resets

@@ -42,8 +42,13 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 11                               routed        +0.685 s  0         +0.050 s   --        0      43.4%
 12   carrier bits above the      routed        as 11     --        as 11      --        --     43.4%
      lane number only
-13   eleventh cfg_clk chain      routed        --        --        --         --        --     --
-     stage
+13   eleventh cfg_clk chain      routed        +0.900 s  0         +0.069 s   --        0 d    43.4%
+     stage, fill on the 5 nm
+     grid
+14   port buffers at their       global route  +0.780    0         +0.100     1         --     --
+     pins, views from sign-off,
+     ten cfg_clk stages
+14                               routed        +0.687 s  0         +0.086 s   --        0 d    43.4%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -51,7 +56,10 @@ are sign-off's reading of the routed layout with extracted parasitics, at
 the worst corner of either mode. Overflow is the number of tracks over the
 global router's adjusted capacity, summed over all layers, after repair.
 DRC counts marked r are the router's own markers, and the others are the
-kit's deck at sign-off. Hold after the tree and
+kit's deck at sign-off; d marks a count with the kit's density rules aside,
+which run 13 and run 14 fail on the filled GDS as ``signoff/pending`` lists.
+Runs 13 and 14 were built by ``make signoff`` from clean checkouts of
+commits f272084 and dcc174b. Run 14 is release 1.0. Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -82,16 +90,21 @@ Record                                      Decision
                                             configuration) and on run 11 (``SIGNOFF PASS``), and
                                             the rebuild of the layout and views (run 11)
 *Balance of the two clock trees*            a chain of buffers at the ``cfg_clk`` root, ten in runs
-                                            11 and 12, eleven from run 13, and a bound of 0.1 ns
+                                            11, 12 and 14, eleven in run 13, and a bound of 0.1 ns
 *Density of the unfilled block*             fill left to the chip's fill step; the platform's metal
                                             fill alone falls short (run 11)
 *Fill of the block*                         the kit's fill generators in a finishing stage; Activ
-                                            and Metal1 to Metal5 stay under their minimums (run 11)
-*Hand-off views*                            the views' extraction and models made to match
-                                            sign-off; the LEF, SDC and Liberty checks (run 11)
+                                            and Metal1 to Metal5 stay under their minimums (runs
+                                            11, 13, 14)
+*Hand-off views*                            the views take sign-off's parasitics, port buffers at
+                                            their pins, TopMetal1 obstructed between the straps;
+                                            the LEF, SDC and Liberty checks (runs 11, 13, 14)
 *Carrier bits in the lane pipelines*        the lane carries only the bits above its number; the
                                             netlist is unchanged (runs 11, 12)
 *The two drop estimates*                    the flow's estimate rests on vectorless power and signal
                                             wire resistance; sign-off's inputs reproduce its figure
                                             (run 11)
+*Release 1.0*                               run 14 from a clean checkout: summary, views and
+                                            checksums, steps, and the repeat on the release
+                                            commit
 ==========================================  =========================================================

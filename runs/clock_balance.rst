@@ -86,3 +86,45 @@ folder of its own). The slow corner stopped the report with
 
 and ``make clock-report`` exited with an error. This is the gap of run 10,
 which had no chain.
+
+Extraction as sign-off, runs 12 to 14
+-------------------------------------
+
+From run 12 the clock report extracts as sign-off does: the kit's cut
+resistances from the technology LEF and the capacitance scaled by 1.12 at
+the slow and 0.88 at the fast corner. From run 14 it also reports the
+typical corner. The gaps, ``cfg_clk`` minus ``clk`` in mean register
+arrival, in ns:
+
+===  ==========================================  ======  =======  ======
+Run  Layout                                      Slow    Typical  Fast
+===  ==========================================  ======  =======  ======
+12   ten stages                                  -0.107  --       -0.071
+13   eleven stages                               -0.003  --       -0.036
+14   port buffers at their pins, eleven stages   +0.087  +0.027   +0.012
+14   port buffers at their pins, ten stages      -0.035  -0.047   -0.037
+===  ==========================================  ======  =======  ======
+
+Run 12 failed the bound, so run 13 took an eleventh stage (clock report of
+run 13's clean build: ``clk`` 2.013 ns and ``cfg_clk`` 2.011 ns at the slow
+corner, 0.914 and 0.878 ns at the fast corner). Run 14 puts every port
+buffer at its pin (record *Hand-off views*), which moved the ``clk`` tree:
+with eleven stages, in a build of its own, ``cfg_clk`` came 0.087 ns late at
+the slow corner, within the bound but with 13 ps to spare. Ten stages, built
+to GDS in the same way, left each corner under 0.05 ns, so run 14 keeps ten.
+The clock report of run 14, from its clean build:
+
+::
+
+    clk      registers    4586   1.880   1.985   2.121   0.242   1.786   2.227
+    cfg_clk  registers     164   1.945   1.950   1.956   0.011   1.848   2.054
+    cfg_clk  to clk      setup   1.303  hold   0.967
+    clock balance PASS: cfg_clk minus clk -0.035 ns, bound 0.100 ns, corner slow
+    clock balance PASS: cfg_clk minus clk -0.047 ns, bound 0.100 ns, corner typ
+    clk      to cfg_clk  setup   6.685  hold   0.133
+    cfg_clk  to clk      setup   6.171  hold   0.133
+    clock balance PASS: cfg_clk minus clk -0.037 ns, bound 0.100 ns, corner fast
+
+The worst paths between the clocks keep 1.303 ns of setup at the slow
+corner and 0.133 ns of hold at the fast corner, after the 0.3 ns of pin
+skew in the uncertainty.

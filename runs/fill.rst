@@ -38,6 +38,8 @@ minimum                                   35      35      35      35      35    
 no fill (run 11)                          30.33   22.61   13.55   15.20   16.26   11.19   11.48
 platform's metal fill (run 11)            30.33   24.61   28.35   31.85   32.22   34.54   31.46
 kit's fill, three grid phases (run 11)    31.86   24.51   28.58   26.49   27.47   24.32   31.65
+the same on the 5 nm grid (run 13)        31.86   24.50   28.56   26.50   27.46   24.42   31.65
+the same (run 14)                         31.86   24.50   28.46   26.52   27.61   24.35   31.65
 ========================================  ======  ======  ======  ======  ======  ======  =========
 
 The platform's fill step (``USE_FILL``, TopMetal2 taken out of its rules)
@@ -47,7 +49,8 @@ metal fill lies on a grid fixed at the origin, and between the TopMetal1
 straps, 18.9 um apart, a column of its 8.05 um pitch falls only where the
 grid lands right. One run of the kit's metal fill added about 13% of
 Metal5 and 7% of TopMetal1 by the area of its shapes. The stage runs it
-three times, a third of the strap gap apart, with each later run seeing the
+three times, about a third of the strap gap apart (0, 2.685 and 5.365 um,
+whole steps of the kit's 5 nm drawing grid), with each later run seeing the
 earlier fill as drawn metal, so that it keeps the distances to it. Those
 later runs add 6,764 shapes on TopMetal1 and little on the thin metals,
 whose free space the routing and the grid take. Activ and GatPoly fill
@@ -66,6 +69,12 @@ little room at its spacing. After three attempts, these rules stand in
 the block, so its global minimum (``TM2.c``) also fails on the block alone
 and is listed too.
 
+Run 11's shifts were thirds of 8.05 um (2.683 and 5.367 um), which put
+fill shapes off the kit's 5 nm grid. From run 13 the shifts are whole grid
+steps, the stage refuses a shift off the grid, and its check fails on any
+fill shape off the grid. The figures of run 13 and run 14 are those of the
+kit's density deck in their sign-off runs.
+
 Check of the stage
 ------------------
 
@@ -79,7 +88,14 @@ purpose:
     fill check: 1 fill shapes on 1/22 over a cell
     fill check: instances differ in cell hussar_feq
 
-Each run ended with ``fill check: FAIL`` and exit status 1.
+Each run ended with ``fill check: FAIL`` and exit status 1. The check of the
+grid failed on a copy of run 14's filled GDS with one TopMetal1 fill shape
+moved 3 nm off the grid:
+
+::
+
+    fill check: 1 fill shapes on 126/22 are off the 5 nm grid
+    fill check: FAIL (1 faults, 576130 fill shapes)
 
 Timing
 ------

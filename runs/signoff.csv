@@ -4,15 +4,15 @@ hussar_feq,bench_llr_latency_max,13
 hussar_feq,bench_traffic_end_ns,156040
 hussar_feq,bench_traffic_start_ns,74000
 hussar_feq,bench_words_per_100_cycles,100
-hussar_feq,cell_area_um2,700003
+hussar_feq,cell_area_um2,699863
 hussar_feq,core_area_um2,4.68989e+06
 hussar_feq,die_area_um2,4.78699e+06
 hussar_feq,excepted_endpoints,0
 hussar_feq,exceptions,4
-hussar_feq,hold_slack_ns,0.050484
+hussar_feq,hold_slack_ns,0.086311
 hussar_feq,period_ns,10
-hussar_feq,power_mw,84.4322
-hussar_feq,setup_slack_ns,0.685453
+hussar_feq,power_mw,84.1115
+hussar_feq,setup_slack_ns,0.687049
 hussar_feq,synth_cells,40627
 hussar_feq,timed_endpoints,29770
-hussar_feq,wire_length_um,2.48576e+06
+hussar_feq,wire_length_um,2.49264e+06

@@ -155,3 +155,60 @@ rebuilds them; their checksums from run 11, for comparison at the chip:
     685b17c4ea72eff14450abcc5bd6fa75e1da7cf40b10ca8e8aa368bb91a29fb1  hussar_feq_fast.lib
     fb80efae81520abbf8839be2bfacaa8390be949ef619710ab010020e1aad4a9e  hussar_feq_pins.csv
     aa36130b852175df5c863c1b989318599866df6ae438faa12a7a4062d1464dea  hussar_feq.v
+
+Runs 13 and 14
+--------------
+
+From run 13 the sign-off configuration takes the filled GDS and runs the
+kit's density rules. Both runs were made by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout, into an empty build folder
+(run 13 at commit f272084, run 14 at commit dcc174b), with sign-off at four
+jobs. Run 13's whole ``make signoff`` took 50 minutes and run 14's 49, of
+which sign-off took about 40. Both ended ``SIGNOFF OPEN`` with only the
+density rules of ``signoff/pending`` failing. Run 14's summary:
+
+::
+
+    PASS  lvs          11 of 11 items passed, 913 s
+    PASS  ir           2 of 2 items passed, 2051 s
+    PASS  gatesim      24 of 24 items passed, 2254 s
+    OPEN  drc          3 of 15 items passed, 2312 s
+    PASS  mutants      2 of 2 items passed, 2366 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 18 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN hussar_feq (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, record
+
+The DRC group's twelve failing items are the density rules ``AFil.g``,
+``M1.j`` to ``M5.j``, ``M1Fil.h`` to ``M5Fil.h`` and ``TM2.c``, each marked
+open by its row in ``signoff/pending``; every other rule of the kit's deck
+and of sign-off's extra rules passed on the filled GDS, and LVS passed on
+it. After sign-off, ``make signoff`` wrote the views from sign-off's
+parasitics and ran ``make check-views``, which passed (record *Hand-off
+views*).
+
+==========================  ==========================  ==========================  ===========
+Figure                      Run 13                      Run 14                      Limit
+==========================  ==========================  ==========================  ===========
+setup slack, slow corner    +0.900 ns                   +0.687 ns                   0
+hold slack, fast corner     +0.069 ns                   +0.086 ns                   0
+hold slack, slow, typical   --                          +0.254, +0.156 ns           0
+shift setup, slow corner    --                          +26.4 ns                    0
+clock-pin slew, typical     --                          58.6 ps                     150 ps
+port skew, slow, ``clk``    --                          0.103 ns                    0.5 ns
+router violations           0                           0                           0
+power, workload             84.4 mW                     84.1 mW                     --
+IR drop, VDD                --                          0.069% (0.83 mV)            3%
+IR drop, VSS                --                          0.040% (0.48 mV)            3%
+cells after synthesis       40,627                      40,627                      --
+wire length                 2.478 m                     2.493 m                     --
+==========================  ==========================  ==========================  ===========
+
+Figures marked -- were not read from run 13's report. Run 14's worst setup
+path is ``hdr_symbols[5]`` into the ingress at every corner, and its worst
+hold path at the fast corner is ``gen_lane[0].u_lane.s12_wb_valid`` into the
+carrier store. Setup is 0.213 ns lower than in run 13. The worst path
+starts at a west-edge input whose port buffer now stands at its pin, about
+1.1 mm from the ingress, so the long wire lies behind the buffer; the
+difference was not traced further, and the path keeps 0.687 ns.

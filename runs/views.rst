@@ -1,12 +1,17 @@
 Hand-off views
 ==============
 
-The hand-off views were rebuilt from the final database of run 11
+The hand-off views were first rebuilt from the final database of run 11
 (``6_final.odb``) and checked against its DEF, its GDS, the documents and
-sign-off's timing of the same run. ``make views`` writes every view in one
-folder, one timing corner to a session, in about 10 s on four threads. The
-fill stage was not yet in place, so these builds took the unfilled GDS with
-``VIEWS_GDS=$(RESULTS)/6_final.gds``. By default the target takes
+sign-off's timing of the same run; the sections from *Views* to *LEF check*
+give that work. Section *Runs 13 and 14* gives what changed after it: the
+views of run 14 take sign-off's own parasitics, every port buffer stands at
+its pin, and the LEF obstructs TopMetal1 between the straps, where the fill
+lies. ``make views`` writes every view in one folder, one timing corner to a
+session, in about 10 s on four threads, and from run 14 ``make signoff``
+runs it after the sign-off run, followed by ``make check-views``. The fill
+stage was not yet in place for run 11, so those builds took the unfilled
+GDS with ``VIEWS_GDS=$(RESULTS)/6_final.gds``. By default the target takes
 ``6_final_filled.gds`` and fails while that file is missing.
 
 Views
@@ -22,9 +27,10 @@ File                         Contents
 ``hussar_feq_typ.lib``       timing model, typical corner
 ``hussar_feq_fast.lib``      timing model, fast corner
 ``hussar_feq.v``             netlist without the cells that have no signal pins
-``hussar_feq_slow.spef``     parasitics, capacitance scaled by 1.12
-``hussar_feq_typ.spef``      parasitics, nominal
-``hussar_feq_fast.spef``     parasitics, capacitance scaled by 0.88
+``hussar_feq_slow.spef``     parasitics, capacitance scaled by 1.12 (from run 14
+                             sign-off's own)
+``hussar_feq_typ.spef``      parasitics, nominal (as above)
+``hussar_feq_fast.spef``     parasitics, capacitance scaled by 0.88 (as above)
 ``hussar_feq.sdc``           functional constraints in one file
 ``hussar_feq_pins.csv``      pin order with direction, edge, layer and centre
 ``SHA256SUMS``               checksum list of the eleven files above
@@ -205,12 +211,74 @@ pin pitch east (shape against the DEF, label in the GDS and row of the pin
 order), on one with an obstruction on TopMetal2, and on one without the
 Metal3 obstruction (727,725 um2 of Metal3 metal uncovered).
 
+Runs 13 and 14
+--------------
+
+Run 13 built the views by the same script from its clean checkout, with the
+filled GDS. The new LEF check, which counts fill shapes as well as drawn
+ones, and the Liberty check both failed on them:
+
+::
+
+    lef: the GDS has 965350.0 um2 of TopMetal1 that the LEF shows neither as a pin nor as an obstruction
+    liberty slow: hold on 334 ports, model minus block from -0.0424 (s_axi_araddr[3]) to +0.0423 (s_axi_wdata[31]) ns
+    LIBERTY FAIL slow: 223 findings
+    LIBERTY FAIL fast: 55 findings
+
+Each of the three causes was fixed where it arose:
+
+* The fill on TopMetal1 lies between the supply straps, and the LEF left
+  that layer open there, so a chip router could have routed over the fill.
+  The views script now obstructs TopMetal1 from strap to strap over the
+  full height and leaves the straps as pins; TopMetal2 stays free.
+* The views were extracted by the router's extractor, which gives short
+  nets about 8% more capacitance than sign-off's. From run 14 the views
+  session reads sign-off's parasitics of its corner, and the SPEF views are
+  those files. The target fails when they are missing or older than the
+  database (seen with ``VIEWS_PARASITICS`` pointed at an empty folder:
+  ``views: no sign-off parasitics .../slow_1p08V_125C.spef``).
+* The port buffers stood far from their pins (1.1 mm for
+  ``s_axi_wdata[31]``, 0.18 pF), and a model gives each input one lumped
+  capacitance. From run 14 the flow puts every port buffer at its pin
+  before the repair that follows placement (``flow/port_buffers.tcl``) and
+  marks it so that no later repair removes it. A first build without that
+  mark lost the buffer of ``scan_in[0]`` in repair, and the pin then drove
+  a net of 1 mm again, which the Liberty check found (hold optimistic by
+  0.024 ns). Two checks now hold the buffers in place: placement fails when
+  one stands more than 40 um from its pin (it failed on run 13's placement
+  with 231 of 333), and ``make port-stubs`` fails when a port of the final
+  layout does not reach one cell within 40 um (it failed on run 13's final
+  layout with 211 of 333).
+
+On run 14, in its ``make signoff`` from a clean checkout, every check of
+the views passed:
+
+::
+
+    SDC PASS .../hussar_feq.sdc: 2 clocks, 670 port delays on 335 ports as budgeted
+    LEF PASS .../hussar_feq.lef: outline 2759.04 x 1735.02 um, 338 signal pins on Metal2, Metal3,
+    144 straps of VDD, VSS on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5,
+    TopMetal1, TopMetal2 free
+    liberty slow: setup on 334 ports, model minus block from -0.0017 (scan_out[3]) to +0.0039 (scan_in[3]) ns
+    liberty slow: hold on 334 ports, model minus block from -0.0692 (s_axi_araddr[3]) to +0.0033 (scan_out[3]) ns
+    LIBERTY PASS slow
+    liberty fast: setup on 334 ports, model minus block from -0.0023 (s_axi_wstrb[3]) to +0.0020 (scan_in[3]) ns
+    liberty fast: hold on 334 ports, model minus block from -0.0306 (s_axi_araddr[3]) to +0.0019 (scan_out[1]) ns
+    LIBERTY PASS fast
+
+The largest optimistic difference is now 0.0039 ns (setup, slow) and
+0.0033 ns (hold, slow), against 0.052 ns on run 11's views and 0.042 ns on
+run 13's. The slow model's input pin capacitance is at most 0.0104 pF on a
+signal port (``hdr_symbols[9]``),
+against 0.186 pF before; ``clk`` has 0.0244 pF and ``test_mode``, which has
+no port buffer, 0.0307 pF. The largest pessimistic difference, 0.069 ns of
+hold at ``s_axi_araddr[3]``, was not traced further. The LEF check with fill
+was seen to fail on run 13's LEF above.
+
 Not checked
 -----------
 
 The typical model was written but not compared, although sign-off has
-typical figures. The filled GDS does not exist yet, so neither the views
-nor the LEF check have seen it. The SDC names the reference registers of
-the slow session, and their distance from the mean arrival at the fast
-corner was not measured. The shift mode has no view. The clock insertion
-report was not run with these builds.
+typical figures. The SDC names the reference registers of the slow session,
+and their distance from the mean arrival at the fast corner was not
+measured. The shift mode has no view.
