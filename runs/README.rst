@@ -59,7 +59,9 @@ DRC counts marked r are the router's own markers, and the others are the
 kit's deck at sign-off; d marks a count with the kit's density rules aside,
 which run 13 and run 14 fail on the filled GDS as ``signoff/pending`` lists.
 Runs 13 and 14 were built by ``make signoff`` from clean checkouts of
-commits f272084 and dcc174b. Run 14 is release 1.0. Hold after the tree and
+commits f272084 and dcc174b. Run 14 is release 1.0 (commit f69f1c2, which
+changes no input of the build; ``make signoff`` on it gave run 14's figures
+again). Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.

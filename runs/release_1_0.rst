@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``hussar_feq`` is the layout of run 14. Its figures come from
-``make signoff`` on a clean checkout of commit dcc174b; the commits after it
-up to the release change only documents and records, none of the build's
-inputs.
+Release 1.0 of ``hussar_feq`` is commit f69f1c2, with the layout of run
+14. Its figures come from ``make signoff`` on a clean checkout of commit
+dcc174b; the commits after it up to the release change only documents and
+records, none of the build's inputs, and a repeat on the release commit
+gave the same figures (section *Repeat on the release commit*).
 
 Steps
 -----
@@ -86,4 +87,24 @@ The routed layout of run 14, from ``make final-picture``:
 Repeat on the release commit
 ----------------------------
 
-Not yet run at this revision.
+The release commit is f69f1c2, the first commit that holds this record; it
+changes only documents and records after dcc174b. ``make signoff``, without
+``--record``, was run once more from a clean checkout of f69f1c2 into an
+empty build folder with an empty ``HOME``. It took 58 minutes 35 s, with
+the project's CI run beside it, and ended with exit status 0:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN hussar_feq (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, levels
+
+Sign-off's ``record`` check compared every figure of ``runs/signoff.csv``,
+written by run 14, and each was equal. The item texts of the two reports
+differ in nothing but the build folder's name in four paths. Of the views,
+the LEF, the netlist, the SDC, the pin order and the three Liberty models
+came out byte for byte equal to run 14's checksums above. The three SPEF
+files differ only in their ``*DATE`` line. The GDS has another checksum,
+from its date stamps; KLayout's layout comparison found the two GDS files
+equal in every cell, shape and instance. The clock report was equal but for
+the checkout's path, and ``check-views`` passed again. The README's figures
+are therefore reproduced by the release commit.
