@@ -12,9 +12,10 @@ gds = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final_filled.gds"
 
 # The workload's activity counts from its first beat to its last word. The
 # feed points are in the included file, which the flow writes from the DEF.
-# The block's GDS carries the kit's fill, so the kit's density rules run too.
-[decks]
-density = true
+# The GDS carries the kit's fill, but the kit's density rules are left out
+# ([decks] as the kit gives them): their global minimums are the chip's to
+# meet over its whole area after its own fill, and TM2.c asks for TopMetal2,
+# which the specification leaves to the chip and the block never draws.
 
 [power]
 workload = "test=workload,seed=1"
