@@ -279,3 +279,40 @@ Review of run 11
      - *Hussar-FEQ integration* gives each once, from run 14.
      - read against the list of the hand-off; ``check-sdc`` reads its Scan
        section
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The block's sign-off ran the kit's density rules, so it could never
+       end ``SIGNOFF PASS``: ``TM2.c`` asks for 25% of TopMetal2, which the
+       specification leaves to the chip and the block never draws, and the
+       global minimums of Activ and Metal1 to Metal5 hold over the whole
+       chip, not over one block.
+     - serious
+     - The block's sign-off configuration takes the kit's decks without the
+       density rules, and the pending rows are gone. The GDS keeps its
+       fill, and the fill stage its check; run 14's density figures stay
+       in the record *Fill of the block* and the integration notes as the
+       last reading of the deck.
+     - run 15 (``make signoff`` from a clean checkout: ``SIGNOFF PASS``,
+       ``drc`` 3 of 3), ``make fill-check``
+   * - U2
+     - The README and the sign-off record gave the shift mode's setup slack
+       of run 14 as +26.4 ns, where sign-off's report reads +25.63 ns
+       (``setup_slack_shift_slow_1p08V_125C_ns``).
+     - minor
+     - Corrected; every figure of the README now names, in the record
+       *Sign-off of the routed layout*, the report figure that it is read
+       from. The port skew given for run 14 (0.103 ns) was not a report
+       figure either and now reads ``port_skew_ns``.
+     - record *Sign-off of the routed layout*, section Run 15

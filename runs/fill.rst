@@ -75,6 +75,46 @@ steps, the stage refuses a shift off the grid, and its check fails on any
 fill shape off the grid. The figures of run 13 and run 14 are those of the
 kit's density deck in their sign-off runs.
 
+The density rules and the block's sign-off
+------------------------------------------
+
+From run 15 the block's sign-off configuration leaves the kit's density
+rules out, and their twelve pending rows are gone. The global minimums
+(``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``) hold over the whole chip,
+which meets them over its own area after its own fill; ``TM2.c`` asks for
+25% of TopMetal2, which the specification leaves to the chip and the block
+never draws, so it could never hold on the block, whatever its fill. The
+GDS keeps the fill above, and the stage keeps its own check. Run 15's sign-off
+reads no density figure; run 14's table above is the last reading of the kit's
+density deck by sign-off on this layout, which run 15 repeats.
+
+On run 14 the deck also found Metal1 to Metal5 under the 25% minimum
+coverage of an 800 um window (``M1Fil.h`` to ``M5Fil.h``) in 7, 7, 8, 6
+and 10 windows. The chip's fill leaves a hard macro alone, so a window
+inside the block's outline is the block's to meet; that is open work.
+The same counts, and the places of the windows, were read again by
+``signoff run signoff/hussar_feq_density.toml --only drc`` on run 15's
+filled GDS, which equals run 14's (record *Release 1.1*); that configuration
+has no pending rows, so the run ended ``SIGNOFF FAIL`` on the density rules
+alone, with the same global figures as run 14. Every short window has its
+lower edge at y = 0 or y = 400 um, so all lie in the lower 1,200 um of the
+block, over the lower logic area and the lower row of SRAMs; every window
+from y = 800 um up passes. Windows step by 400 um, and the deck adds a last
+column at x = 1959.04 um so that the windows reach the right edge.
+
+=========  =======  ===================  ====================================
+Layer      Windows  Lowest               Windows under 25%, by lower left corner
+=========  =======  ===================  ====================================
+Metal1     7        16.34% (1959, 0)     x 0 to 1959 at y 0; x 1959 at y 400
+Metal2     7        19.04% (1200, 0)     x 400 to 1600 at y 0; x 400 to 1200
+                                         at y 400
+Metal3     8        18.32% (1200, 0)     x 0 to 1600 at y 0; x 400 to 1200
+                                         at y 400
+Metal4     6        18.39% (1200, 0)     x 0 to 1600 at y 0; x 400 at y 400
+Metal5     10       17.82% (400, 0)      x 0 to 1600 at y 0; x 0 to 1600 at
+                                         y 400
+=========  =======  ===================  ====================================
+
 Check of the stage
 ------------------
 

@@ -194,9 +194,9 @@ Figure                      Run 13                      Run 14                  
 setup slack, slow corner    +0.900 ns                   +0.687 ns                   0
 hold slack, fast corner     +0.069 ns                   +0.086 ns                   0
 hold slack, slow, typical   --                          +0.254, +0.156 ns           0
-shift setup, slow corner    --                          +26.4 ns                    0
+shift setup, slow corner    --                          +25.63 ns                   0
 clock-pin slew, typical     --                          58.6 ps                     150 ps
-port skew, slow, ``clk``    --                          0.103 ns                    0.5 ns
+port skew                   --                          0.134 ns                    0.5 ns
 router violations           0                           0                           0
 power, workload             84.4 mW                     84.1 mW                     --
 IR drop, VDD                --                          0.069% (0.83 mV)            3%
@@ -205,10 +205,75 @@ cells after synthesis       40,627                      40,627                  
 wire length                 2.478 m                     2.493 m                     --
 ==========================  ==========================  ==========================  ===========
 
-Figures marked -- were not read from run 13's report. Run 14's worst setup
+Figures marked -- were not read from run 13's report. The shift mode's
+setup slack of run 14 was first given here and in the README as +26.4 ns,
+which is not the figure of sign-off's report:
+``setup_slack_shift_slow_1p08V_125C_ns`` reads +25.63 ns (typical +27.60,
+fast +28.72), and the repeat on the release commit read the same. Run 14's worst setup
 path is ``hdr_symbols[5]`` into the ingress at every corner, and its worst
 hold path at the fast corner is ``gen_lane[0].u_lane.s12_wb_valid`` into the
 carrier store. Setup is 0.213 ns lower than in run 13. The worst path
 starts at a west-edge input whose port buffer now stands at its pin, about
 1.1 mm from the ingress, so the long wire lies behind the buffer; the
 difference was not traced further, and the path keeps 0.687 ns.
+
+Run 15
+------
+
+From run 15 the block's sign-off configuration leaves the kit's density
+rules out (record *Fill of the block*, section The density rules and the
+block's sign-off), and ``signoff/pending`` is gone. Run 15 was made by
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+e33329f into an empty build folder, with sign-off at four jobs; the whole
+``make signoff`` took 64 minutes (3,840 s). The flow's results, the filled
+GDS and the views are those of run 14: the DEF and the final netlist are
+byte-identical to a rebuild of release 1.0, and the filled GDS equal to it
+by KLayout's layout comparison (record *Release 1.1*). Its summary, in part:
+
+::
+
+    PASS  slack        42 of 42 items passed, 227 s
+    PASS  lvs          11 of 11 items passed, 1176 s
+    PASS  ir           2 of 2 items passed, 1698 s
+    PASS  drc          3 of 3 items passed, 3173 s
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 19 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hussar_feq: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The seventeen recorded figures equal run 14's, so ``runs/signoff.csv`` is
+unchanged. Each figure that the README and the integration notes give is
+read from the run's ``report.json`` by the name below:
+
+===================================  ==================  ==============================================
+Figure                               Run 15              Name in sign-off's report
+===================================  ==================  ==============================================
+setup slack, slow corner             +0.687 ns           ``setup_slack_func_slow_1p08V_125C_ns``
+setup slack, typical, fast           +2.005, +2.774 ns   ``setup_slack_func_typ_1p20V_25C_ns``,
+                                                         ``setup_slack_func_fast_1p32V_m40C_ns``
+hold slack, fast corner              +0.086 ns           ``hold_slack_func_fast_1p32V_m40C_ns``
+hold slack, slow, typical            +0.254, +0.156 ns   ``hold_slack_func_slow_1p08V_125C_ns``,
+                                                         ``hold_slack_func_typ_1p20V_25C_ns``
+shift setup, slow, typical, fast     +25.63, +27.60,     ``setup_slack_shift_slow_1p08V_125C_ns`` and
+                                     +28.72 ns           the typical and fast ones
+shift hold, fast corner              +0.086 ns           ``hold_slack_shift_fast_1p32V_m40C_ns``
+clock-pin slew                       58.6 ps             ``clock_slew_ps``
+port skew                            0.134 ns            ``port_skew_ns``
+power, workload                      84.1 mW             ``power_mw``
+IR drop                              0.069% (0.83 mV)    ``ir_drop_pct``, ``ir_drop_mv``
+router violations, DRC markers       0, 0                ``router_violations``, ``drc_violations``
+words per 100 cycles, latency        100, 13             ``bench_words_per_100_cycles``,
+                                                         ``bench_llr_latency_max``
+line and branch coverage             100%, 99.72%        ``lines_percent``, ``branches_percent``
+cells after synthesis, placed        40,627, 47,531      ``synth_cells``, ``placed_cells``
+utilization                          43.41%              ``utilisation_pct``
+wire length                          2.493 m             ``wire_length_um``
+===================================  ==================  ==============================================
+
+The port skew is sign-off's ``port_skew_ns``. The table of runs 13 and 14
+first gave 0.103 ns for it, which is not that figure of the report; it
+now gives run 15's reading, whose layout is run 14's. After sign-off,
+``make signoff`` wrote the views from sign-off's parasitics and ran ``make
+-k check-views``, which passed: largest Liberty difference +0.0039 ns of
+setup (slow, ``scan_in[3]``) and +0.0033 ns of hold (slow, ``scan_out[3]``).
