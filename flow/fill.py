@@ -1,4 +1,5 @@
 import argparse
+import multiprocessing
 import os
 import subprocess
 import sys
@@ -34,6 +35,21 @@ EDGE_INSET = 3.0
 # small, and their outlines grown by 1.5 um (the macros' largest front-end
 # distance, to a PWell:block edge) are kept out instead.
 MACRO_HALO = 1.5
+
+
+# Tiles of the stage's own, after the kit's fill, on Metal1 to Metal5: the
+# kit's smallest fill shape is 1 x 1 um on a fixed grid 2.5 to 3 um apart,
+# which misses the narrow gaps that routing leaves. Tiles of 4, 2 and 1 um,
+# largest first, fill the rest on the 5 nm grid, each 0.42 um from drawn
+# metal (MFil.c) and 0.6 um from any other fill, none over 5 um wide
+# (MFil.a2). The 1 um tiles are tried at four grid phases.
+TILE_CLEAR = 0.42
+TILE_SPACE = 0.6
+TILE_PASSES = [(4.0, [(0.0, 0.0)]), (2.0, [(0.0, 0.0)]),
+               (1.0, [(0.0, 0.0), (0.8, 0.0), (0.0, 0.8), (0.8, 0.8)])]
+TRANS, NOMETFILLER = 26, 160
+TRANS_CLEAR = 1.0
+TILE_STRIPE = 120.0
 
 
 def read(path):
@@ -150,6 +166,80 @@ def write_fill(fill, dbu, path):
     layout.write(path)
 
 
+# one vertical stripe of the free area; every footprint lies inside it, so
+# tiles of neighbouring stripes keep the spacing too
+def tile_stripe(task):
+    layer, left, right = task
+    free = TILE_FREE & db.Region(db.Box(left, TILE_BOX.bottom, right, TILE_BOX.top))
+    dbu = TILE_DBU
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    holder = scratch.create_cell("stripe")
+    index = scratch.layer(layer, FILL)
+    half = int(round(TILE_SPACE / 2 / dbu))
+    for size, origins in TILE_PASSES:
+        side = int(round(size / dbu))
+        pitch = side + 2 * half
+        tile = scratch.create_cell(f"tile_{size}")
+        tile.shapes(index).insert(db.Box(half, half, half + side, half + side))
+        for x, y in origins:
+            # the parts left around placed tiles, and the polygons that took none
+            rest, untouched = db.Region(), db.Region()
+            holder.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch),
+                               db.Point(int(round(x / dbu)), int(round(y / dbu))), rest, db.Vector(0, 0),
+                               untouched)
+            free = rest + untouched
+    return [(box.left, box.bottom, box.right, box.top)
+            for box in (polygon.bbox() for polygon in db.Region(holder.begin_shapes_rec(index)).each())]
+
+
+def drawn_region(layout, top, layer, datatypes, skip):
+    region = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        if skip:
+            shapes.unselect_cells(skip)
+        region.insert(shapes)
+    return region
+
+
+def tiles(layout, top, macros, fill, workers):
+    global TILE_FREE, TILE_BOX, TILE_DBU
+    dbu = layout.dbu
+    um = lambda value: int(round(value / dbu))
+    die = top.bbox()
+    skip = [cell.cell_index() for cell in (layout.cell(name) for name in macros) if cell is not None]
+    outlines = macro_outlines(layout, top, macros)
+    inside = db.Region(die.enlarged(-um(EDGE_INSET), -um(EDGE_INSET)))
+    trans = drawn_region(layout, top, TRANS, [0], [])
+    nofill = drawn_region(layout, top, NOMETFILLER, [0], [])
+    added = {}
+    for layer in METALS:
+        started = time.time()
+        # a footprint is the tile grown by half the tile spacing
+        keep = drawn_region(layout, top, layer, [0, 2], skip).sized(um(TILE_CLEAR - TILE_SPACE / 2))
+        keep += fill.get(layer, db.Region()).sized(um(TILE_SPACE / 2))
+        keep += trans.sized(um(TRANS_CLEAR - TILE_SPACE / 2)) + nofill.sized(um(TILE_SPACE / 2))
+        if layer in MACRO_KEPT:
+            keep += outlines.sized(um(MACRO_HALO))
+        TILE_FREE, TILE_BOX, TILE_DBU = inside - keep, die, dbu
+        edges = list(range(die.left, die.right, um(TILE_STRIPE))) + [die.right]
+        tasks = [(layer, left, right) for left, right in zip(edges, edges[1:])]
+        with multiprocessing.get_context("fork").Pool(workers) as pool:
+            boxes = [box for part in pool.map(tile_stripe, tasks) for box in part]
+        region = db.Region()
+        for box in boxes:
+            region.insert(db.Box(*box))
+        fill.setdefault(layer, db.Region()).insert(region)
+        added[layer] = len(boxes)
+        print(f"fill: tiles on {layer}/{FILL} +{len(boxes)} ({region.area() * dbu * dbu / 1e6:.3f} mm2)"
+              f" in {time.time() - started:.0f} s", flush=True)
+    return added
+
+
 def run(args):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py")
     os.makedirs(args.work, exist_ok=True)
@@ -200,6 +290,9 @@ def run(args):
     added = collect(front_out, 0, FRONT_END, fill)
     print("fill: front end", ", ".join(f"{layer}/{FILL} +{count}" for layer, count in added.items()), flush=True)
     os.remove(front_in)
+
+    if args.tiles:
+        tiles(layout, top, args.macro, fill, args.workers)
 
     # the original layout with the fill as plain shapes in its top cell
     for layer, region in fill.items():
@@ -301,5 +394,7 @@ for name in ("run", "check"):
     if name == "run":
         command.add_argument("--work", required=True)
         command.add_argument("--shifts", nargs="+", default=["0"])
+        command.add_argument("--tiles", action="store_true")
+        command.add_argument("--workers", type=int, default=8)
 arguments = parser.parse_args()
 {"run": run, "check": check}[arguments.command](arguments)

@@ -221,3 +221,12 @@ signoff: signoff-layout xcheck check-floorplan utilization port-stubs
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k check-views
+	$(MAKE) --no-print-directory density fill-timing
+
+# The kit's density deck on the filled GDS, in a configuration of its own:
+# the block's sign-off leaves the density rules out, and this run reads the
+# 800 um windows, which the block must meet inside its outline, and the
+# global minimums, which are the chip's (their rows in signoff/pending).
+.PHONY: density
+density: $(RESULTS)/6_final_filled.gds
+	signoff run signoff/$(TOP)_density.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/density

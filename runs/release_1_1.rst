@@ -2,9 +2,10 @@ Release 1.1
 ===========
 
 Release 1.1 of ``hussar_feq`` takes its figures from run 15, ``make
-signoff`` on a clean checkout of commit e33329f. The release commit is the
-first commit that holds this record; it and the commits between e33329f and
-it change only documents and records, none of the build's inputs.
+signoff`` on a clean checkout of commit e33329f. The release commit is
+b702b16, the first commit that holds this record; it and the commits
+between e33329f and it change only documents, records and a configuration
+that the build does not run (``signoff/hussar_feq_density.toml``).
 
 What changed since release 1.0
 ------------------------------
