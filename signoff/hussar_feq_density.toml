@@ -9,3 +9,6 @@ name = "hussar_feq_density"
 
 [decks]
 density = true
+# The block's sign-off runs the kit's extra rules on the same GDS; this run
+# reads the density rules, and leaves the extra ones out as a release does.
+extra_rules = false
