@@ -280,8 +280,8 @@ Review of run 11
      - read against the list of the hand-off; ``check-sdc`` reads its Scan
        section
 
-Review of release 1.0
----------------------
+Review of releases 1.0 and 1.1
+------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +316,25 @@ Review of release 1.0
        from. The port skew given for run 14 (0.103 ns) was not a report
        figure either and now reads ``port_skew_ns``.
      - record *Sign-off of the routed layout*, section Run 15
+   * - U3
+     - Metal1 to Metal5 stayed under the kit's 25% minimum in 6 to 10
+       windows of 800 um each, all inside the block, where the chip's fill
+       does not reach; a chip owner would return the block for them. The
+       kit's fill, 1 um squares on a fixed grid, missed the narrow gaps of
+       the lower logic area, and Metal1 the gaps between rails.
+     - serious
+     - Tiles of the fill stage's own, 4 to 1 um at four grid phases, fill
+       those gaps on Metal1 to Metal5 after the kit's fill, 0.42 um from
+       drawn metal; the density configuration runs in ``make signoff``,
+       and only the chip's global minimums stay pending there.
+     - ``make density`` of run 16: no window under 25%, DRC and LVS clean;
+       ``make fill-check`` (record *Fill of the block*)
+   * - U4
+     - The fill's capacitance was in no timing figure, since sign-off's
+       extraction reads the DEF alone.
+     - serious
+     - ``make fill-timing`` adds an estimate of grounded fill beside and
+       between each wire, by the fill's coverage, to sign-off's parasitics
+       and times both modes at three corners; it fails on a negative slack.
+     - ``make fill-timing`` of run 16, seen to fail with the full bound
+       (-0.498 ns)

@@ -8,11 +8,11 @@ cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
 in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
 to the chip.
 
-Every figure below comes from run 15 of the run table, release 1.1, built
-by ``make signoff`` from a clean checkout of commit e33329f, unless a
-section names another run. Run 15 has the layout of run 14 (release 1.0):
-only the sign-off configuration changed, and every figure that both runs
-read is equal. The memories' Liberty views are the kit's own at
+Every figure below comes from run 16 of the run table, release 1.2, built
+by ``make signoff`` from a clean checkout of commit 59b63dc, unless a
+section names another run. Run 16 has the routed layout of runs 14 and 15
+(releases 1.0 and 1.1) and adds fill tiles to the GDS; every figure of
+sign-off that the runs share is equal. The memories' Liberty views are the kit's own at
 every corner, so none of the figures rests on an abstract or a typical-only
 model.
 
@@ -33,8 +33,9 @@ runs it last (record *Hand-off views*).
 =============================  =========================================  ===================================
 File                           Contents                                   Checked against
 =============================  =========================================  ===================================
-``hussar_feq.gds``             layout with the memories merged and the    sign-off's DRC, LVS and density on
-                               kit's fill in the top cell                 the same file
+``hussar_feq.gds``             layout with the memories merged, the       sign-off's DRC and LVS, and the
+                               kit's fill and the fill stage's tiles in   density configuration's DRC, on
+                               the top cell                               the same file
 ``hussar_feq.lef``             abstract: signal pins with antenna         ``check-lef``: the DEF, the GDS
                                areas, ``VDD`` and ``VSS`` straps on       with its fill, and the pin order
                                TopMetal1 as pins, obstructions on
@@ -64,7 +65,7 @@ The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
 0.88). The models are of the functional mode, with ``scan_en`` and
 ``test_mode`` held low; the shift mode has no model, and its port budgets
 are in section Scan. The SDC sources nothing and names no path outside the
-view set. On the models of run 15 the largest difference from the block's
+view set. On the models of run 16 the largest difference from the block's
 own slack at any port, model minus block, is +0.0039 ns of setup and
 +0.0033 ns of hold; ``check-liberty`` fails at 0.01 ns. Every signal
 input's pin capacitance in the slow model is at most 0.0104 pF, since
@@ -292,64 +293,66 @@ next edge reaches the block's registers.
 Fill and density
 ----------------
 
-The block's GDS carries its own fill, inserted by the kit's fill generators
-in the finishing stage (record *Fill of the block*): Activ and GatPoly
-outside the cells and the SRAMs, Metal1 to Metal5 and TopMetal1 outside the
-SRAMs, and only Metal5 and TopMetal1 over them. TopMetal2 is not filled.
+The block's GDS carries its own fill, inserted in the finishing stage
+(record *Fill of the block*): the kit's fill generators put Activ and
+GatPoly outside the cells and the SRAMs, and Metal1 to Metal5 and TopMetal1
+outside the SRAMs and only Metal5 and TopMetal1 over them; the stage's own
+tiles of 1 to 4 um then fill the narrow gaps on Metal1 to Metal5 that the
+kit's fixed grid misses, 0.42 um from drawn metal. TopMetal2 is not filled.
 
-The kit's density rules are not part of the block's sign-off from run 15
-on. Their global minimums (``AFil.g``, ``M1.j`` to ``M5.j``, ``TM1.c``)
-hold over the whole chip, which meets them over its own area after its own
-fill, and ``TM2.c`` asks for 25% of TopMetal2, which the block leaves to the
-chip and never draws. The last reading of the kit's density deck on this
-layout is that of run 14, whose layout run 15 repeats:
+The kit's density rules are not part of the block's sign-off: their global
+minimums hold over the whole chip, and ``TM2.c`` asks for TopMetal2, which
+the block leaves to the chip. ``make signoff`` runs them in a configuration
+of their own (``make density``). On run 16 they read:
 
-=========  =========  =======  =======
-Layer      Density    Minimum  Maximum
-=========  =========  =======  =======
-Activ      31.86%     35%      55%
-GatPoly    27.04%     15%      --
-Metal1     24.50%     35%      60%
-Metal2     28.46%     35%      60%
-Metal3     26.52%     35%      60%
-Metal4     27.61%     35%      60%
-Metal5     24.35%     35%      60%
-TopMetal1  31.65%     25%      70%
-TopMetal2  0.00%      25%      70%
-=========  =========  =======  =======
+=========  =========  =======  =======  ===============================
+Layer      Density    Minimum  Maximum  Windows of 800 um
+=========  =========  =======  =======  ===============================
+Activ      31.86%     35%      55%      none under 25% or over 65%
+GatPoly    27.04%     15%      --       --
+Metal1     35.02%     35%      60%      none under 25% or over 75%
+Metal2     32.67%     35%      60%      none under 25% or over 75%
+Metal3     32.52%     35%      60%      none under 25% or over 75%
+Metal4     34.30%     35%      60%      none under 25% or over 75%
+Metal5     34.70%     35%      60%      none under 25% or over 75%
+TopMetal1  31.65%     25%      70%      --
+TopMetal2  0.00%      25%      70%      --
+=========  =========  =======  =======  ===============================
 
-No layer passes a maximum. Besides the global minimums, the deck found
-Metal1 to Metal5 under the 25% minimum coverage of an 800 um window
-(``M1Fil.h`` to ``M5Fil.h``) in 7, 7, 8, 6 and 10 windows on run 14.
-All of them lie in the lower 1,200 um of the block (windows with their lower
-edge at y = 0 or y = 400 um), over the lower logic area and the lower row of
-SRAMs; the lowest are 16.34% on Metal1 and 17.82% on Metal5 (record *Fill
-of the block*).
-The chip's fill leaves the macro alone, so those windows are the block's to
-mend; that work is open. The chip's fill step must leave the block's
-outline alone on every layer up to TopMetal1, and the chip's own TopMetal2
-straps and fill count towards TopMetal2 over the block.
+Every window of 800 um inside the block meets the kit's minimums and
+maximums on every layer up to TopMetal1, so the chip's fill, which leaves
+the macro alone, has nothing to mend inside it. The chip must bring Activ
+and Metal2 to Metal5 to their 35% global minimums, and TopMetal2 to 25%,
+over its whole area: the block gives Activ 31.86%, Metal2 to Metal5 32.52
+to 34.70%, and TopMetal2 nothing. The chip's fill step must leave the
+block's outline alone on every layer up to TopMetal1, and the chip's own
+TopMetal2 straps and fill count towards TopMetal2 over the block.
 
-The timing includes no fill. Sign-off's extraction, and so every figure and
-view here, reads the routed DEF, which holds no fill shapes: the fill's
-capacitance on Metal1 to Metal5 is left out of the block's timing and of its
-SPEF and Liberty views.
+Sign-off's extraction, and so every figure and view here, reads the routed
+DEF, which holds no fill shapes: the SPEF and Liberty views leave the fill's
+capacitance out. ``make fill-timing`` estimates it (record *Fill of the
+block*, section The fill's effect on timing) and keeps positive slack in
+both modes at every corner on run 16: setup +0.612 ns at the slow corner
+(+0.689 ns without the fill, in the same script) and hold +0.088 ns at the
+fast corner (+0.086 ns without). The views leave the fill out, so by this
+estimate a path of the models may be up to 0.08 ns optimistic at the slow
+corner; no path inside the block loses more than that.
 
 Open items
 ----------
 
-Each is listed in the record *Fill of the block*, in *Hussar-FEQ
-verification* or in this section; sign-off itself has none open.
+Each is listed in ``signoff/pending`` under the density configuration, in
+*Hussar-FEQ verification* or in this section; the block's sign-off has none
+open.
 
 ===================================  ===========================================================
 Item                                 Reason
 ===================================  ===========================================================
-density in 800 um windows            Metal1 to Metal5 under 25% in 6 to 10 windows each on run
-(``M1Fil.h`` to ``M5Fil.h``)         14, which the chip cannot fill under the macro; not part of
-                                     the block's sign-off, and open (section Fill and density)
 global densities (``AFil.g``,        the chip's rules over its whole area; the block's figures
-``M1.j`` to ``M5.j``, ``TM2.c``)     are in section Fill and density
-fill in the timing                   the extraction reads no fill (section Fill and density)
+``M2.j`` to ``M5.j``, ``TM2.c``)     are in section Fill and density, and the density
+                                     configuration lists them as pending
+fill in the timing                   the extraction and the views read no fill; an estimate
+                                     keeps positive slack (section Fill and density)
 sign-off's RTL comparison            531 of its compare points rest on random cycles; the
                                      project's equivalence check of the same netlist is a full
                                      proof

@@ -51,6 +51,8 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 14                               routed        +0.687 s  0         +0.086 s   --        0 d    43.4%
 15   density rules out of the    routed        +0.687 s  0         +0.086 s   --        0      43.4%
      block's sign-off
+16   tiles of the fill stage's   routed        +0.687 s  0         +0.086 s   --        0      43.4%
+     own on Metal1 to Metal5
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -66,7 +68,10 @@ commits f272084 and dcc174b. Run 14 is release 1.0 (commit f69f1c2, which
 changes no input of the build; ``make signoff`` on it gave run 14's figures
 again). Run 15 was built by ``make signoff`` from a clean checkout of
 commit e33329f, which changes only the sign-off configuration: its layout is
-run 14's, it ends ``SIGNOFF PASS``, and it is release 1.1. Hold after the tree and
+run 14's, it ends ``SIGNOFF PASS``, and it is release 1.1. Run 16 was built
+the same way from commit 59b63dc, which adds the fill stage's tiles, the
+density deck's own run and the fill's timing estimate; its routed layout is
+run 15's, and it is release 1.2. Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -100,10 +105,10 @@ Record                                      Decision
                                             11, 12 and 14, eleven in run 13, and a bound of 0.1 ns
 *Density of the unfilled block*             fill left to the chip's fill step; the platform's metal
                                             fill alone falls short (run 11)
-*Fill of the block*                         the kit's fill generators in a finishing stage; Activ
-                                            and Metal1 to Metal5 stay under their minimums (runs
+*Fill of the block*                         the kit's fill generators in a finishing stage (runs
                                             11, 13, 14); the density rules out of the block's
-                                            sign-off (run 15)
+                                            sign-off (run 15); tiles of the stage's own meet every
+                                            window, and the fill's timing estimate (run 16)
 *Hand-off views*                            the views take sign-off's parasitics, port buffers at
                                             their pins, TopMetal1 obstructed between the straps;
                                             the LEF, SDC and Liberty checks (runs 11, 13, 14)
@@ -118,4 +123,7 @@ Record                                      Decision
 *Release 1.1*                               run 15 from a clean checkout: the density rules out of
                                             the block's sign-off, summary, views compared with
                                             release 1.0's, steps
+*Release 1.2*                               run 16 from a clean checkout: the fill's tiles, the
+                                            density deck and the fill's timing; summary, views
+                                            compared with release 1.1's, steps
 ==========================================  =========================================================

@@ -115,6 +115,161 @@ Metal5     10       17.82% (400, 0)      x 0 to 1600 at y 0; x 0 to 1600 at
                                          y 400
 =========  =======  ===================  ====================================
 
+Reading of the short windows
+----------------------------
+
+Before any change the markers of the density configuration's run on run
+15's GDS (table above) were read against a map of the coverage in tiles of
+100 um, ``flow/coverage_map.py`` on the same GDS, with drawn shapes and fill
+apart:
+
+* Every short window takes in the lower logic area (x about 500 to 2,100
+  um, y 0 to 700 um), where the cells stand at about a fifth of the rows.
+  There Metal2 to Metal5 covered 10 to 16% of each tile where the cells and
+  their routing stand, with only 1 to 5% of it the kit's fill, against 28
+  to 38% in the empty corners beside it, which the kit's fill covers well.
+  The kit's metal fill is 1 um squares (3.5 or 4 um ones where there is
+  room) on a grid fixed at the origin, 2.5 um apart on Metal1 and Metal2 and 3 um on
+  Metal3 to Metal5, each 0.42 um from drawn metal; a square needs 1.84 um of
+  free space that falls on its grid, and the scattered routing of that area
+  and its vias leave mostly narrower strips. Over the 112 tiles of x 500 to
+  2,000 um and y 0 to 600 um the mean was 16.1 to 18.6% on Metal2 to Metal5.
+* Metal1 carries only the rails in the rows of fill cells, 11 to 13% of a
+  tile, and the kit's Metal1 fill, on its 2.5 um grid, seldom lands between
+  rails 3.78 um apart: the lowest windows, 16.34% and 17.16%, are the lower
+  corners, which are rows of fill cells with no cell.
+* The SRAM strips are not the cause: Metal1 to Metal4 over them are the
+  SRAMs' own layers at 37 to 44%, and Metal5 over them is 33% with the
+  straps and the kit's fill. The logic between the two SRAM rows (y about
+  1,050 to 1,300 um) is as sparse as the lower logic area, at 10 to 15% on
+  Metal2 in most tiles, but every window that takes it in from y = 800 um
+  up also holds most of both SRAM rows, which lift it over 25%.
+
+So the fix is fill that reaches into narrow gaps at any place, on every
+thin metal: the cells in the rows need no change for the windows, and the
+Activ windows (``AFil.g2``) already passed.
+
+Tiles in the narrow gaps (run 16)
+---------------------------------
+
+From run 16 the stage adds tiles of its own after the kit's three metal
+passes (``--tiles`` in ``flow/fill.mk``, ``tiles`` in ``flow/fill.py``).
+On Metal1 to Metal5, the free area is the die 3 um inside its edge, less
+drawn metal and pins grown by 0.42 um (``MFil.c``), the kit's fill grown by
+0.6 um, the SRAMs grown by 1.5 um below Metal5, TRANS grown by 1 um and the
+kit's no-fill layer. Square tiles fill it largest first: 4 um, then 2 um,
+then 1 um at four phases of its grid (0, 0.8 um in x, in y, and both), each
+pass on what the last one left, with 0.6 um between any two tiles. Every
+tile is thus on the 5 nm grid, at most 5 um wide (``MFil.a2``), at least
+the kit's own smallest fill shape, 0.42 um from drawn metal and 0.6 um from
+any other fill, which is more than the 0.42 um that the kit's generator
+allows between its fill shapes. The die is cut into fixed stripes of 120
+um, which eight processes fill apart; every tile keeps its distances inside
+its stripe, so the result does not depend on the count of processes. The
+stage's check passes on the result (no fill over a cell's front end or the
+SRAMs' layers, none off the grid, none touching, all inside the edge).
+
+==============  =========  ==============
+Tiles, run 16   Count      Area (mm2)
+==============  =========  ==============
+Metal1          366,613    0.504
+Metal2          164,447    0.201
+Metal3          198,674    0.287
+Metal4          216,071    0.320
+Metal5          328,108    0.496
+==============  =========  ==============
+
+The filled GDS grew from 576,129 to 1,850,042 fill shapes and from 107 to
+189 MB. Over the same 112 tiles of the lower logic area the mean coverage
+rose to 25.5% (Metal2), 26.3% (Metal3), 26.9% (Metal4), 28.7% (Metal5) and
+34.5% (Metal1).
+
+The first attempt met every window, so no second one was needed. The kit's
+density deck, run by the density configuration (``make density``), read:
+
+=========  =============  =============  =======  =======  ====================
+Layer      Run 14, 15     Run 16         Minimum  Maximum  Windows < 25%, runs
+                                                           15 and 16
+=========  =============  =============  =======  =======  ====================
+Activ      31.86%         31.86%         35%      55%      0, 0
+GatPoly    27.04%         27.04%         15%      --       --
+Metal1     24.50%         35.02%         35%      60%      7, 0
+Metal2     28.46%         32.67%         35%      60%      7, 0
+Metal3     26.52%         32.52%         35%      60%      8, 0
+Metal4     27.61%         34.30%         35%      60%      6, 0
+Metal5     24.35%         34.70%         35%      60%      10, 0
+TopMetal1  31.65%         31.65%         25%      70%      --
+TopMetal2  0.00%          0.00%          25%      70%      --
+=========  =============  =============  =======  =======  ====================
+
+No window of any layer is under its minimum or over its maximum, and no
+layer passes a global maximum. Metal1 now meets its global minimum too.
+The density configuration's only open items are the chip's global rules
+``AFil.g``, ``M2.j`` to ``M5.j`` and ``TM2.c``, each in ``signoff/pending``
+with its figure; the main and extra rules of the kit's deck pass on the
+filled GDS, and so does LVS. The cells in the rows did not change, so the
+cell counts, the power and the drop are those of run 15
+(record *Sign-off of the routed layout*, section Run 16).
+
+The fill's effect on timing
+---------------------------
+
+Sign-off's extraction reads the DEF, which holds no fill. ``make
+fill-timing`` (``flow/fill_timing.py`` and ``flow/fill_timing.tcl``)
+estimates the fill's effect, and ``make signoff`` runs it after sign-off:
+
+* Two terms per micron of wire on each of Metal1 to Metal5 come from the
+  platform's extraction rules, for a minimum-width wire. *Beside*: the wire
+  over the substrate with neighbours at 0.42 um on both sides, less the same
+  wire with its widest neighbour spacing (3.4e-5 to 4.7e-5 pF/um). *Between*:
+  the wire between full planes of the layers below and above, less the same
+  wire over the substrate (1.5e-5 to 3.8e-5 pF/um).
+* For each segment of each net in the DEF, *beside* is weighted by the fill's
+  coverage of the 1 um pixel rows on both sides of the wire on its own layer
+  in the filled GDS, and *between* by the mean coverage of the fill on the
+  layers below and above over the wire.
+* The fill is taken as grounded, which bounds floating fill from above. The
+  sum is added to the net's ground capacitance in a copy of sign-off's
+  parasitics of each corner, in the parasitics' own unit, so that the slow
+  corner's factor of 1.12 applies to it too.
+* The block is then timed in both modes at the three corners from sign-off's
+  netlist, with and without the fill, by the same script; it fails on a
+  negative slack or a figure that it cannot read.
+
+On run 16 the estimate added 23.62 pF at the slow corner (21.09 pF
+typical, 18.56 pF fast) to 44,605 of the 48,017 nets, against 379.5 pF of
+wire capacitance at the slow corner, 6.2%; the largest share on one net was
++56% (``_00299_``). Slack, with and without the fill, in ns:
+
+======  ======  =============  =======  =======  ============  =======  =======
+Mode    Corner  Setup without  With     Change   Hold without  With     Change
+======  ======  =============  =======  =======  ============  =======  =======
+func    slow    +0.689         +0.612   -0.077   +0.254        +0.268   +0.014
+func    typ     +2.006         +1.973   -0.033   +0.156        +0.173   +0.017
+func    fast    +2.775         +2.755   -0.020   +0.086        +0.088   +0.002
+shift   slow    +25.632        +25.562  -0.070   +0.254        +0.268   +0.014
+shift   typ     +27.600        +27.561  -0.039   +0.156        +0.173   +0.017
+shift   fast    +28.717        +28.696  -0.021   +0.086        +0.088   +0.002
+======  ======  =============  =======  =======  ============  =======  =======
+
+The figures without the fill are this script's own timing of sign-off's
+parasitics; they are within 2 ps of sign-off's (+0.687 ns setup at the slow
+corner, +0.086 ns hold at the fast). The worst setup path with the fill
+runs from ``u_store.s3_slot`` into the second lane's equalizer, a net that
+fans out across the block; the fill slows data and clock alike, and hold
+gains a little at every corner. Positive margins remain in both modes at
+every corner: +0.612 ns of setup and +0.088 ns of hold at the worst.
+
+The same method with fill along every micron of every wire and full planes
+above and below (``FILL_TIMING_GDS=``, the full bound) added 224 pF at the
+slow corner, 59% of the wires' 379.5 pF, and left -0.498 ns of setup at the
+slow corner on run 15's layout (``u_store.s3_slot`` into the second lane's
+equalizer); ``make fill-timing`` failed on it with ``FILL TIMING FAIL``, as
+it must. That bound is far from the layout: no fill lies within 0.42 um of a
+wire, the routing leaves no room for fill along most wires in the logic
+area, and the fill covers 12 to 24% of each layer, not all of it. It is the
+check's fault case, not an estimate.
+
 Check of the stage
 ------------------
 

@@ -277,3 +277,49 @@ now gives run 15's reading, whose layout is run 14's. After sign-off,
 ``make signoff`` wrote the views from sign-off's parasitics and ran ``make
 -k check-views``, which passed: largest Liberty difference +0.0039 ns of
 setup (slow, ``scan_in[3]``) and +0.0033 ns of hold (slow, ``scan_out[3]``).
+
+Run 16
+------
+
+Run 16 was made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 59b63dc into an empty build folder, with sign-off at
+four jobs; the whole ``make signoff`` took 87 minutes (5,244 s), of which
+the fill stage took about 10, the density configuration's run 20 and the
+fill's timing estimate about 6. The stages before the fill gave the DEF of
+run 15 byte for byte, and the GDS before fill equal to run 15's by KLayout's
+layout comparison; only the fill stage's tiles are new (record *Fill of the
+block*). The block's sign-off:
+
+::
+
+    PASS  lvs          11 of 11 items passed, 1164 s
+    PASS  ir           2 of 2 items passed, 1941 s
+    PASS  drc          3 of 3 items passed, 2867 s
+    PASS  mutants      2 of 2 items passed, 2923 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 24 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hussar_feq: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every one of the 98 figures of the report equals run 15's but the RTL
+simulation's run time, so the table of section Run 15 holds for run 16 by
+the same names, and ``runs/signoff.csv`` is unchanged: the tiles change no
+cell, wire or via, so the cell counts, power (84.1 mW), drop (0.069%) and
+timing are those of run 15. LVS and the kit's main and extra rules passed
+on the GDS with 1,850,042 fill shapes. The density configuration's run
+(``make density``), in ``build/signoff/density``:
+
+::
+
+    OPEN  drc          3 of 9 items passed, 1187 s
+            fail rule/AFil.g: ... [open: Activ 31.86% of the chip's 35% global minimum (run 16); ...]
+            fail rule/M2.j ... rule/M5.j, rule/TM2.c: ... [open: ...]
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    SIGNOFF PARTIAL hussar_feq_density (not signed off): 0 passed; open: drc; not run: lock, design, ...
+
+No window rule (``AFil.g2``, ``AFil.g3``, ``M1Fil.h`` to ``M5Fil.h``,
+``M1Fil.k`` to ``M5Fil.k``) and no maximum failed; the six open items are
+the chip's global minimums of ``signoff/pending``. ``make fill-timing``
+ended ``FILL TIMING PASS`` with +0.612 ns of setup and +0.088 ns of hold at
+the worst (record *Fill of the block*, section The fill's effect on
+timing). ``make -k check-views`` passed as on run 15.
