@@ -2,8 +2,8 @@ Release 1.2
 ===========
 
 Release 1.2 of ``hussar_feq`` takes its figures from run 16, ``make
-signoff`` on a clean checkout of commit 59b63dc. The release commit is the
-first commit that holds this record; the commits between 59b63dc and it
+signoff`` on a clean checkout of commit 59b63dc. The release commit is
+b9ac907, the first commit that holds this record; the commits between 59b63dc and it
 change only documents and records, none of the build's inputs.
 
 What changed since release 1.1
