@@ -105,16 +105,16 @@ when the model's slack on any port exceeds the block's by more than
 
 The largest differences, model slack minus block slack, in ns:
 
-======  ======  ===========================  ===========================
-Corner  Check   Earlier views script         Fixed views script
-======  ======  ===========================  ===========================
-slow    setup   +0.453 (``scan_out[1]``)     +0.024 (``scan_in[1]``)
-slow    hold    +0.163 (``bin_pilot[1]``)    +0.052 (``s_axi_wdata[31]``)
-fast    setup   +0.140 (``llr_data[48]``)    +0.011 (``scan_in[1]``)
-fast    hold    +0.108 (``bin_index[8]``)    +0.025 (``s_axi_wdata[31]``)
-slow    setup   -0.139 (``bin_i[10]``)       -0.049 (``bin_valid``)
-slow    hold    -0.072 (``s_axi_wdata[11]``) -0.054 (``s_axi_araddr[2]``)
-======  ======  ===========================  ===========================
+======  ======  ============================  ============================
+Corner  Check   Earlier views script          Fixed views script
+======  ======  ============================  ============================
+slow    setup   +0.453 (``scan_out[1]``)      +0.024 (``scan_in[1]``)
+slow    hold    +0.163 (``bin_pilot[1]``)     +0.052 (``s_axi_wdata[31]``)
+fast    setup   +0.140 (``llr_data[48]``)     +0.011 (``scan_in[1]``)
+fast    hold    +0.108 (``bin_index[8]``)     +0.025 (``s_axi_wdata[31]``)
+slow    setup   -0.139 (``bin_i[10]``)        -0.049 (``bin_valid``)
+slow    hold    -0.072 (``s_axi_wdata[11]``)  -0.054 (``s_axi_araddr[2]``)
+======  ======  ============================  ============================
 
 With the fixed script, 236 comparisons at the slow corner and 114 at the
 fast corner are still optimistic by more than 0.01 ns, so ``check-liberty``
