@@ -11,8 +11,10 @@ include flow/flow.mk
 include flow/fill.mk
 include tools/scan.mk
 include flow/views.mk
+include eco/function.mk
+include eco/eco.mk
 
-.PHONY: ci function model-check
+.PHONY: ci function eco-function rst model-check
 
 model-check:
 	python3 model/feq_model.py --selftest
@@ -21,7 +23,15 @@ model-check:
 function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-CI_STEPS := model-check function xcheck place check-floorplan early equivalence scan-shift
+# the same on the ECO's patched copy of the RTL, bench, model and cases
+eco-function: $(ECO_SRC)/.done
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
+
+# every reStructuredText file of the repository, parsed by docutils
+rst:
+	python3 tests/rst_check.py
+
+CI_STEPS := rst model-check function eco-function xcheck place check-floorplan early equivalence scan-shift
 
 # the steps run in this order, and make stops at the first that fails
 ci:

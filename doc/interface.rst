@@ -97,7 +97,7 @@ Unlisted bits read 0 and are ignored on write. Register writes honour
 Address   Name            Type  Fields                                                       Reset
 ========  ==============  ====  ===========================================================  ==============
 0x0000    ``ID``          RO    block identifier                                             0x46455101
-0x0004    ``CTRL``        RW    [0] ``LMS_EN``, [1] ``DD_EN``, [2] ``NOISE_EN``,          0  x0000000F
+0x0004    ``CTRL``        RW    [0] ``LMS_EN``, [1] ``DD_EN``, [2] ``NOISE_EN``,             0x0000000F
                                 [3] ``PLAN_4096`` (1: 4,096 carriers, 0: 2,048)
 0x0008    ``STEP``        RW    [3:0] ``MU_SHIFT``, [11:8] ``NOISE_SHIFT``                   0x00000404
 0x000C    ``PILOT``       RW    [11:0] ``PILOT_I``, [27:16] ``PILOT_Q``, two's complement    0x00000400
@@ -110,6 +110,7 @@ Address   Name            Type  Fields                                          
 0x0020    ``STATUS``      RO    [0] ``READY``, [1] ``SWEEP_ACTIVE``, [2] ``CORE_RESET``,     --
                                 [3] ``SEL_PENDING``, [5:4] ``CUR_TABLE``, [6]
                                 ``CUR_VALID``, [15:8] ``INDEX_ERRORS``
+0x0028    ``VAR_FLOOR``   RW    [17:0] floor on the variance of the LLR scale                0x00000001
 0x2000    ``TABLE``       WO    table ``t = addr[12:11]``, word ``addr[10:2]`` holds         --
 to                              carriers ``8w`` to ``8w+7``, carrier ``8w+n`` at bits
 0x3FFF                          ``[4n+3:4n]``
@@ -117,6 +118,17 @@ to                              carriers ``8w`` to ``8w+7``, carrier ``8w+n`` at
 
 The reset values of ``INIT_VAR`` and ``INIT_SCALE`` agree: 0x9FF is the
 specification's scale of a variance of 256.
+
+``VAR_FLOOR`` comes with release 1.3, a functional ECO on release 1.2's
+layout. The noise tracker takes the reciprocal of ``max(v', VAR_FLOOR, 1)``
+for a carrier's new scale, so the floor caps the scale of a carrier whose
+variance has fallen below it. The stored variance is not changed. At the
+reset value, and at 0, every result equals that of release 1.2. The floor
+bounds only the scales that the noise tracker computes. The sweeps write
+``INIT_SCALE`` as it stands, and with ``NOISE_EN`` low no scale is computed,
+so a new floor then changes no scale. For the bound to hold after a sweep,
+software must write ``INIT_SCALE`` no larger than the specification's scale
+of ``z = VAR_FLOOR``.
 
 ``STATUS`` reads the core domain directly. ``READY`` is high once the core is
 out of reset and its initialization sweep has ended. ``SWEEP_ACTIVE`` is high
@@ -178,6 +190,15 @@ table write while the core is in reset or in      waits; carried out after the i
 its initialization sweep
 table write during a software sweep               carried out normally
 table write and a table read on one SRAM          the read wins; the write takes the next free cycle
+``VAR_FLOOR`` written while beats transfer        let ``J`` be the number of beats of the symbol that have
+                                                  transferred up to and including the ``clk`` edge at which
+                                                  the slave accepts the write (``s_axi_awready`` and
+                                                  ``s_axi_wready`` high with both valids). Numbering the beats
+                                                  from 0, carriers of beat ``J`` and later get scales computed
+                                                  with the new floor, carriers of beats before ``J - 9`` get
+                                                  the old one, and the nine beats ``J - 9`` to ``J - 1`` (nine
+                                                  carriers per lane) may get either. A scale shows in the
+                                                  carrier's LLRs of the next symbol
 ``CMD.SWEEP`` while a sweep request is busy       ignored; the sweep runs once
 ``CMD.FLUSH`` while a flush request is busy       ignored; the segment ends once
 ``CMD.SWEEP`` and ``CMD.FLUSH`` in one write      both run; the flush acts on the stream point the packer

@@ -40,7 +40,8 @@ Carrier store       ``feq_carrier_store``  four 1024x64 state SRAMs, read issue,
                                            one-entry write buffer per lane, sweeps
 Equalizer           ``feq_equalizer``      ``y = w x``
 LMS update          ``feq_lms``            ``w += mu e conj(x)``
-Noise tracker       ``feq_noise``          variance update and LLR scale (pipelined reciprocal)
+Noise tracker       ``feq_noise``,         variance update, floor and LLR scale (pipelined
+                    ``feq_floor_select``   reciprocal)
 Demapper            ``feq_demapper``       max-log LLRs, scaled and saturated
 Lane                ``feq_lane``           one lane, instantiated ``LANES`` times
 Packer              ``feq_packer``         compaction, 48-slot buffer, fill loop, segment ends,
@@ -235,7 +236,7 @@ With ``a = NOISE_SHIFT``::
     v' = v + floor((E - v + 2^(a-1)) / 2^a)    if a > 0
 
 ``v'`` always lies between ``v`` and ``E``. The new scale is the reciprocal of
-``z = max(v', 1)`` as a float with an eight-bit mantissa::
+``z = max(v', VAR_FLOOR, 1)`` as a float with an eight-bit mantissa::
 
     n  = floor(log2(z))            (0 to 17)
     xs = 17 - n
@@ -246,6 +247,36 @@ otherwise ``v`` and the scale are kept. The scale that the demapper uses is
 the one read with the state word, so a symbol's variance sets the LLRs of the
 next symbol. The reciprocal is pipelined over the write-back path and never
 sits on the LLR path.
+
+Variance floor
+~~~~~~~~~~~~~~
+
+``VAR_FLOOR`` comes with release 1.3, a functional ECO on release 1.2's
+layout. Once a carrier's variance falls to a few LSBs, its scale is at the
+top of its range and nearly every LLR saturates at 15, so a wrong hard
+decision reaches the LDPC decoder at full confidence. The floor lets software
+bound the scale to the noise that the band plan expects. It enters only
+``z``, and the stored variance is ``v'`` as before. At the reset value of 1,
+and at 0, ``z`` is release 1.2's ``max(v', 1)``.
+
+The floor bounds only the scales that the noise tracker computes. The sweeps
+still write ``INIT_SCALE``, and with ``NOISE_EN`` low every scale is kept.
+The Hussar-FEQ interface, section Registers, gives the rule for
+``INIT_SCALE`` under a floor.
+
+In each lane a comparison with ``VAR_FLOOR`` and an 18-bit multiplexer
+(``feq_floor_select``) stand between the stage-8 variance registers and the
+zero test that gives the ``max(..., 1)``. The register's 18 bits run from
+``feq_regs`` to both lanes as a single-cycle path between the clocks, like
+the other settings, and the multiplexer's output is taken into the stage-9
+registers. A carrier therefore uses the floor that the register holds before
+the edge at which it leaves stage 8. A write that is accepted at edge ``T``
+changes the register at that edge, so every beat that transfers after ``T``
+gets the new floor. Of the beats that transferred up to ``T``, those still in
+stages 1 to 8 or in the input skid also get it. There are at most nine,
+since the skid holds a beat only while the pipeline is stalled. The
+Hussar-FEQ interface states the resulting window in its section Where
+requests meet.
 
 Memories
 --------
@@ -344,7 +375,8 @@ Stage    Datapath                                             Write-back path
 6        ``y`` held                                           decision and error ``e``
 7        ``y`` held                                           LMS products, ``E``
 8        level, ``rho`` and the per-bit distance products     ``w'`` and ``v'``
-9        products with ``f``, rounding, saturation            normalize ``z``, quotient bit 6
+9        products with ``f``, rounding, saturation            floor, normalize ``z``, quotient
+                                                              bit 6
 10       lane output register with the LLR count              quotient bits 5 and 4
 11       packer: lane 1 merged at its offset                  quotient bits 3 and 2
 12       packer: 48-slot buffer and fill position             quotient bits 1 and 0, write-back
@@ -588,7 +620,9 @@ divided clock, brought in at its own port: each of its rising edges coincides
 with a rising edge of ``clk``, and the constraints time the two clocks
 together, so paths between them are single-cycle paths with no synchronizer.
 Configuration registers feed the core directly and are changed by software
-only while the receive path is idle.
+only while the receive path is idle. ``VAR_FLOOR`` alone may also be written
+during traffic, with the outcome that the Hussar-FEQ interface gives in its
+section Where requests meet.
 
 Every event between the domains is a level request held until a level
 acknowledge returns (four-phase), so the faster clock neither misses nor

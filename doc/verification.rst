@@ -15,6 +15,7 @@ File                      Contents
 ``tests/gen_cases.py``    generator of the stimulus and expected files
 ``tests/cases/``          generated files, one pair per run
 ``tb/hussar_feq_tb.sv``   top-level testbench ``hussar_feq_tb``
+``eco/``                  release 1.3's patches to the above, and its faults
 ========================  ======================================================
 
 Reference model
@@ -45,6 +46,10 @@ products, saturation of the equalizer, the LMS update and the LLR, the
 ``sh <= 0`` case, the noise update in both directions, the largest ``lam``
 (67,584), the closed form of ``lam`` against the search for every size and
 offset, the packer's three segment-end cases and several register responses.
+For ``VAR_FLOOR`` it covers floors above, at and below the variance, floors 0
+and 0x3FFFF, the reset value, a strobed write, 0x0024 still unmapped, a scale
+kept with ``NOISE_EN`` low, a floored scale beside its unfloored variance and
+a sweep that writes ``INIT_SCALE`` under a floor.
 
 Testbench
 ---------
@@ -125,12 +130,12 @@ flushes.
 Vector files
 ------------
 
-For a run NAME the testbench loads ``tests/cases/NAME.stim.hex`` and
-``tests/cases/NAME.exp.hex`` with ``$readmemh``, with paths relative to the
-project root. Both files begin with a comment line that names their
-generator. ``python3 tests/gen_cases.py`` writes them, and
-``python3 tests/gen_cases.py --check`` fails when a committed file differs
-from what the generator now writes.
+For a run NAME the testbench loads ``NAME.stim.hex`` and ``NAME.exp.hex``
+with ``$readmemh`` from the folder that ``+cases`` names, ``tests/cases`` by
+default, with paths relative to the project root. Both files begin with a
+comment line that names their generator. ``python3 tests/gen_cases.py``
+writes them, and ``python3 tests/gen_cases.py --check`` fails when a committed
+file differs from what the generator now writes.
 
 Stimulus lines
 ~~~~~~~~~~~~~~
@@ -158,7 +163,8 @@ Thread   Operation   Fields
                      34 measure the figures
 1        1 write     119:104 address, 103:72 data, 71:68 strobes,
                      67:66 expected ``bresp``, 65 marks a software sweep,
-                     64 response not checked, 63 overlap the next write
+                     64 response not checked, 63 overlap the next write,
+                     62 marks a ``VAR_FLOOR`` write for a window block
 2        1 read      119:104 address, 103:72 expected data, 71:40 mask,
                      39:38 expected ``rresp``, 37 overlap the next read
 2        2 poll      119:104 address, 103:72 value, 71:40 mask, 31:0 timeout
@@ -204,6 +210,8 @@ Kind   Name        Fields
                    by ``n`` pairs of words without and with the sweep
 4      outcomes    119:100 words of outcome A, 99:80 words of outcome B;
                    followed by the words of A and then of B
+5      window      as a switch, and 83:76 the window ``w`` in beats; followed
+                   by ``n`` pairs of words with the old and the new floor
 15     end         no word may follow
 =====  ==========  ============================================================
 
@@ -220,6 +228,16 @@ symbol that were taken before ``bin_ready`` fell for the sweep. An LLR at
 position ``base + J * per_beat`` or later must equal the word with the sweep,
 and every earlier LLR the word without it. Before the sweep is seen, words
 must equal the words without it.
+
+A window block covers the symbol after one in which a marked ``VAR_FLOOR``
+write was accepted, since a scale shows in the LLRs of the next symbol. The
+testbench records the ``clk`` edge at which the write was accepted and counts
+the beats ``J`` of that symbol that transferred up to and including it. An
+LLR of beat ``J`` or later must equal the word with the new floor, an LLR of
+a beat before ``J - w`` the word with the old floor, and an LLR in between
+either one. The generator makes ``w`` 9, the window of the Hussar-FEQ
+interface, and the testbench fails the run when the write has not been
+accepted before the block's first word.
 
 An outcomes block covers a stretch where the specification allows two
 results, for example a table write that a core reset meets. Each received
@@ -327,7 +345,7 @@ Run                Covers
                    and pilots with errors of -512 on both axes and other pairs
                    near the ceiling of ``E``, followed by a symbol near the
                    decision boundary that shows the variance in its LLRs; the
-                   hard reciprocals (below)
+                   hard reciprocals and the ``VAR_FLOOR`` cases (below)
 =================  ============================================================
 
 Random input gaps in ``mixed``, ``backpressure``, ``crossings`` and
@@ -350,6 +368,33 @@ With updates off, the next symbol reads them back on 12-bit carriers whose
 bins are chosen, with the model, so that as many of their LLRs as possible
 change when ``f`` moves by one, up on one carrier and down on the other.
 
+The ``VAR_FLOOR`` cases follow the hard reciprocals in ``arith``. A floor
+is read back as the reciprocals are. Symbols of BPSK carriers, with only the
+noise update on, set the variance of every carrier, and the next symbol, with
+updates off, puts 12-bit carriers at points whose LLRs tell the carrier's
+scale from the scale that a wrong floor would give. The cases are:
+
+* the reset value, and writes with strobes 0x1, 0x2, 0x4, 0x8, 0x6, 0x9, 0x0
+  and 0xF, each read back;
+* floors of 53 and 266, at which the LLRs can tell a scale from those of its
+  neighbours. Two symbols, with ``NOISE_SHIFT`` 0 and then 1, set a third of
+  the carriers, on both lanes, to every variance from 8 below the floor to 8
+  above it, and the rest from 0 to the ceiling of ``E``. The near carriers are
+  read back at the I and Q values that tell their scale from most of the
+  scales of ``z`` off by one or two and of the comparison reversed;
+* a floor of 0x0A5A5 against variances within 3,000 of it and spread ones;
+* a floor of 0x3FFFF written with ``NOISE_EN`` low, after which every scale
+  must be kept, and then a symbol with ``NOISE_EN`` high under it, which
+  gives every carrier the scale 0x080;
+* a sweep with the floor at 0x10000, after which the next symbol demaps with
+  ``INIT_SCALE`` (0x9FF), 256 times the scale that the floor allows;
+* two marked writes during traffic, each checked by a window block: a floor
+  of 6699 written over 0 at beat 400 of a symbol with random gaps and
+  ``llr_ready`` drops, where the carriers with ``E = 0`` before the window
+  show floor 0, and a floor of 200 written over 6699 while ``llr_ready``
+  holds the pipeline full after beat 302, where all nine beats of the window
+  take the new floor.
+
 With ``llr_ready`` held low and one word per beat, the block takes 15 beats
 before ``bin_ready`` falls: one word in the output register, one in the output
 skid, 12 beats in stages 1 to 12 and one in the input skid. The flush in
@@ -371,6 +416,52 @@ most 14. The run fails only on a wrong word, not on a missed goal.
 ``traffic_start_ns`` and ``traffic_end_ns`` give the time of the first beat
 and of the last word, for use as the window of the power analysis. Every run
 prints ``cycles``, the cycles from time zero to the end of the run.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``VAR_FLOOR`` as a functional ECO on release 1.2's layout,
+and the model, generator, testbench and cases of release 1.2 stay as they
+are. The ECO's patches to the RTL, to the model and to the generator and
+testbench are applied by ``make eco-src`` to a copy under
+``build/eco/src``. The copy's model must pass its self-check, and the copy's
+generator writes all twelve runs' cases there. The make target fails unless
+the files of the eleven runs other than ``arith`` are byte-identical to those
+of release 1.2, so those runs test the ECO's RTL exactly as before. The ECO's
+design description runs the copy's testbench on the copy's cases with
+``+cases=build/eco/src/tests/cases`` added to every run.
+
+A second description runs the testbench and cases of release 1.2, unchanged,
+on the ECO's RTL. All twelve runs pass there too, which shows that no vector
+of release 1.2 reaches the new register and that 0x0024 is still unmapped.
+
+With the ECO's cases, ``arith`` takes 85,209 cycles (58,453 before), and the
+twelve runs take 3.2 s together, one after another. In ``arith`` the first
+marked write is accepted after 416 beats of its symbol and the second after
+302.
+
+Each patch in ``eco/faults`` puts one fault into the new logic of the copy,
+and the ECO's testbench fails on every one:
+
+=============================================  ==============================
+Fault                                          Runs that fail
+=============================================  ==============================
+comparison reversed (the smaller value taken)  all twelve
+``VAR_FLOOR`` reset to 0                       ``arith``
+bits 15:8 written on strobe 0                  ``arith``
+no read-back (reads 0 with OKAY)               ``arith``
+decoded at 0x0024                              ``axi_tables``, ``arith``
+zero test on the variance before the floor     ``arith``
+=============================================  ==============================
+
+A reset value of 0 bounds every scale as 1 does, so only the read of the
+reset value shows it. Writing ``>=`` for ``>`` in the comparison changes no
+output, because both arms are equal when the floor equals the variance, and a
+SAT proof (Yosys) finds the two forms equal. The same holds for bit 0 of the
+compared floor stuck at 1 and bit 0 of the compared variance stuck at 0. A
+trial that held each bit of the comparison's inputs and of the multiplexer's
+arms at 0 and at 1 in lane 0 alone (144 faults) saw ``arith`` fail on all but
+those two.
 
 Limits of the checks
 --------------------

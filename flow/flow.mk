@@ -222,6 +222,7 @@ signoff: signoff-layout xcheck check-floorplan utilization port-stubs
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k check-views
 	$(MAKE) --no-print-directory density fill-timing
+	$(MAKE) --no-print-directory eco-signoff
 
 # The kit's density deck on the filled GDS, in a configuration of its own:
 # the block's sign-off leaves the density rules out, and this run reads the

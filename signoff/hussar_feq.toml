@@ -95,6 +95,11 @@ patch = "tests/faults/regs_bvalid_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
 
+[[fault]]
+patch = "tests/faults/rst_bad_table.patch"
+command = "make rst"
+says = "Malformed table"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
