@@ -338,3 +338,55 @@ Review of releases 1.0 and 1.1
        and times both modes at three corners; it fails on a negative slack.
      - ``make fill-timing`` of run 16, seen to fail with the full bound
        (-0.498 ns)
+
+Review of the change after release 1.2
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``VAR_FLOOR`` at 0x0024, run ``axi_tables`` reads 0x0024 as an
+       unlisted address and expects 0 with ``SLVERR``; it would read 1 with
+       ``OKAY``, and its write of 0x12345678 there would set the floor to
+       0x05678 for the rest of the run.
+     - serious
+     - The register is at 0x0028, which no vector of release 1.2 touches,
+       and 0x0024 stays unmapped.
+     - the configuration ``hussar_feq_eco_frozen_bench``: release 1.2's
+       twelve runs, unchanged, on the ECO's RTL, its synthesis and its
+       routed netlist (``make eco-frozen-bench``); fault
+       ``floor_at_0x24`` fails ``axi_tables``
+   * - E2
+     - Copying the whole fan-in cone of the stage-9 registers, which the
+       floor reaches through ``z``, would remove and add again the zero
+       test, five normalization levels and division step 6, about 240
+       cells a lane under flat names, and their paths would need repair
+       again.
+     - serious
+     - The ECO inserts only the comparison and multiplexer, synthesized
+       alone from the patch, between the stage-8 variance registers and
+       their stage-9 loads. Cones are copied only for the registers'
+       write decode and read-back.
+     - the ECO configuration's ``frozen`` check and its goals on cells
+       added, removed and nets rerouted; ``make eco-equivalence`` against
+       the patched RTL's synthesis
+   * - E3
+     - With ``VAR_FLOOR`` at 0x10000 and ``INIT_SCALE`` at its reset
+       0x9FF, a sweep writes 0x9FF into every carrier, and the next symbol
+       demaps at 256 times the scale that the floor allows. With
+       ``NOISE_EN`` low no scale is computed at all.
+     - minor
+     - The interface document states that the floor bounds only the
+       scales that the noise tracker computes, and that ``INIT_SCALE``
+       must be no larger than the floor's scale for the bound to hold
+       after a sweep.
+     - run ``arith`` of the ECO's bench: a sweep with the floor at
+       0x10000, and a floor written with ``NOISE_EN`` low, both against
+       the model
