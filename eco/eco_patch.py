@@ -100,6 +100,14 @@ class Netlist:
             if self.is_boundary(cell):
                 boundary[net] = ("register", cell, pin)
                 continue
+            # A reset as the registers take it, such as the test-mode
+            # multiplexer behind a synchronizer, is read where the layout
+            # already has it, and not built again on the port nets.
+            resets = sorted(load for load, load_pin in self.loads.get(net, ())
+                            if load_pin == "RESET_B" and self.is_register(load))
+            if resets:
+                boundary[net] = ("reset", resets[0])
+                continue
             cells.add(cell)
             master, pins = self.cells[cell]
             for name, other in pins.items():
@@ -160,8 +168,8 @@ def register_edits(old, new, pattern):
 def reference(boundary, net, prefix):
     if net in boundary:
         kind = boundary[net]
-        if kind[0] == "port":
-            return ["port", kind[1]]
+        if kind[0] in ("port", "reset"):
+            return list(kind)
         return ["register", kind[1], kind[2]]
     return ["new", prefix + net.replace("[", "_").replace("]", "_").replace(".", "_")]
 

@@ -28,6 +28,21 @@ foreach inst [$block getInsts] {
     dict set start [$inst getName] [[$inst getMaster] getName]
 }
 
+# the pins on each port's own net, which the ECO must leave as they are,
+# since the block's abstract and its pin order do not change
+proc port_loads {} {
+    set loads {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set loads [$bterm getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $loads
+}
+set start_ports [port_loads]
+
 # lookups
 proc odb_name {name} {
     string map [list "\[" "\\\[" "\]" "\\\]"] $name
@@ -80,12 +95,26 @@ proc port_net {name} {
     return $net
 }
 
+# the net that drives a register's reset ahead of the reset's buffers
+proc reset_net {name} {
+    set net [[[find_inst $name] findITerm RESET_B] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 proc resolve {reference} {
     lassign $reference kind name pin
     switch $kind {
         new { return [new_net $name] }
         register { return [output_net [find_inst $name] $pin] }
         port { return [port_net $name] }
+        reset { return [reset_net $name] }
     }
     error "eco: unknown reference $reference"
 }
@@ -642,6 +671,12 @@ filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 puts "eco: [llength $fillers] fillers taken out, $restored put back under their names"
+
+set changed {}
+dict for {port pins} [port_loads] {
+    if {$pins ne [dict get $start_ports $port]} { lappend changed $port }
+}
+if {[llength $changed]} { error "eco: the nets of ports [join $changed {, }] changed" }
 
 global_route -end_incremental
 save 4_global_route

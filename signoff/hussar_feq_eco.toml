@@ -164,7 +164,7 @@ except = [
 ]
 
 # The ECO's targets, from the count of the patch before its first layout:
-# 492 cells (276 in the copied register cones, 18 floor registers, 97 in
+# 491 cells (275 in the copied register cones, 18 floor registers, 97 in
 # each lane's floor selection, one inverter for the floor bit that resets to
 # 1, three clock leaves), and 153 gates of the old cones that only the
 # changed registers read. Buffering the floor's nets, which run from the
