@@ -8,13 +8,53 @@ cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
 in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
 to the chip.
 
-Every figure below comes from run 16 of the run table, release 1.2, built
+Release 1.3 is release 1.2's layout with a functional ECO that adds the
+register ``VAR_FLOOR`` (section Release 1.3 below). Its views are written
+from the ECO's database; the outline, the pins, the pin order, the grid and
+the LEF are release 1.2's byte for byte. Figures that the ECO changed are
+given in section Release 1.3 from run 17; every other figure below comes
+from run 16 of the run table, release 1.2, built
 by ``make signoff`` from a clean checkout of commit 59b63dc, unless a
 section names another run. Run 16 has the routed layout of runs 14 and 15
 (releases 1.0 and 1.1) and adds fill tiles to the GDS; every figure of
 sign-off that the runs share is equal. The memories' Liberty views are the kit's own at
 every corner, so none of the figures rests on an abstract or a typical-only
 model.
+
+Release 1.3
+-----------
+
+The ECO changes the figures below; run 17 built release 1.2 and the ECO
+from one clean checkout (record *Release 1.3*). The block gains 703 cells
+and loses 161, every other cell keeps its place, and chain 7 on
+``cfg_clk`` takes the 18 floor registers (182 flops, section Scan).
+
+====================================  ===========  ===========
+Figure                                Release 1.2  Release 1.3
+====================================  ===========  ===========
+standard cells, tree and repair       47,531       48,073
+setup slack, slow corner              +0.687 ns    +0.034 ns
+hold slack, fast corner               +0.086 ns    +0.068 ns
+setup slack, shift mode, slow corner  +25.63 ns    +24.74 ns
+power, workload                       84.1 mW      84.3 mW
+static drop, VDD                      0.069%       0.069%
+cfg_clk minus clk, mean arrival       -0.047 ns    -0.015 ns
+(typical)
+fill's estimate, setup, slow corner   +0.612 ns    +0.017 ns
+====================================  ===========  ===========
+
+The Liberty models of release 1.3 differ from release 1.2's in the figures
+of 38 of the 40 ports and buses, by the new extraction and the new loads of
+the trees: on the ``clk`` ports by at most 0.043 ns (setup of ``bin_valid``
+and ``bin_sym_start``, slow corner).
+The ``cfg_clk`` ports differ more: the AXI inputs that reach the new
+register and the copied read-back logic need up to 2.48 ns more setup at
+the slow corner (``s_axi_awaddr``, 1.37 ns typical, 0.74 ns fast), within
+their budget of 9 ns, and the AXI outputs leave up to 0.22 ns later, since
+the new clock leaves load one branch of the ``cfg_clk`` tree. The minimum
+periods of both clocks carry the new worst path. ``eco/liberty_compare.py``
+sets the two models side by side pin by pin. The ``check-liberty`` of the
+ECO's views passes at every port within 0.0039 ns.
 
 Views
 -----
@@ -247,7 +287,7 @@ Chain  Clock        Input            Output            Flops
 4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   655
 5      ``clk``      ``scan_in[5]``   ``scan_out[5]``   655
 6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   656
-7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   164
+7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   182
 =====  ===========  ===============  ================  =====
 
 Shift runs at 25 MHz: ``scan_en`` and ``test_mode`` are high, both clocks

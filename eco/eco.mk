@@ -21,7 +21,7 @@ ECO_SETUP_MARGIN ?= 0.3
 
 .PHONY: eco eco-synth eco-checks eco-equivalence eco-scan-shift eco-clock-report eco-port-stubs \
     eco-utilization eco-xcheck eco-fill-check eco-run eco-views eco-check-views eco-density \
-    eco-fill-timing eco-frozen-bench eco-timing eco-compare eco-signoff eco-picture
+    eco-fill-timing eco-frozen-bench eco-timing eco-compare eco-signoff eco-picture eco-units-picture
 
 # synthesis of the patched RTL, for the cones and for the equivalence check
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_SRC)/.done tools/synth.tcl $(SDC_FILES)
@@ -192,3 +192,9 @@ eco-compare:
 	    echo "liberty $$corner: $$(grep -c '^<' $(ECO_DIR)/views/liberty_$$corner.diff) lines of release 1.2 changed"; \
 	done
 	@echo "eco: LEF and pin order equal release 1.2's"
+
+# the picture of the README, from the ECO's final DEF
+eco-units-picture: $(ECO_RESULTS)/6_final.def flow/picture_units.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py -rd def_file=$< -rd picture=$(BUILD_DIR)/$(TOP)_eco_units.png \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    > $(ECO_LOGS)/6_units_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/6_units_picture.log; exit 1; }

@@ -53,6 +53,9 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
      block's sign-off
 16   tiles of the fill stage's   routed        +0.687 s  0         +0.086 s   --        0      43.4%
      own on Metal1 to Metal5
+17   release 1.2 rebuilt         routed        +0.687 s  0         +0.086 s   --        0      43.4%
+17   ECO: the floor on the       routed        +0.034 s  0         +0.068 s   --        0      43.5%
+     variance (VAR_FLOOR)
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -71,7 +74,10 @@ commit e33329f, which changes only the sign-off configuration: its layout is
 run 14's, it ends ``SIGNOFF PASS``, and it is release 1.1. Run 16 was built
 the same way from commit 59b63dc, which adds the fill stage's tiles, the
 density deck's own run and the fill's timing estimate; its routed layout is
-run 15's, and it is release 1.2. Hold after the tree and
+run 15's, and it is release 1.2. Run 17 was built the same way from commit
+bdb83a7 (record *Release 1.3*): it rebuilt release 1.2, whose figures and
+views are those of run 16, and then the ECO of release 1.3 on its routed
+database (record *ECO of release 1.3*); the ECO's row is release 1.3. Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.

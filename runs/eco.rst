@@ -127,3 +127,93 @@ stage looks names up in that form; and on bit 29 of each lane a buffer of
 the stage-8 variance fed the write-back register and stage 9 at once, so
 the stage moves the stage-9 loads behind a buffer and leaves the buffer on
 the register.
+
+Run 17
+------
+
+Run 17 (record *Release 1.3*) built the stage from a clean checkout. Its
+steps took 0.4 s (netlist), 0.7 s (places, scan and clock), 9.1 s (repair),
+0.7 s (fillers and global routes) and 2.1 s (detailed routing and
+antennas), on eight threads; the final report, the GDS and the fill stage
+took about 12 minutes more. The stage's log:
+
+::
+
+    eco: 107 loads of the stage-8 variance moved to the floor selection
+    eco: 488 cells added, 161 removed
+    eco: chain 7 takes 18 registers after u_regs.init_var\[8\]$_DFFE_PP1P_, now 182 long
+    eco: 3 clock leaves of sg13g2_buf_8 for 18 registers
+    eco: 192190 fillers taken out, 191410 put back under their names
+
+The ECO's sign-off reads the change against release 1.2's final DEF:
+
+=====================  =========  ======  ======================================================
+Figure                 Run 17     Target  Of which
+=====================  =========  ======  ======================================================
+``cells_added``        703        900     258 in the register cones, 192 in the two selections,
+                                          18 floor registers, 3 clock leaves, one inverter;
+                                          130 setup and 80 slew, load and fanout buffers,
+                                          21 hold cells
+``cells_removed``      161        200     gates of the old write-error, read-error and read-data
+                                          cones, with their buffers, hold cells and antenna
+                                          diodes
+``cells_moved``        0          --      every frozen cell stays where it was
+``cells_resized``      0          --
+``nets_rerouted``      1,251      1,500   the stage lists 772 nets whose pins it changed; the
+                                          rest are nets that the router moved to make way
+=====================  =========  ======  ======================================================
+
+Timing and drop, from the two sign-off reports of run 17 (release 1.2 in
+``build/signoff/hussar_feq``, the ECO in ``build/signoff/hussar_feq_eco``):
+
+===================================  ===========  ==========
+Figure                               Release 1.2  ECO
+===================================  ===========  ==========
+setup, functional, slow corner       +0.687 ns    +0.034 ns
+setup, functional, typical corner    +2.005 ns    +2.003 ns
+setup, functional, fast corner       +2.774 ns    +2.773 ns
+hold, functional, fast corner        +0.086 ns    +0.068 ns
+hold, functional, slow corner        +0.254 ns    +0.249 ns
+setup, shift, slow corner            +25.63 ns    +24.74 ns
+power, workload                      84.1 mW      84.3 mW
+static drop, VDD                     0.069%       0.069%
+placed cells                         47,531       48,073
+utilization                          43.4%        43.5%
+===================================  ===========  ==========
+
+``make eco-timing`` times both layouts again in OpenSTA with sign-off's
+netlists and parasitics, functional mode, and sets them side by side
+(``build/eco/timing/report.txt``):
+
+::
+
+    corner  paths                             release 1.2      ECO
+    slow    worst setup                            +0.689   +0.034
+    slow    cfg_clk to clk setup                   +1.413   +0.034
+    slow    cfg_clk to clk hold                    +0.963   +0.728
+    slow    through the new cells setup                 -   +0.034
+    slow    through the new cells hold                  -   +0.338
+    slow    release 1.2 worst 20, most lost                 -0.043
+    typ     cfg_clk to clk setup                   +4.468   +3.592
+    typ     through the new cells hold                  -   +0.196
+    typ     release 1.2 worst 20, most lost                 -0.009
+    fast    worst hold                             +0.086   +0.068
+    fast    cfg_clk to clk hold                    +0.133   +0.068
+    fast    through the new cells setup                 -   +5.623
+    fast    through the new cells hold                  -   +0.068
+    fast    release 1.2 worst 20, most lost                 -0.005
+    ECO TIMING PASS
+
+The new worst path runs from a floor register through lane 0's selection
+and the stage-9 cone (``u_regs.var_floor[5]`` to
+``gen_lane[0].u_lane.u_noise.s9_remainder[8]``); release 1.2's twenty worst
+endpoints at each corner lose at most 0.043 ns, inside the record's
+tolerance of 2% of the period. The fast corner's worst hold, +0.068 ns, is
+on the floor's own path to stage 9, a ``cfg_clk`` to ``clk`` path with
+0.35 ns of hold uncertainty that the earlier clock of the floor registers
+narrows; release 1.2's paths keep +0.086 ns. OpenSTA reads release 1.2's
+worst setup 2 ps above sign-off's.
+
+Not done: the stage does not repair timing again on extracted wires, since
+sign-off found no violation; the slack of the floor's path, +0.034 ns at
+the slow corner, is the block's least.

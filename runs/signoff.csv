@@ -16,3 +16,20 @@ hussar_feq,setup_slack_ns,0.687049
 hussar_feq,synth_cells,40627
 hussar_feq,timed_endpoints,29770
 hussar_feq,wire_length_um,2.49264e+06
+hussar_feq_eco,bench_cycles,15699
+hussar_feq_eco,bench_llr_latency_max,13
+hussar_feq_eco,bench_traffic_end_ns,156040
+hussar_feq_eco,bench_traffic_start_ns,74000
+hussar_feq_eco,bench_words_per_100_cycles,100
+hussar_feq_eco,cell_area_um2,705840
+hussar_feq_eco,core_area_um2,4.68989e+06
+hussar_feq_eco,die_area_um2,4.78699e+06
+hussar_feq_eco,excepted_endpoints,0
+hussar_feq_eco,exceptions,4
+hussar_feq_eco,hold_slack_ns,0.068211
+hussar_feq_eco,period_ns,10
+hussar_feq_eco,power_mw,84.2827
+hussar_feq_eco,setup_slack_ns,0.033753
+hussar_feq_eco,synth_cells,40947
+hussar_feq_eco,timed_endpoints,29878
+hussar_feq_eco,wire_length_um,2.56567e+06

@@ -323,3 +323,29 @@ the chip's global minimums of ``signoff/pending``. ``make fill-timing``
 ended ``FILL TIMING PASS`` with +0.612 ns of setup and +0.088 ns of hold at
 the worst (record *Fill of the block*, section The fill's effect on
 timing). ``make -k check-views`` passed as on run 15.
+
+Run 17
+------
+
+Run 17 was made by ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit bdb83a7 (record *Release 1.3*). Release 1.2's sign-off
+gave every figure of run 16 again. The ECO's sign-off, on the ECO's DEF and
+filled GDS with the patched RTL and its synthesis:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 317 s
+    PASS  lvs          11 of 11 items passed, 1859 s
+    PASS  ir           2 of 2 items passed, 1901 s
+    PASS  gatesim      24 of 24 items passed, 2093 s
+    PASS  drc          3 of 3 items passed, 3059 s
+    PASS  mutants      2 of 2 items passed, 3119 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 125 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hussar_feq_eco: 31 passed; not applicable: rebuilt, levels, record
+
+The README's figures of release 1.3 are read from this report by the names
+of section Run 15, and the ECO's own figures by ``cells_added``,
+``cells_removed``, ``cells_moved``, ``cells_resized`` and
+``nets_rerouted``.
