@@ -5,7 +5,7 @@ Release 1.3 of ``hussar_feq`` is release 1.2's routed layout with the ECO
 that adds the floor on the variance of the LLR scale (record *ECO of
 release 1.3*). It takes its figures from run 17, ``make signoff`` on a
 clean checkout, which rebuilt release 1.2 and its sign-off, then the ECO
-and its own. The release commit is @RELEASE@, the first commit that holds
+and its own. The release commit is 41ad967, the first commit that holds
 this record; the commits between 81e4084 and it change only documents and
 records, and add ``eco/liberty_compare.py`` and the make target of the
 README's picture (``make eco-units-picture``), which read the build's
