@@ -85,7 +85,7 @@ eco: $(ECO_RESULTS)/6_final_filled.gds
 	cat $(ECO_REPORTS)/removed.txt | wc -l
 
 # the routed netlist of the ECO against the patched RTL, a full proof
-ECO_EQUIV_DIR = $(ECO_DIR)/eqcheck
+ECO_EQUIV_DIR = $(ECO_DIR)/equivalence
 eco-equivalence: $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/synth/$(TOP).v
 	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/inputs
 	EQUIV_NETLIST=$(ECO_EQUIV_DIR)/inputs/netlist.v $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/export_final.tcl \

@@ -91,7 +91,7 @@ The project's own checks of the ECO in the same run:
     XCHECK PASS
     utilization 43.5 %, cell density outside the macros 21.0 %
     port stubs: 333 ports each reach one cell within 40 um, the farthest 36.5 um; left out cfg_clk, clk, s_axi_bresp[0], s_axi_rresp[0], test_mode
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ...
+    equivalence of the ECO's routed netlist: Verdict: EQUIVALENT (exit 0)
     fill check: PASS, 1842436 fill shapes on 1/22 5/22 8/22 10/22 30/22 50/22 67/22 126/22
     SCAN chain 7 on cfg_clk: 182 flops, 2628 bits shifted through
     SCAN PASS 8 chains, 3284 shift cycles at 40 ns
