@@ -80,7 +80,7 @@ VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc $(TOP)_pins.csv \
 VIEWS_SETTINGS = CONSTRAINTS=$(VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(VIEWS_DIR)
 
 # sign-off's parasitics of each corner, which the views take as they are
-VIEWS_PARASITICS ?= $(BUILD_DIR)/signoff/$(TOP)/parasitics
+VIEWS_PARASITICS ?= $(BUILD_DIR)/signoff/$(GRADE)/parasitics
 VIEWS_SPEF_slow = $(VIEWS_PARASITICS)/slow_1p08V_125C.spef
 VIEWS_SPEF_fast = $(VIEWS_PARASITICS)/fast_1p32V_m40C.spef
 VIEWS_SPEF_typ = $(VIEWS_PARASITICS)/typ_1p20V_25C.spef

@@ -18,15 +18,6 @@ define synthesize
 	grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 endef
 
-# $(call synthesize_module,TOP,FOLDER,SDC,SOURCES): one module alone, as a
-# small netlist for an ECO
-define synthesize_module
-	mkdir -p $(2)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_EXE) --run-record $(2)/run.json tools/synth_module.tcl $(1) $(2) \
-	    $(abspath $(3)) $(4) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-	grep -E 'FLOW-040' $(2)/synth.log
-endef
-
 # $(call equivalence_reference,OUTPUT,SOURCES): the RTL without its scan outputs
 define equivalence_reference
 	$(SYNTH_EXE) ref --top hussar_feq --threads $(TOOL_THREADS) \
