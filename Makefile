@@ -2,7 +2,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 TOP := hussar_feq
-CONFIG := signoff/$(TOP).toml
+
+# The speed grade at 9 ns and the block's own limits at 10 ns sign off one
+# database. The flow, the views and the project's checks take the grade.
+GRADE := hussar_feq_111
+CONFIG := signoff/$(GRADE).toml
+BLOCK_CONFIG := signoff/$(TOP).toml
 BUILD := build
 JOBS ?= 8
 
@@ -11,10 +16,8 @@ include flow/flow.mk
 include flow/fill.mk
 include tools/scan.mk
 include flow/views.mk
-include eco/function.mk
-include eco/eco.mk
 
-.PHONY: ci function eco-function rst model-check
+.PHONY: ci function rst model-check
 
 model-check:
 	python3 model/feq_model.py --selftest
@@ -23,15 +26,11 @@ model-check:
 function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# the same on the ECO's patched copy of the RTL, bench, model and cases
-eco-function: $(ECO_SRC)/.done
-	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_function
-
 # every reStructuredText file of the repository, parsed by docutils
 rst:
 	python3 tests/rst_check.py
 
-CI_STEPS := rst model-check function eco-function xcheck place check-floorplan early equivalence scan-shift
+CI_STEPS := rst model-check function xcheck place check-floorplan early equivalence scan-shift
 
 # the steps run in this order, and make stops at the first that fails
 ci:

@@ -11,6 +11,7 @@
     "rtl/feq_carrier_store.v",
     "rtl/feq_equalizer.v",
     "rtl/feq_lms.v",
+    "rtl/feq_floor_select.v",
     "rtl/feq_noise.v",
     "rtl/feq_demapper.v",
     "rtl/feq_lane.v",
@@ -19,16 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "cfg_clk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hussar_feq_tb",
-    "files": ["tb/hussar_feq_tb.sv"],
+    "files": [
+      "tb/hussar_feq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,9 +71,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/feq_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,9 @@
 # clocks
-create_clock -name clk -period 10.0 [get_ports clk]
-create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
+# CORE_PERIOD is 9 ns for the speed grade and the flow, and 10 ns for the
+# block's own limits. cfg_clk is clk divided by two.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

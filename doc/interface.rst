@@ -119,8 +119,7 @@ to                              carriers ``8w`` to ``8w+7``, carrier ``8w+n`` at
 The reset values of ``INIT_VAR`` and ``INIT_SCALE`` agree: 0x9FF is the
 specification's scale of a variance of 256.
 
-``VAR_FLOOR`` comes with release 1.3, a functional ECO on release 1.2's
-layout. The noise tracker takes the reciprocal of ``max(v', VAR_FLOOR, 1)``
+``VAR_FLOOR`` was added in release 1.3. The noise tracker takes the reciprocal of ``max(v', VAR_FLOOR, 1)``
 for a carrier's new scale, so the floor caps the scale of a carrier whose
 variance has fallen below it. The stored variance is not changed. At the
 reset value, and at 0, every result equals that of release 1.2. The floor

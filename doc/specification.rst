@@ -251,8 +251,7 @@ sits on the LLR path.
 Variance floor
 ~~~~~~~~~~~~~~
 
-``VAR_FLOOR`` comes with release 1.3, a functional ECO on release 1.2's
-layout. Once a carrier's variance falls to a few LSBs, its scale is at the
+``VAR_FLOOR`` was added in release 1.3. Once a carrier's variance falls to a few LSBs, its scale is at the
 top of its range and nearly every LLR saturates at 15, so a wrong hard
 decision reaches the LDPC decoder at full confidence. The floor lets software
 bound the scale to the noise that the band plan expects. It enters only

@@ -15,7 +15,7 @@ File                      Contents
 ``tests/gen_cases.py``    generator of the stimulus and expected files
 ``tests/cases/``          generated files, one pair per run
 ``tb/hussar_feq_tb.sv``   top-level testbench ``hussar_feq_tb``
-``eco/``                  release 1.3's patches to the above, and its faults
+``tests/faults/``         faults planted by sign-off, each of which a check must catch
 ========================  ======================================================
 
 Reference model
@@ -417,31 +417,20 @@ most 14. The run fails only on a wrong word, not on a missed goal.
 and of the last word, for use as the window of the power analysis. Every run
 prints ``cycles``, the cycles from time zero to the end of the run.
 
-Release 1.3
------------
+Variance floor
+--------------
 
-Release 1.3 adds ``VAR_FLOOR`` as a functional ECO on release 1.2's layout,
-and the model, generator, testbench and cases of release 1.2 stay as they
-are. The ECO's patches to the RTL, to the model and to the generator and
-testbench are applied by ``make eco-src`` to a copy under
-``build/eco/src``. The copy's model must pass its self-check, and the copy's
-generator writes all twelve runs' cases there. The make target fails unless
-the files of the eleven runs other than ``arith`` are byte-identical to those
-of release 1.2, so those runs test the ECO's RTL exactly as before. The ECO's
-design description runs the copy's testbench on the copy's cases with
-``+cases=build/eco/src/tests/cases`` added to every run.
+``VAR_FLOOR`` came with release 1.3, and its cases are part of the
+``arith`` run. The testbench is release 1.3's and stays unchanged. The
+files of the eleven other runs are those of release 1.2, so no other run
+reaches the register, and the ``axi_tables`` run still finds 0x0024
+unmapped. With the floor's cases, ``arith`` takes 85,209 cycles (58,453
+without), and the twelve runs take 3.2 s together, one after another. In
+``arith`` the first marked write is accepted after 416 beats of its symbol
+and the second after 302.
 
-A second description runs the testbench and cases of release 1.2, unchanged,
-on the ECO's RTL. All twelve runs pass there too, which shows that no vector
-of release 1.2 reaches the new register and that 0x0024 is still unmapped.
-
-With the ECO's cases, ``arith`` takes 85,209 cycles (58,453 before), and the
-twelve runs take 3.2 s together, one after another. In ``arith`` the first
-marked write is accepted after 416 beats of its symbol and the second after
-302.
-
-Each patch in ``eco/faults`` puts one fault into the new logic of the copy,
-and the ECO's testbench fails on every one:
+Each floor patch in ``tests/faults`` puts one fault into the floor's logic,
+and sign-off's bench fails on every one:
 
 =============================================  ==============================
 Fault                                          Runs that fail

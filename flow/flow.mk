@@ -16,6 +16,9 @@ LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(wildcard constraints/*.sdc)
 
+# the speed grade's core period, which the constraints read
+export CORE_PERIOD ?= 9.0
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
@@ -132,6 +135,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 early: $(RESULTS)/3_place.def
 	signoff run $(CONFIG) --early $<
+	signoff run $(BLOCK_CONFIG) --early $<
 
 equivalence: $(EQUIV_DIR)/inputs/netlist.v $(SYNTH_DIR)/lanes2/$(TOP).v
 	rm -rf $(EQUIV_DIR)/inputs/stages
@@ -182,7 +186,7 @@ PYTHON_EXE ?= python3
 # workload's power of each instance is read from sign-off's power table, so
 # a sign-off run must have made it first.
 IR_DIR = $(BUILD_DIR)/ir
-IR_POWER_TABLE ?= $(BUILD_DIR)/signoff/$(TOP)/power/instances.tsv
+IR_POWER_TABLE ?= $(BUILD_DIR)/signoff/$(GRADE)/power/instances.tsv
 IR_POWER_SOURCES ?= $(CURDIR)/signoff/$(TOP).power.toml
 IR_LIBERTY_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -218,11 +222,11 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 signoff: signoff-layout xcheck check-floorplan utilization port-stubs
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report final-picture units-picture
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE)
+	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory -k check-views
 	$(MAKE) --no-print-directory density fill-timing
-	$(MAKE) --no-print-directory eco-signoff
 
 # The kit's density deck on the filled GDS, in a configuration of its own:
 # the block's sign-off leaves the density rules out, and this run reads the

@@ -7,7 +7,7 @@
 STA_EXE ?= sta
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/checks
 VIEWS_DEF ?= $(RESULTS)/6_final.def
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(GRADE)
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 LIBERTY_TOLERANCE ?= 0.01
@@ -24,7 +24,7 @@ check-sums:
 
 check-sdc:
 	tclsh flow/check_sdc.tcl $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/$(TOP).v \
-	    doc/interface.rst doc/integration.rst doc/specification.rst signoff/$(TOP).limits.toml
+	    doc/interface.rst doc/integration.rst doc/specification.rst signoff/$(GRADE).limits.toml
 
 check-lef:
 	$(PYTHON_EXE) flow/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP).gds \
