@@ -11,7 +11,7 @@
     "rtl/feq_carrier_store.v",
     "rtl/feq_equalizer.v",
     "rtl/feq_lms.v",
-    "rtl/feq_floor_select.v",
+    "rtl/feq_normalize.v",
     "rtl/feq_noise.v",
     "rtl/feq_demapper.v",
     "rtl/feq_lane.v",

@@ -113,7 +113,11 @@ patch = "tests/faults/floor_at_0x24.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/floor_zero_test.patch"
+patch = "tests/faults/floor_exponent.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/floor_copy_held.patch"
 fails = "bench"
 
 [[allow]]
