@@ -81,6 +81,12 @@ export TNS_END_PERCENT = 100
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# repair on the routed layout
+# The flow's extraction read the worst setup slack of run 20 at +0.328 ns
+# and hold at +0.076 ns, where sign-off read +0.333 and +0.063 ns.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
+
 # finishing
 # Plain fill cells only, widest first: the kit's decap cells break rule M1.b,
 # and the wide ones keep the count of fill instances down.

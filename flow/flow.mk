@@ -82,9 +82,14 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 
 global-route: $(RESULTS)/5_1_grt.odb
 
-# detailed routing with antenna repair, then fill cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed routing with antenna repair and fill cells, then the repair of
+# what is left on the routed layout, which reports what it changed
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_repair.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(call run_script,eco_repair,5_4_eco_repair)
+	cat $(REPORTS)/5_eco_repair.txt
+	cp $(RESULTS)/5_4_eco_repair.odb $@
+	$(ORFS) do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
