@@ -2,7 +2,7 @@
 # documents and sign-off. They read every input by path, as the views target
 # does, and build nothing.
 
-.PHONY: check-views check-sums check-sdc check-lef check-liberty check-liberty-slow check-liberty-fast
+.PHONY: check-views check-sums check-sdc check-lef check-footprint check-liberty check-liberty-slow check-liberty-fast
 
 STA_EXE ?= sta
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/checks
@@ -13,7 +13,7 @@ SIGNOFF_CORNER_fast = fast_1p32V_m40C
 LIBERTY_TOLERANCE ?= 0.01
 
 # Each check stops make at its first failure, so make -k runs them all.
-check-views: check-sums check-sdc check-lef check-liberty
+check-views: check-sums check-sdc check-lef check-footprint check-liberty
 
 check-sums:
 	test -s $(VIEWS_DIR)/SHA256SUMS || { echo "views: no checksum list in $(VIEWS_DIR)"; exit 1; }
@@ -29,6 +29,14 @@ check-sdc:
 check-lef:
 	$(PYTHON_EXE) flow/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP).gds \
 	    $(VIEWS_DIR)/$(TOP)_pins.csv $(PLATFORM_DIR)/sg13g2.map $(TOP)
+
+# Outline, pins, pin shapes and pin order must be release 1.3's, so that the
+# chip takes the speed grade in the same place. Antenna figures and
+# obstructions may differ, and the report lists each difference.
+check-footprint:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(PYTHON_EXE) flow/footprint.py check $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_pins.csv \
+	    flow/footprint_1_3.lef $(VIEWS_CHECK_DIR)/footprint.txt
 
 # $(call timing_session,LOG,SETTINGS)
 define timing_session
