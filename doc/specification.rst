@@ -687,11 +687,18 @@ Modes
 =============  ==============  ============================  =====================================
 Mode           Sign-off name   Case analysis                 Clocks
 =============  ==============  ============================  =====================================
-functional     ``func``        ``scan_en = 0``,              ``clk`` 10 ns, ``cfg_clk`` 20 ns
+functional     ``func``        ``scan_en = 0``,              ``clk`` 9 ns, ``cfg_clk`` 18 ns
                                ``test_mode = 0``
 scan shift     ``shift``       ``scan_en = 1``,              ``clk`` and ``cfg_clk`` 40 ns
                                ``test_mode = 1``
 =============  ==============  ============================  =====================================
+
+The functional periods are those of the speed grade at 111 MHz (sign-off
+level ``hussar_feq_111``), for which the flow builds the layout and the
+views are written. The same layout also signs off under the block's own
+limits (level ``hussar_feq``) with ``clk`` at 10 ns and ``cfg_clk`` at
+20 ns. The constraints take the core period from ``CORE_PERIOD``, and
+``cfg_clk`` in functional mode is twice it.
 
 Every flop is a scan flop, swapped after the floorplan and stitched by
 placement into eight chains, seven on ``clk`` and one on ``cfg_clk``. No chain
