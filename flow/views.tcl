@@ -200,10 +200,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $views/$top.v
 
-# The chip's SDC is the functional constraints in one file. Each port budget
-# names the register that this session finds nearest the mean arrival of its
-# clock, in place of the helper that finds it.
+# The chip's SDC is the functional constraints in one file, at the core
+# period that the views are written for. Each port budget names the register
+# that this session finds nearest the mean arrival of its clock, in place of
+# the helper that finds it.
 set text [inline_constraints $::env(CHIP_CONSTRAINTS)]
+set text [string map [list {$::env(CORE_PERIOD)} $::env(CORE_PERIOD)] $text]
 foreach clock [regexp -all -inline {\[at_mean_arrival \S+\]} $text] {
     regexp {\[at_mean_arrival (\S+)\]} $clock -> clock_name
     set words [at_mean_arrival $clock_name]
