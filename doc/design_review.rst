@@ -375,8 +375,9 @@ Review of the change after release 1.2
        their stage-9 loads. Cones are copied only for the registers'
        write decode and read-back.
      - the ECO configuration's ``frozen`` check and its goals on cells
-       added, removed and nets rerouted; ``make eco-equivalence`` against
-       the patched RTL's synthesis
+       added, removed and nets rerouted, and the equivalence of the ECO's
+       routed netlist with the patched RTL, in release 1.3 (commit 41ad967,
+       record *Release 1.3*)
    * - E3
      - With ``VAR_FLOOR`` at 0x10000 and ``INIT_SCALE`` at its reset
        0x9FF, a sweep writes 0x9FF into every carrier, and the next symbol
@@ -387,6 +388,77 @@ Review of the change after release 1.2
        scales that the noise tracker computes, and that ``INIT_SCALE``
        must be no larger than the floor's scale for the bound to hold
        after a sweep.
-     - run ``arith`` of the ECO's bench: a sweep with the floor at
+     - run ``arith``: a sweep with the floor at
        0x10000, and a floor written with ``NOISE_EN`` low, both against
        the model
+
+Review of the speed grade at 111 MHz
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Folding release 1.3's patches into ``rtl/`` changed four files that
+       the lock held, so the lock check failed at the first landing and at
+       every retiming change; ``tb/`` was not locked at all. A checkout of
+       release 1.2 or 1.3 fails the new lock, since it holds the speed
+       grade's testbench.
+     - serious
+     - ``rtl/`` left the lock. It holds release 1.3's testbench, with a
+       pending list of one row ``*``, and the speed grade's limits.
+       Releases 1.2 and 1.3 are rebuilt from their commits, each in a
+       folder of its own, and their sign-off is that of their records.
+     - sign-off ``lock`` in CI on the folded sources; the README's steps
+       for the earlier releases
+   * - G2
+     - A segment of frame A is open (table 1, 3 symbols, 2 done) when a
+       symbol-start beat and a select (table 2, 4 symbols) transfer in one
+       cycle. With the whole select behind pin registers the ingress sees
+       no select, the beat becomes A's third symbol and A's end is lost.
+       Holding the start a cycle instead costs two bubbles a frame, 8,192
+       words in 8,194 cycles.
+     - serious
+     - The entry decision still follows ``hdr_valid`` and the non-zero
+       test of ``hdr_symbols`` in the flag's cycle. The table and length
+       are taken a cycle late from ``sel_table`` and ``sel_symbols``, and
+       beats that entered with the select carry a late flag until their
+       table is filled in. No bubble is added.
+     - runs ``mixed`` and ``frame_ends`` and the workload's 100 words per
+       100 cycles, on the RTL and the routed netlist (sign-off ``bench``
+       and ``gatesim``); record *Timing at 9 ns*, runs 18 and 19
+   * - G3
+     - The stage-9 path used 7.94 ns of 9.7 ns in release 1.2, and the
+       comparison and multiplexer in front of it add about 1.0 ns, so from
+       any register the path misses 8.7 ns by about 0.24 ns. A write-back
+       one stage later puts read and write on one bank.
+     - serious
+     - Each noise unit keeps a ``clk`` copy of ``VAR_FLOOR``, normalizes
+       it beside ``v'``, compares the copy with ``v'`` in parallel and
+       selects divisor and exponent ahead of division step 6. The
+       write-back stays at stage 12.
+     - record *Timing at 9 ns*: the floor's path was the worst of run 19
+       (+0.276 ns routed) and more than 1 ns from the worst in run 20;
+       run ``arith``; the floor faults in ``tests/faults``
+   * - G4
+     - A window restated as one beat later needs beat ``J - 9`` of run
+       ``arith`` to be old, and with the pipeline held full it is new.
+     - moderate
+     - The window stays as release 1.3 states it. The lane's copy delays
+       the floor by one edge, which only moves a beat that was in stage 8
+       at the write from new to old, inside the window.
+     - run ``arith`` of the locked testbench
+   * - G5
+     - The plan said that ``cfg_clk`` is always twice the core period, but
+       in scan shift both clocks run at 40 ns.
+     - minor
+     - The constraints take ``cfg_clk`` as twice ``CORE_PERIOD`` in
+       functional mode only, and the specification's modes table says so.
+     - sign-off's ``shift`` mode at 40 ns under ``hussar_feq`` and
+       ``hussar_feq_111``

@@ -9,13 +9,16 @@ Ports
 -----
 
 Timing is at the block's pins, against the clock named, with the limits of the
-specification's sign-off file. ``LANES = 2``.
+specification's sign-off files: the speed grade's periods first, then those of
+the block's own limits. The port budgets are the same in both.
+``LANES = 2``.
 
 ==================  ===  =====  ===========  ========================  ======================================
 Port                Dir  Width  Clock        Budget                    Meaning
 ==================  ===  =====  ===========  ========================  ======================================
-``clk``             in   1      --           10 ns                     core clock
-``cfg_clk``         in   1      --           20 ns, edges on ``clk``   configuration clock
+``clk``             in   1      --           9 ns, or 10 ns            core clock
+``cfg_clk``         in   1      --           18 ns, or 20 ns, edges    configuration clock, ``clk`` divided
+                                             on ``clk``                by two
 ``rst_n``           in   1      ``clk``      input 4.0 ns              core reset, active low, synchronized
 ``cfg_rst_n``       in   1      ``cfg_clk``  input 9.0 ns              configuration reset, active low
 ``test_mode``       in   1      --           static                    1 in test, 0 in functional mode

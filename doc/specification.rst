@@ -6,8 +6,10 @@ the G.hn receive path. It takes FFT bins on a valid/ready link, equalizes each
 carrier with a one-tap complex coefficient, turns it into max-log LLRs and
 packs the LLRs into 24-LLR words for the LDPC decoder. Each carrier's
 coefficient, noise variance and LLR scale are kept in SRAM and updated once
-per symbol. The block is one flat hard macro on IHP SG13G2, top module and
-sign-off level ``hussar_feq``, clocked at 100 MHz.
+per symbol. The block is one flat hard macro on IHP SG13G2 with top module
+``hussar_feq``. It is built as the speed grade at 111 MHz (sign-off level
+``hussar_feq_111``), and the same layout signs off at 100 MHz under the
+block's own limits (level ``hussar_feq``).
 
 This document is the reference for the RTL, the reference model
 and the testbench. Where the RTL and this document
@@ -64,9 +66,9 @@ ports are summarized here for ``LANES = 2``.
 =================  =====  =====  ===========================================================
 Port               Dir    Width  Meaning
 =================  =====  =====  ===========================================================
-``clk``            in     1      core clock, 100 MHz
-``cfg_clk``        in     1      configuration clock, 50 MHz, divided from ``clk`` at the
-                                 chip top, rising edges aligned with ``clk``
+``clk``            in     1      core clock, 111 MHz (9 ns), or 100 MHz
+``cfg_clk``        in     1      configuration clock, ``clk`` divided by two at the chip
+                                 top, rising edges aligned with ``clk``
 ``rst_n``          in     1      core reset, active low
 ``cfg_rst_n``      in     1      configuration reset, active low
 ``test_mode``      in     1      reset bypass and test control, 0 in functional mode
@@ -263,19 +265,21 @@ still write ``INIT_SCALE``, and with ``NOISE_EN`` low every scale is kept.
 The Hussar-FEQ interface, section Registers, gives the rule for
 ``INIT_SCALE`` under a floor.
 
-In each lane a comparison with ``VAR_FLOOR`` and an 18-bit multiplexer
-(``feq_floor_select``) stand between the stage-8 variance registers and the
-zero test that gives the ``max(..., 1)``. The register's 18 bits run from
-``feq_regs`` to both lanes as a single-cycle path between the clocks, like
-the other settings, and the multiplexer's output is taken into the stage-9
-registers. A carrier therefore uses the floor that the register holds before
-the edge at which it leaves stage 8. A write that is accepted at edge ``T``
-changes the register at that edge, so every beat that transfers after ``T``
-gets the new floor. Of the beats that transferred up to ``T``, those still in
-stages 1 to 8 or in the input skid also get it. There are at most nine,
-since the skid holds a beat only while the pipeline is stalled. The
-Hussar-FEQ interface states the resulting window in its section Where
-requests meet.
+Each noise unit keeps its own copy of ``VAR_FLOOR`` in an 18-bit register
+on ``clk``, which takes the register's value at every edge. The stage-8
+variance ``v'`` and the copy are normalized side by side (``feq_normalize``,
+each with the zero test that gives the ``max(..., 1)``), the copy is
+compared with ``v'`` in parallel, and the comparison selects the divisor
+and exponent of the larger one ahead of division step 6. A carrier
+therefore uses the floor that the copy holds before the edge at which it
+leaves stage 8, which is the register's value one edge earlier. A write
+that is accepted at edge ``T`` changes the register at that edge and the
+copy at the next, so every beat that transfers after ``T`` gets the new
+floor. Of the beats that transferred up to ``T``, those still in stages 1
+to 7 or in the input skid also get it, and the one in stage 8 does not.
+There are at most eight, since the skid holds a beat only while the
+pipeline is stalled. The Hussar-FEQ interface states the resulting window
+in its section Where requests meet.
 
 Memories
 --------
@@ -374,8 +378,8 @@ Stage    Datapath                                             Write-back path
 6        ``y`` held                                           decision and error ``e``
 7        ``y`` held                                           LMS products, ``E``
 8        level, ``rho`` and the per-bit distance products     ``w'`` and ``v'``
-9        products with ``f``, rounding, saturation            floor, normalize ``z``, quotient
-                                                              bit 6
+9        products with ``f``, rounding, saturation            normalize ``v'`` and the floor,
+                                                              compare, select, quotient bit 6
 10       lane output register with the LLR count              quotient bits 5 and 4
 11       packer: lane 1 merged at its offset                  quotient bits 3 and 2
 12       packer: 48-slot buffer and fill position             quotient bits 1 and 0, write-back
@@ -462,7 +466,19 @@ bubble):
 * else one all-zero word.
 
 These rules depend only on the order of beats and ends, never on gaps or
-stalls. A remainder that does not fit in the word being sent leaves as a
+stalls.
+
+``hdr_table`` and ``hdr_symbols`` arrive 5.5 ns into a cycle of 9 ns, too
+late to reach the segment registers through the select's decisions. A
+select is decided in its own cycle from ``hdr_valid`` and the non-zero test
+of ``hdr_symbols``, which set the end marker, ``bin_ready`` and the segment's
+opening. Every new select loads ``sel_table`` and ``sel_symbols``. When a
+symbol start takes a select, the next cycle reads the segment's table,
+remaining count and last-symbol flag and the current table from those two
+registers, and a beat that entered the skid or stage 1 with the select
+carries a flag until its table is filled in at the next edge. The
+outcome at the ports is the same as if the whole select were decided in the
+flag's cycle, and no bubble is added. A remainder that does not fit in the word being sent leaves as a
 padded word in the next cycle. The LLRs that arrive in that cycle are held in
 the second half of the 48-slot buffer and leave one cycle later than they
 otherwise would. At most one word leaves per cycle and words stay in order, so
@@ -538,7 +554,10 @@ parameter of the lane and is tied below those bits at the write-back, so no
 flop holds a bit that is constant within a lane. Synthesis had already
 dropped the nine constant flops per lane of the earlier RTL, so the netlist
 keeps its 40,633 cells and 4,750 registers (record *Carrier bits in the lane
-pipelines*).
+pipelines*). The speed grade's RTL synthesizes to 41,682 cells and 4,808
+registers (run 21): the variance floor with each lane's copy, a stage-3
+select register per lane and the header select's late flags (record *Timing
+at 9 ns*).
 
 Floorplan
 ---------

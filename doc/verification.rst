@@ -440,17 +440,22 @@ comparison reversed (the smaller value taken)  all twelve
 bits 15:8 written on strobe 0                  ``arith``
 no read-back (reads 0 with OKAY)               ``arith``
 decoded at 0x0024                              ``axi_tables``, ``arith``
-zero test on the variance before the floor     ``arith``
+the floor's divisor with the variance's        ``arith``
+exponent
+the lane's copy of the floor never loaded      ``arith``
 =============================================  ==============================
 
 A reset value of 0 bounds every scale as 1 does, so only the read of the
 reset value shows it. Writing ``>=`` for ``>`` in the comparison changes no
-output, because both arms are equal when the floor equals the variance, and a
-SAT proof (Yosys) finds the two forms equal. The same holds for bit 0 of the
-compared floor stuck at 1 and bit 0 of the compared variance stuck at 0. A
-trial that held each bit of the comparison's inputs and of the multiplexer's
-arms at 0 and at 1 in lane 0 alone (144 faults) saw ``arith`` fail on all but
-those two.
+output, because both arms are equal when the floor equals the variance. For
+release 1.3's form of the logic, a comparison and multiplexer ahead of the
+zero test, a SAT proof found the two forms equal, and a trial that held
+each bit of the comparison's inputs and of the multiplexer's arms at 0 and
+at 1 in lane 0 (144 faults) saw ``arith`` fail on all but that one and two
+others of the same kind. The speed grade compares the lane's copy with
+``v'`` and selects the normalized divisor and exponent instead; the same
+argument holds for ``>=``, and neither the proof nor the trial was repeated
+on this form.
 
 Limits of the checks
 --------------------
