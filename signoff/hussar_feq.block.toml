@@ -9,17 +9,12 @@ synth = "build/flow/results/ihp-sg13g2/hussar_feq/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/hussar_feq/base/6_final_filled.gds"
 
-# The workload's activity counts from its first beat to its last word. The
-# feed points are in the included file, which the flow writes from the DEF.
+# The feed points of the drop are in the included power file, which the
+# flow writes from the DEF.
 # The GDS carries the kit's fill, but the kit's density rules are left out
 # ([decks] as the kit gives them): their global minimums are the chip's to
 # meet over its whole area after its own fill, and TM2.c asks for TopMetal2,
 # which the specification leaves to the chip and the block never draws.
-
-[power]
-workload = "test=workload,seed=1"
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
