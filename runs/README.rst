@@ -56,11 +56,27 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 17   release 1.2 rebuilt         routed        +0.687 s  0         +0.086 s   --        0      43.4%
 17   ECO: the floor on the       routed        +0.034 s  0         +0.068 s   --        0      43.5%
      variance (VAR_FLOOR)
+18   release 1.3 folded into     synthesis     +0.21 e   --        --         --        --     1.921 mm2
+     the RTL, 9 ns
+18                               placement     -0.225    -1.44     not read   --        --     --
+18                               global route  +0.165    0         not read   5         --     --
+19   header select taken a       synthesis     +0.18 e   --        --         --        --     1.922 mm2
+     cycle late
+19                               global route  +0.212    0         +0.100     1         --     --
+19                               routed        +0.276 x  0         not read   --        0 r    43.7%
+20   stage-3 select per lane,    synthesis     +0.15 e   --        --         --        --     1.924 mm2
+     floor normalized in the
+     lane
+20                               global route  +0.193    0         +0.101     11        --     --
+20                               routed        +0.333 s  0         +0.063 s   --        0 r    43.7%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
 are sign-off's reading of the routed layout with extracted parasitics, at
-the worst corner of either mode. Overflow is the number of tracks over the
+the worst corner of either mode. From run 18 the core clock is 9 ns; x marks
+the layout tool's reading of the routed layout with the flow's extraction
+and the functional constraints, and run 20's s figures come from sign-off's
+timing groups alone (record *Timing at 9 ns*). Overflow is the number of tracks over the
 global router's adjusted capacity, summed over all layers, after repair.
 DRC counts marked r are the router's own markers, and the others are the
 kit's deck at sign-off; d marks a count with the kit's density rules aside,
@@ -118,6 +134,9 @@ Record                                      Decision
 *Hand-off views*                            the views take sign-off's parasitics, port buffers at
                                             their pins, TopMetal1 obstructed between the straps;
                                             the LEF, SDC and Liberty checks (runs 11, 13, 14)
+*Timing at 9 ns*                            the header select taken a cycle late, a stage-3 select
+                                            register per lane, the floor normalized in each lane,
+                                            the repair stage on the routed layout (runs 18 to 20)
 *Carrier bits in the lane pipelines*        the lane carries only the bits above its number; the
                                             netlist is unchanged (runs 11, 12)
 *The two drop estimates*                    the flow's estimate rests on vectorless power and signal
