@@ -8,6 +8,10 @@ cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
 in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
 to the chip.
 
+The main line builds the speed grade at 111 MHz (section Speed grade
+below), which is not yet signed off. The figures of these notes are those
+of release 1.3, the last release signed off, at 100 MHz.
+
 Release 1.3 is release 1.2's layout with a functional ECO that adds the
 register ``VAR_FLOOR`` (section Release 1.3 below). Its views are written
 from the ECO's database; the outline, the pins, the pin order, the grid and
@@ -53,8 +57,23 @@ the slow corner (``s_axi_awaddr``, 1.37 ns typical, 0.74 ns fast), within
 their budget of 9 ns, and the AXI outputs leave up to 0.22 ns later, since
 the new clock leaves load one branch of the ``cfg_clk`` tree. The minimum
 periods of both clocks carry the new worst path. ``eco/liberty_compare.py``
-sets the two models side by side pin by pin. The ``check-liberty`` of the
+of release 1.3's commit sets the two models side by side pin by pin. The ``check-liberty`` of the
 ECO's views passes at every port within 0.0039 ns.
+
+Speed grade
+-----------
+
+The speed grade serves a chip whose receive spine, the FFT and the LDPC
+decoder included, runs at 111 MHz: ``clk`` at 9 ns and ``cfg_clk``, divided
+by two, at 18 ns. The same layout is to sign off at 100 MHz too, so one
+macro serves both chips. Its outline, pins, pin shapes and pin order are
+release 1.3's, which ``make check-views`` holds byte for byte for the pin
+order and shape for shape for the pins, so the chip takes the grade in the
+same place; the LEF may differ in the pins' antenna figures and the
+obstructions. The port budgets are those of release 1.3 in absolute time.
+On run 20 the views' check found 314 pins with other antenna figures and no
+obstruction changed. The views, insertion delays, drop and density of the
+grade are given here once its sign-off has run.
 
 Views
 -----
@@ -197,7 +216,8 @@ therefore take up to 2.93% (35.2 mV) on ``VDD`` and 2.96% (35.5 mV) on ``VSS``.
 Clocks
 ------
 
-``clk`` runs at 10 ns. ``cfg_clk`` runs at 20 ns and is divided from ``clk``
+``clk`` runs at 10 ns in release 1.3 and at 9 ns in the speed grade.
+``cfg_clk`` runs at twice that period and is divided from ``clk``
 at the chip top, in phase: each of its rising edges falls on a rising edge
 of ``clk``. The two clocks are timed together, with no synchronizer between
 them. The chip must hold the skew between the ``clk`` and ``cfg_clk`` pins
