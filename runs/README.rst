@@ -69,6 +69,9 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
      lane
 20                               global route  +0.193    0         +0.101     11        --     --
 20                               routed        +0.333 s  0         +0.063 s   --        0 r    43.7%
+21   first ``make signoff`` of   routed        as 20     --        as 20      --        --     43.7%
+     the grade: stopped at
+     sign-off's power check
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s

@@ -349,3 +349,43 @@ The README's figures of release 1.3 are read from this report by the names
 of section Run 15, and the ECO's own figures by ``cells_added``,
 ``cells_removed``, ``cells_moved``, ``cells_resized`` and
 ``nets_rerouted``.
+
+Run 21
+------
+
+Run 21 is the first ``make signoff SIGNOFF_FLAGS=--record`` of the speed
+grade, from a clean checkout into an empty build folder. Its first start,
+on commit dc3d9da, rebuilt run 20's layout (41,682 synthesized cells, the
+same figures at every stage) and passed the project's checks that run
+before sign-off:
+
+::
+
+    XCHECK PASS
+    utilization 43.7 %, cell density outside the macros 21.2 %
+    port stubs: 333 ports each reach one cell within 40 um, the farthest 36.3 um
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    SCAN PASS 8 chains, 3309 shift cycles at 40 ns
+    clock balance PASS: cfg_clk minus clk -0.092 ns, bound 0.100 ns, corner slow
+    clock balance PASS: cfg_clk minus clk -0.089 ns, bound 0.100 ns, corner typ
+    clock balance PASS: cfg_clk minus clk -0.064 ns, bound 0.100 ns, corner fast
+
+The chains hold 660, 661 (six chains) and 182 flops. The repair on the
+routed layout changed nothing (setup +0.328 ns, hold +0.076 ns on the
+flow's extraction). Sign-off under ``hussar_feq_111`` then passed lock,
+design, size, structure, antenna, sdc, macros, routing and rtl, and failed
+here:
+
+::
+
+    FAIL  power        3 of 4 items passed, 838 s
+            fail period/clk: the workload test=workload,seed=1 runs clk at 10 ns, and the mode func signs it off at 9 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 838 s
+
+The run was stopped there, since a failed sign-off stops ``make signoff``
+before the second configuration, the views and the density deck. Each
+configuration now has its own ``[power]`` table, and the speed grade's
+passes ``+period_ns=9`` to the bench: sign-off's power check alone on run
+20's layout then passed with 94.6 mW. The second start, on commit 8ba32c3,
+had not ended when these records were last written, so neither
+configuration has a verdict yet.
