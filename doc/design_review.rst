@@ -359,10 +359,10 @@ Review of the change after release 1.2
      - serious
      - The register is at 0x0028, which no vector of release 1.2 touches,
        and 0x0024 stays unmapped.
-     - the configuration ``hussar_feq_eco_frozen_bench``: release 1.2's
-       twelve runs, unchanged, on the ECO's RTL, its synthesis and its
-       routed netlist (``make eco-frozen-bench``); fault
-       ``floor_at_0x24`` fails ``axi_tables``
+     - in release 1.3 (commit 41ad967), release 1.2's twelve runs,
+       unchanged, on the ECO's RTL, its synthesis and its routed netlist;
+       on the main line, run ``axi_tables`` and the fault
+       ``floor_at_0x24``, which fails it
    * - E2
      - Copying the whole fan-in cone of the stage-9 registers, which the
        floor reaches through ``z``, would remove and add again the zero
