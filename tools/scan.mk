@@ -112,3 +112,28 @@ views:
 	done
 	cd $(VIEWS_DIR) && sha256sum $(VIEWS_FILES) > SHA256SUMS
 	cat $(VIEWS_DIR)/SHA256SUMS
+
+# The worst setup path into each endpoint at the slow corner, on sign-off's
+# parasitics, grouped by the units of start and end point
+# (flow/path_classes.py). PATHS_COMPARE names another list of the same form,
+# such as that of an earlier release, to set beside each class.
+PATHS_DB ?= $(VIEWS_DB)
+PATHS_SPEF ?= $(VIEWS_SPEF_slow)
+PATHS_CONSTRAINTS ?= $(CURDIR)/constraints/func.sdc
+PATHS_DIR ?= $(BUILD_DIR)/path_classes
+PATHS_SLACK_MAX ?= 2.5
+PATHS_COUNT ?= 30000
+PATHS_COMPARE ?=
+
+.PHONY: path-classes
+path-classes:
+	test -f $(PATHS_DB) || { echo "path classes: no database $(PATHS_DB)"; exit 1; }
+	test -s $(PATHS_SPEF) || { echo "path classes: no parasitics $(PATHS_SPEF)"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/paths_slow.txt $(PATHS_DIR)/classes_slow.txt
+	$(call layout_session,path_classes,slow,$(PATHS_DB),$(PATHS_DIR)/path_classes_slow.log,\
+	    PATHS_SPEF=$(PATHS_SPEF) CONSTRAINTS=$(PATHS_CONSTRAINTS) PATHS_LIST=$(PATHS_DIR)/paths_slow.txt \
+	    PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_COUNT=$(PATHS_COUNT))
+	python3 flow/path_classes.py $(PATHS_DIR)/paths_slow.txt --top 40 \
+	    $(if $(PATHS_COMPARE),--compare $(PATHS_COMPARE)) > $(PATHS_DIR)/classes_slow.txt
+	cat $(PATHS_DIR)/classes_slow.txt
