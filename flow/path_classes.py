@@ -13,7 +13,8 @@ without the index. The list comes from flow/path_classes.tcl (make path-classes)
 
 With --compare, each class of LIST is given with the slack of the same
 class in OTHER_LIST, or "--" where OTHER_LIST has no endpoint of that class
-within its bound. Every line of a list must parse, or the script fails.
+within its bound; then the classes among OTHER_LIST's N worst that LIST
+has not within its own bound. Every line of a list must parse, or the script fails.
 """
 import re
 import sys
@@ -78,6 +79,12 @@ def main(argv):
             print(f'{slack:8.3f} {count:5d} {theirs}  {name}')
         else:
             print(f'{slack:8.3f} {count:5d}  {name}')
+    if other:
+        worst_other = sorted(other_classes.items(), key=lambda kv: kv[1][0])[:top]
+        missing = [(key, value) for key, value in worst_other if key not in classes]
+        print(f'# classes among the {top} worst of the other list with no endpoint in this one:')
+        for key, (slack, count) in missing:
+            print(f'{"--":>8} {count:5d} {slack:8.3f}  {key[0]} -> {key[1]}')
 
 
 if __name__ == '__main__':
