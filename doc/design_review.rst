@@ -432,7 +432,8 @@ Review of the speed grade at 111 MHz
        table is filled in. No bubble is added.
      - runs ``mixed`` and ``frame_ends`` and the workload's 100 words per
        100 cycles, on the RTL and the routed netlist (sign-off ``bench``
-       and ``gatesim``); record *Timing at 9 ns*, runs 18 and 19
+       and ``gatesim``, run 22 under both configurations); record *Timing
+       at 9 ns*, runs 18 and 19
    * - G3
      - The stage-9 path used 7.94 ns of 9.7 ns in release 1.2, and the
        comparison and multiplexer in front of it add about 1.0 ns, so from
@@ -445,7 +446,9 @@ Review of the speed grade at 111 MHz
        write-back stays at stage 12.
      - record *Timing at 9 ns*: the floor's path was the worst of run 19
        (+0.276 ns routed) and more than 1 ns from the worst in run 20;
-       run ``arith``; the floor faults in ``tests/faults``
+       run 22's sign-off at 9 ns and ``make path-classes``, on which the
+       floor copy's class keeps +1.118 ns; run ``arith``; the floor faults
+       in ``tests/faults``, each failing sign-off's ``faults`` in run 22
    * - G4
      - A window restated as one beat later needs beat ``J - 9`` of run
        ``arith`` to be old, and with the pipeline held full it is new.
@@ -461,4 +464,5 @@ Review of the speed grade at 111 MHz
      - The constraints take ``cfg_clk`` as twice ``CORE_PERIOD`` in
        functional mode only, and the specification's modes table says so.
      - sign-off's ``shift`` mode at 40 ns under ``hussar_feq`` and
-       ``hussar_feq_111``
+       ``hussar_feq_111`` (run 22: +26.09 ns setup at the slow corner
+       under both)

@@ -3,77 +3,55 @@ Hussar-FEQ integration
 
 ``hussar_feq`` is a flat hard macro on IHP SG13G2, 2,759.04 by 1,735.02 um,
 with its origin at the lower left corner. It contains six SRAM macros and
-47,531 standard cells, the clock tree and repair included, and no fill
+48,407 standard cells, the clock tree and repair included, and no fill
 cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
 in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
 to the chip.
 
-The main line builds the speed grade at 111 MHz (section Speed grade
-below), which is not yet signed off. The figures of these notes are those
-of release 1.3, the last release signed off, at 100 MHz.
-
-Release 1.3 is release 1.2's layout with a functional ECO that adds the
-register ``VAR_FLOOR`` (section Release 1.3 below). Its views are written
-from the ECO's database; the outline, the pins, the pin order, the grid and
-the LEF are release 1.2's byte for byte. Figures that the ECO changed are
-given in section Release 1.3 from run 17; every other figure below comes
-from run 16 of the run table, release 1.2, built
-by ``make signoff`` from a clean checkout of commit 59b63dc, unless a
-section names another run. Run 16 has the routed layout of runs 14 and 15
-(releases 1.0 and 1.1) and adds fill tiles to the GDS; every figure of
-sign-off that the runs share is equal. The memories' Liberty views are the kit's own at
-every corner, so none of the figures rests on an abstract or a typical-only
+This is release 2.0, the speed grade (section Speed grade below). Its
+figures come from run 22 of the run table, ``make signoff`` from a clean
+checkout of commit e76943c into an empty build folder, which built one
+routed database and signed it off under the grade's limits at 9 ns
+(``hussar_feq_111``) and under the block's own at 10 ns (``hussar_feq``),
+unless a section names another run. Timing figures are at 9 ns unless the
+text gives 10 ns. The memories' Liberty views are the kit's own at every
+corner, so none of the figures rests on an abstract or a typical-only
 model.
-
-Release 1.3
------------
-
-The ECO changes the figures below; run 17 built release 1.2 and the ECO
-from one clean checkout (record *Release 1.3*). The block gains 703 cells
-and loses 161, every other cell keeps its place, and chain 7 on
-``cfg_clk`` takes the 18 floor registers (182 flops, section Scan).
-
-====================================  ===========  ===========
-Figure                                Release 1.2  Release 1.3
-====================================  ===========  ===========
-standard cells, tree and repair       47,531       48,073
-setup slack, slow corner              +0.687 ns    +0.034 ns
-hold slack, fast corner               +0.086 ns    +0.068 ns
-setup slack, shift mode, slow corner  +25.63 ns    +24.74 ns
-power, workload                       84.1 mW      84.3 mW
-static drop, VDD                      0.069%       0.069%
-cfg_clk minus clk, mean arrival       -0.047 ns    -0.015 ns
-(typical)
-fill's estimate, setup, slow corner   +0.612 ns    +0.017 ns
-====================================  ===========  ===========
-
-The Liberty models of release 1.3 differ from release 1.2's in the figures
-of 38 of the 40 ports and buses, by the new extraction and the new loads of
-the trees: on the ``clk`` ports by at most 0.043 ns (setup of ``bin_valid``
-and ``bin_sym_start``, slow corner).
-The ``cfg_clk`` ports differ more: the AXI inputs that reach the new
-register and the copied read-back logic need up to 2.48 ns more setup at
-the slow corner (``s_axi_awaddr``, 1.37 ns typical, 0.74 ns fast), within
-their budget of 9 ns, and the AXI outputs leave up to 0.22 ns later, since
-the new clock leaves load one branch of the ``cfg_clk`` tree. The minimum
-periods of both clocks carry the new worst path. ``eco/liberty_compare.py``
-of release 1.3's commit sets the two models side by side pin by pin. The ``check-liberty`` of the
-ECO's views passes at every port within 0.0039 ns.
 
 Speed grade
 -----------
 
 The speed grade serves a chip whose receive spine, the FFT and the LDPC
 decoder included, runs at 111 MHz: ``clk`` at 9 ns and ``cfg_clk``, divided
-by two, at 18 ns. The same layout is to sign off at 100 MHz too, so one
-macro serves both chips. Its outline, pins, pin shapes and pin order are
-release 1.3's, which ``make check-views`` holds byte for byte for the pin
-order and shape for shape for the pins, so the chip takes the grade in the
-same place; the LEF may differ in the pins' antenna figures and the
-obstructions. The port budgets are those of release 1.3 in absolute time.
-On run 20 the views' check found 314 pins with other antenna figures and no
-obstruction changed. The views, insertion delays, drop and density of the
-grade are given here once its sign-off has run.
+by two, at 18 ns. The same macro also serves a chip at 100 MHz (``clk``
+10 ns, ``cfg_clk`` 20 ns): both sign-off runs of release 2.0 read one
+database, netlist, DEF and GDS, and the views serve both, since a Liberty
+model holds no period. The port budgets are release 1.3's in absolute time
+at both clocks (section Port budgets).
+
+Its outline, pins, pin shapes and pin order are release 1.3's, which ``make
+check-views`` holds byte for byte for the pin order and shape for shape for
+the pins, so the chip takes release 2.0 in release 1.3's place. The LEF
+differs from release 1.3's only in the antenna figures of 314 of its 340
+pins, and no obstruction changed; the record *Release 2.0* gives each
+difference. The largest is on ``test_mode``, which has no port buffer:
+inside the block its net now reaches a partial area ratio of 155.8 on
+Metal5 and 94.7 on Metal4 (release 1.3: 47.0 on Metal5), so the chip's
+router must allow for those figures when it routes ``test_mode`` to the pin.
+
+====================================  ===========  ==============  ==============
+Figure (run 17 for release 1.3,       Release 1.3  Release 2.0     Release 2.0
+run 22 for release 2.0)               at 10 ns     at 9 ns         at 10 ns
+====================================  ===========  ==============  ==============
+standard cells, tree and repair       48,073       48,407          48,407
+setup slack, slow corner              +0.034 ns    +0.333 ns       +1.333 ns
+hold slack, fast corner               +0.068 ns    +0.063 ns       +0.063 ns
+setup slack, shift mode, slow corner  +24.74 ns    +26.09 ns       +26.09 ns
+power, workload at the period         84.3 mW      94.6 mW         85.2 mW
+static drop, VDD                      0.069%       0.045%          0.041%
+cfg_clk minus clk, mean arrival,      -0.015 ns    -0.089 ns       (same trees)
+typical corner
+====================================  ===========  ==============  ==============
 
 Views
 -----
@@ -124,12 +102,16 @@ The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
 0.88). The models are of the functional mode, with ``scan_en`` and
 ``test_mode`` held low; the shift mode has no model, and its port budgets
 are in section Scan. The SDC sources nothing and names no path outside the
-view set. On the models of run 16 the largest difference from the block's
-own slack at any port, model minus block, is +0.0039 ns of setup and
-+0.0033 ns of hold; ``check-liberty`` fails at 0.01 ns. Every signal
-input's pin capacitance in the slow model is at most 0.0104 pF, since
-each port reaches a port buffer beside its pin; ``clk`` has 0.0244 pF
-and ``test_mode``, which has no port buffer, 0.0307 pF.
+view set. On the models of run 22, at 9 ns, the largest difference from
+sign-off's own slack at any port, model minus block, is +0.0046 ns of setup
+(slow, ``scan_in[5]``) and +0.0045 ns of hold (slow, ``bin_ready``);
+``check-liberty`` fails at 0.01 ns. Every other difference is on the safe
+side, down to -0.0364 ns of hold (slow, ``s_axi_wstrb[2]``). Every signal
+input's pin capacitance in the slow model is at most 0.0113 pF
+(``scan_en``), since each port reaches a port buffer beside its pin;
+``clk`` has 0.0240 pF, and ``test_mode``, which has no port buffer and
+reaches its loads over the die, 0.1209 pF (0.0307 pF in release 1.3). It
+is a static input, so only its driver's load changes.
 
 Outline and pins
 ----------------
@@ -209,15 +191,18 @@ centred at y = 50, 250 and so on to 1,650 um, and ``VSS`` straps at y = 150,
 
 The budget is 3% of 1.2 V per rail, 36 mV. The block's share is its drop
 from those crossings to its cells, measured by sign-off with the workload's
-power (84.1 mW at the typical corner): 0.069% (0.83 mV) on ``VDD`` and
-0.040% (0.48 mV) on ``VSS``. The chip's add, from its pads to the crossings, may
-therefore take up to 2.93% (35.2 mV) on ``VDD`` and 2.96% (35.5 mV) on ``VSS``.
+power at 9 ns (94.6 mW at the typical corner): 0.045% (0.54 mV) on ``VDD``
+and 0.046% (0.55 mV) on ``VSS``; at 10 ns (85.2 mW) 0.041% (0.49 mV) on
+each. The worst points are a cell at (1,848.5, 1,095.8) um on ``VDD`` and
+one at (1,894.6, 707.1) um on ``VSS``. The chip's add, from its pads to the
+crossings, may therefore take up to 2.95% (35.4 mV) on either rail at
+either clock.
 
 Clocks
 ------
 
-``clk`` runs at 10 ns in release 1.3 and at 9 ns in the speed grade.
-``cfg_clk`` runs at twice that period and is divided from ``clk``
+``clk`` runs at 9 ns in a chip of the speed grade and at 10 ns in a chip at
+100 MHz. ``cfg_clk`` runs at twice that period and is divided from ``clk``
 at the chip top, in phase: each of its rising edges falls on a rising edge
 of ``clk``. The two clocks are timed together, with no synchronizer between
 them. The chip must hold the skew between the ``clk`` and ``cfg_clk`` pins
@@ -236,22 +221,25 @@ from the earliest to the latest sink. All times are in ns.
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  4,586  1.880  1.985  2.121  0.242  1.786  2.227
-slow    ``clk``      memories   6      0.550  0.803  1.137  0.587  0.523  1.194
-slow    ``cfg_clk``  registers  164    1.945  1.950  1.956  0.011  1.848  2.054
-typ     ``clk``      registers  4,586  1.212  1.270  1.352  0.140  1.152  1.420
-typ     ``clk``      memories   6      0.365  0.522  0.732  0.367  0.347  0.769
-typ     ``cfg_clk``  registers  164    1.220  1.223  1.227  0.007  1.159  1.288
-fast    ``clk``      registers  4,586  0.824  0.872  0.927  0.103  0.783  0.974
-fast    ``clk``      memories   6      0.262  0.365  0.511  0.248  0.249  0.536
-fast    ``cfg_clk``  registers  164    0.831  0.835  0.838  0.007  0.789  0.880
+slow    ``clk``      registers  4,626  1.846  1.943  2.042  0.196  1.754  2.144
+slow    ``clk``      memories   6      0.605  0.656  0.803  0.198  0.575  0.844
+slow    ``cfg_clk``  registers  182    1.845  1.851  1.861  0.017  1.752  1.954
+typ     ``clk``      registers  4,626  1.214  1.263  1.339  0.125  1.153  1.406
+typ     ``clk``      memories   6      0.406  0.445  0.539  0.133  0.386  0.566
+typ     ``cfg_clk``  registers  182    1.171  1.174  1.180  0.009  1.112  1.239
+fast    ``clk``      registers  4,626  0.842  0.879  0.944  0.102  0.800  0.991
+fast    ``clk``      memories   6      0.292  0.325  0.391  0.099  0.278  0.411
+fast    ``cfg_clk``  registers  182    0.812  0.815  0.818  0.006  0.771  0.859
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
 The chip balances its own registers against the block's at the block's
 pins, so a clock pin leads the chip's registers of that clock by the block's
 mean insertion delay. The ``cfg_clk`` tree starts with a chain of ten
 buffers at its root, which delays it to meet the ``clk`` tree: ``cfg_clk``
-minus ``clk`` reads -0.035 ns at the slow, -0.047 ns at the typical and -0.037 ns at the fast corner. The clock report fails when either gap passes
+minus ``clk`` reads -0.092 ns at the slow, -0.089 ns at the typical and
+-0.064 ns at the fast corner (run 22), inside the bound but with little to
+spare: the chip should take the two trees' insertion delays from this
+table rather than assume them equal. The clock report fails when either gap passes
 0.1 ns, the share of the 0.3 ns that the specification gives the block. With
 both pins held within 0.3 ns, the chip can balance both clocks against the
 same registers of its own.
@@ -300,13 +288,13 @@ chain ends on the first stage of a reset synchronizer.
 =====  ===========  ===============  ================  =====
 Chain  Clock        Input            Output            Flops
 =====  ===========  ===============  ================  =====
-0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   655
-1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   655
-2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   655
-3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   655
-4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   655
-5      ``clk``      ``scan_in[5]``   ``scan_out[5]``   655
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   656
+0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   660
+1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   661
+2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   661
+3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   661
+4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   661
+5      ``clk``      ``scan_in[5]``   ``scan_out[5]``   661
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   661
 7      ``cfg_clk``  ``scan_in[7]``   ``scan_out[7]``   182
 =====  ===========  ===============  ================  =====
 
@@ -330,7 +318,7 @@ The budgets are those of *Hussar-FEQ interface*, section Ports. Each counts
 from the mean arrival of the clock at the block's registers, not from the
 clock pin, so the insertion delay above lies between the pin and the
 reference. At the slow corner, for example, a bin may reach its pin up to
-4.0 + 1.985 = 5.985 ns after the edge at the ``clk`` pin. Every
+4.0 + 1.943 = 5.943 ns after the edge at the ``clk`` pin. Every
 minimum delay is 0, so an input must hold until the edge has reached the
 registers.
 
@@ -363,18 +351,18 @@ kit's fixed grid misses, 0.42 um from drawn metal. TopMetal2 is not filled.
 The kit's density rules are not part of the block's sign-off: their global
 minimums hold over the whole chip, and ``TM2.c`` asks for TopMetal2, which
 the block leaves to the chip. ``make signoff`` runs them in a configuration
-of their own (``make density``). On run 16 they read:
+of their own (``make density``). On run 22 they read:
 
 =========  =========  =======  =======  ===============================
 Layer      Density    Minimum  Maximum  Windows of 800 um
 =========  =========  =======  =======  ===============================
-Activ      31.86%     35%      55%      none under 25% or over 65%
-GatPoly    27.04%     15%      --       --
-Metal1     35.02%     35%      60%      none under 25% or over 75%
-Metal2     32.67%     35%      60%      none under 25% or over 75%
-Metal3     32.52%     35%      60%      none under 25% or over 75%
-Metal4     34.30%     35%      60%      none under 25% or over 75%
-Metal5     34.70%     35%      60%      none under 25% or over 75%
+Activ      31.90%     35%      55%      none under 25% or over 65%
+GatPoly    26.99%     15%      --       --
+Metal1     35.06%     35%      60%      none under 25% or over 75%
+Metal2     32.52%     35%      60%      none under 25% or over 75%
+Metal3     32.45%     35%      60%      none under 25% or over 75%
+Metal4     34.11%     35%      60%      none under 25% or over 75%
+Metal5     34.44%     35%      60%      none under 25% or over 75%
 TopMetal1  31.65%     25%      70%      --
 TopMetal2  0.00%      25%      70%      --
 =========  =========  =======  =======  ===============================
@@ -383,8 +371,8 @@ Every window of 800 um inside the block meets the kit's minimums and
 maximums on every layer up to TopMetal1, so the chip's fill, which leaves
 the macro alone, has nothing to mend inside it. The chip must bring Activ
 and Metal2 to Metal5 to their 35% global minimums, and TopMetal2 to 25%,
-over its whole area: the block gives Activ 31.86%, Metal2 to Metal5 32.52
-to 34.70%, and TopMetal2 nothing. The chip's fill step must leave the
+over its whole area: the block gives Activ 31.90%, Metal2 to Metal5 32.45
+to 34.44%, and TopMetal2 nothing. The chip's fill step must leave the
 block's outline alone on every layer up to TopMetal1, and the chip's own
 TopMetal2 straps and fill count towards TopMetal2 over the block.
 
@@ -392,11 +380,11 @@ Sign-off's extraction, and so every figure and view here, reads the routed
 DEF, which holds no fill shapes: the SPEF and Liberty views leave the fill's
 capacitance out. ``make fill-timing`` estimates it (record *Fill of the
 block*, section The fill's effect on timing) and keeps positive slack in
-both modes at every corner on run 16: setup +0.612 ns at the slow corner
-(+0.689 ns without the fill, in the same script) and hold +0.088 ns at the
-fast corner (+0.086 ns without). The views leave the fill out, so by this
-estimate a path of the models may be up to 0.08 ns optimistic at the slow
-corner; no path inside the block loses more than that.
+both modes at every corner on run 22 at 9 ns: setup +0.302 ns at the slow
+corner (+0.334 ns without the fill, in the same script) and hold +0.077 ns
+at the fast corner (+0.063 ns without). The views leave the fill out, so by
+this estimate a path of the models may be up to 0.1 ns optimistic at the
+slow corner (the shift mode loses 0.094 ns, the functional mode 0.032 ns).
 
 Open items
 ----------
@@ -413,10 +401,15 @@ global densities (``AFil.g``,        the chip's rules over its whole area; the b
                                      configuration lists them as pending
 fill in the timing                   the extraction and the views read no fill; an estimate
                                      keeps positive slack (section Fill and density)
-sign-off's RTL comparison            531 of its compare points rest on random cycles; the
+sign-off's RTL comparison            532 of its compare points rest on random cycles; the
                                      project's equivalence check of the same netlist is a full
                                      proof
-two surviving mutants                listed in *Hussar-FEQ verification*, limits of the checks
+three surviving mutants              listed in *Hussar-FEQ verification*, limits of the checks
+clock balance                        -0.092 ns at the slow corner against the bound of 0.1 ns
+                                     (section Clocks)
+``test_mode`` antenna and load       a partial area ratio of 155.8 on Metal5 inside the block
+                                     and 0.1209 pF at the pin (section Speed grade, section
+                                     Views)
 the typical model                    written, not compared with the block
 the shift mode                       no timing model; its budgets are in section Scan
 ===================================  ===========================================================

@@ -555,7 +555,7 @@ flop holds a bit that is constant within a lane. Synthesis had already
 dropped the nine constant flops per lane of the earlier RTL, so the netlist
 keeps its 40,633 cells and 4,750 registers (record *Carrier bits in the lane
 pipelines*). The speed grade's RTL synthesizes to 41,682 cells and 4,808
-registers (run 21): the variance floor with each lane's copy, a stage-3
+registers (runs 20 to 22): the variance floor with each lane's copy, a stage-3
 select register per lane and the header select's late flags (record *Timing
 at 9 ns*).
 
@@ -650,7 +650,7 @@ SRAM, so a configuration reset can never change them under the macro.
 
 Because the paths between the clocks are timed as single-cycle paths, the
 two trees are built to the same insertion delay at the registers: the
-``cfg_clk`` tree, with 164 sinks against 4,586 on ``clk``, starts with a
+``cfg_clk`` tree, with 182 sinks against 4,626 on ``clk`` (run 22), starts with a
 chain of buffers at its root, as many as bring its mean register arrival to
 that of ``clk``. The chip then balances both pins against the same registers
 of its own, within the 0.3 ns pin skew that the integration notes allow.
@@ -665,9 +665,14 @@ between the pins and is spent from the same 0.3 ns. A third of it is given
 to the block, which leaves 0.2 ns to the chip's own trees. The paths between
 the clocks are also held after the tree to a hold margin of 0.1 ns, and a
 gap within the bound cannot move a path so repaired by more than that
-margin. Setup between the clocks has more than 1 ns to spare at the slow
-corner (run 14: 1.303 ns from ``cfg_clk`` to ``clk``), so hold sets the
-bound. The clock report of ``make signoff`` fails when any corner's gap
+margin. At 10 ns setup between the clocks had more than 1 ns to spare at
+the slow corner (run 14: 1.303 ns from ``cfg_clk`` to ``clk``), so hold set
+the bound. At 9 ns the worst path from ``cfg_clk`` to ``clk`` keeps
++0.448 ns on sign-off's parasitics (``make path-classes`` on run 22:
+``u_regs.mu_shift`` to a lane's stage-8 state, with the 0.6 ns of
+uncertainty between the clocks), and the
+clock report's own extraction reads +0.334 ns; both exceed the bound, so a
+gap within it leaves setup and hold between the clocks positive. The clock report of ``make signoff`` fails when any corner's gap
 is over the bound.
 
 Resets

@@ -488,3 +488,13 @@ inside any core reset clears it, since ``advance`` is high and ``bin_ready``
 low throughout the reset) and ``s_axi_wvalid`` stuck at 1 in the write
 accept (it only shows if the master lowers ``s_axi_wvalid`` before its
 handshake, which AXI forbids).
+
+Run 22 (release 2.0) drew a third survivor, in the floor's normalization of
+lane 1: bit 7 of the divisor's arm for an even leading bit
+(``shift_1 ? z_2[15:0] << 1 : z_2[16:0]``) held at 1. It changes the scale
+only for a floor whose normalized form has that bit at 0 and whose
+reciprocal crosses an integer when it is set, and no floor of the cases is
+such a floor: those with an even leading bit (0 and 1, 266, 6,699 and
+0x10000) keep their scale with the bit set, and 53, 200, 0x0A5A5 and
+0x3FFFF take the other arm. It is a weakness of
+the cases, not an input that the block cannot see.

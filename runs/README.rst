@@ -72,6 +72,9 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 21   first ``make signoff`` of   routed        as 20     --        as 20      --        --     43.7%
      the grade: stopped at
      sign-off's power check
+22   release 2.0: ``make         routed 9 ns   +0.333 s  0         +0.063 s   --        0      43.7%
+     signoff`` of the grade
+22                               routed 10 ns  +1.333 s  0         +0.063 s   --        0      43.7%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -96,7 +99,11 @@ density deck's own run and the fill's timing estimate; its routed layout is
 run 15's, and it is release 1.2. Run 17 was built the same way from commit
 bdb83a7 (record *Release 1.3*): it rebuilt release 1.2, whose figures and
 views are those of run 16, and then the ECO of release 1.3 on its routed
-database (record *ECO of release 1.3*); the ECO's row is release 1.3. Hold after the tree and
+database (record *ECO of release 1.3*); the ECO's row is release 1.3. Run
+22 was built by ``make signoff`` from a clean checkout of commit e76943c
+into an empty build folder; it signed the one routed layout off at 9 ns
+under ``hussar_feq_111`` and at 10 ns under ``hussar_feq``, and it is
+release 2.0 (record *Release 2.0*). Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -154,4 +161,13 @@ Record                                      Decision
 *Release 1.2*                               run 16 from a clean checkout: the fill's tiles, the
                                             density deck and the fill's timing; summary, views
                                             compared with release 1.1's, steps
+*ECO of release 1.3*                        the floor on the variance as an ECO on release 1.2's
+                                            routed database (run 17)
+*Release 1.3*                               run 17 from a clean checkout: release 1.2 rebuilt and
+                                            the ECO, summary, views compared with release 1.2's,
+                                            steps
+*Release 2.0*                               run 22 from a clean checkout: the speed grade signed
+                                            off at 9 ns and at 10 ns on one database, summary,
+                                            views and the footprint against release 1.3's, slack
+                                            by class, steps
 ==========================================  =========================================================

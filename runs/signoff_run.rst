@@ -364,7 +364,7 @@ before sign-off:
     XCHECK PASS
     utilization 43.7 %, cell density outside the macros 21.2 %
     port stubs: 333 ports each reach one cell within 40 um, the farthest 36.3 um
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence of the routed netlist: Verdict: EQUIVALENT (exit 0)
     SCAN PASS 8 chains, 3309 shift cycles at 40 ns
     clock balance PASS: cfg_clk minus clk -0.092 ns, bound 0.100 ns, corner slow
     clock balance PASS: cfg_clk minus clk -0.089 ns, bound 0.100 ns, corner typ
@@ -387,5 +387,45 @@ before the second configuration, the views and the density deck. Each
 configuration now has its own ``[power]`` table, and the speed grade's
 passes ``+period_ns=9`` to the bench: sign-off's power check alone on run
 20's layout then passed with 94.6 mW. The second start, on commit 8ba32c3,
-had not ended when these records were last written, so neither
-configuration has a verdict yet.
+was stopped in sign-off's run under ``hussar_feq_111``, before any
+verdict, when its session ended; run 22 started again from a clean
+checkout.
+
+Run 22
+------
+
+Run 22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit e76943c into an empty build folder, and it is release 2.0 (record
+*Release 2.0*). The flow rebuilt run 20's layout once more (41,682
+synthesized cells, 48,407 placed, 0 routing violations, the repair on the
+routed layout changed nothing), and the project's checks before sign-off
+gave the lines of run 21's first start. Both configurations then passed on
+the one database:
+
+::
+
+    SIGNOFF PASS hussar_feq_111: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS hussar_feq: 30 passed; not applicable: frozen, rebuilt, levels, record
+    figures (hussar_feq_111): period_ns=9 setup_slack_ns=0.332643 hold_slack_ns=0.063401 power_mw=94.637 ir_drop_pct=0.0455
+    figures (hussar_feq):     period_ns=10 setup_slack_ns=1.332643 hold_slack_ns=0.063401 power_mw=85.175 ir_drop_pct=0.040917
+
+Every item is equal between the two runs but the period's own: the setup
+slack in the functional mode is 1 ns more at 10 ns at every corner, hold
+and the shift mode are equal, and the workload's power follows its period
+(94.64 mW at 9 ns over 73,836 ns, 85.17 mW at 10 ns over 82,040 ns, the
+same 6,988 nJ). Sign-off's mutants check passed under both with the same
+draw: 28 of 30 caught in the default draw (93.3%, at least 85% asked; one
+more set aside by rule) and 19 of 20 in the control list (one more proved
+equivalent). Three survived: the two of
+release 1.2 (``u_ingress.s1_valid`` never reset, ``s_axi_wvalid`` stuck at
+1 in the control list) and one in the floor's normalization of lane 1
+(``u_floor_normalize.z_2[7]`` stuck at 1 in the divisor's multiplexer),
+which no floor of the cases could show (*Hussar-FEQ verification*, limits
+of the checks).
+
+The views' checks, the density configuration (only the six pending global
+minimums open) and the fill's timing estimate (+0.302 ns of setup at the
+slow corner at 9 ns) passed after them, and ``make signoff`` ended with
+exit status 0 after 143 minutes. The record *Release 2.0* gives the steps,
+the project's check lines, the views and their checksums, and the
+comparison with release 1.3.
