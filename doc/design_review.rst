@@ -447,8 +447,11 @@ Review of the speed grade at 111 MHz
      - record *Timing at 9 ns*: the floor's path was the worst of run 19
        (+0.276 ns routed) and more than 1 ns from the worst in run 20;
        run 22's sign-off at 9 ns and ``make path-classes``, on which the
-       floor copy's class keeps +1.118 ns; run ``arith``; the floor faults
-       in ``tests/faults``, each failing sign-off's ``faults`` in run 22
+       floor copy's class keeps +1.118 ns; run ``arith``, whose floors
+       test each bit of the normalized floor since release 2.0 (the
+       normalizer's mutant that survived run 22 is caught); the floor
+       faults in ``tests/faults``, each failing sign-off's ``faults`` in
+       run 22
    * - G4
      - A window restated as one beat later needs beat ``J - 9`` of run
        ``arith`` to be old, and with the pipeline held full it is new.

@@ -386,6 +386,14 @@ scale from the scale that a wrong floor would give. The cases are:
 * a floor of 0x3FFFF written with ``NOISE_EN`` low, after which every scale
   must be kept, and then a symbol with ``NOISE_EN`` high under it, which
   gives every carrier the scale 0x080;
+* floors that test each bit of the normalized floor: 0x12E02 and 0x1C3F9,
+  whose leading one is at an even bit (the divisor's arm shifted by one),
+  and 0x21FDF and 0x36406, at an odd bit. Each was chosen from random
+  floors so that, together, a flip of most of the 17 bits below the leading
+  one, each way, changes the scale (16, 14, 16 and 14 such flips). With
+  ``NOISE_SHIFT`` 0 and errors under 64 every carrier takes the floor's
+  scale, and the read-back symbol's points tell it from the scale of one
+  such flip, taken in turn along the carriers of both lanes;
 * a sweep with the floor at 0x10000, after which the next symbol demaps with
   ``INIT_SCALE`` (0x9FF), 256 times the scale that the floor allows;
 * two marked writes during traffic, each checked by a window block: a floor
@@ -424,8 +432,9 @@ Variance floor
 ``arith`` run. The testbench is release 1.3's and stays unchanged. The
 files of the eleven other runs are those of release 1.2, so no other run
 reaches the register, and the ``axi_tables`` run still finds 0x0024
-unmapped. With the floor's cases, ``arith`` takes 85,209 cycles (58,453
-without), and the twelve runs take 3.2 s together, one after another. In
+unmapped. With the floor's cases, ``arith`` takes 95,001 cycles (85,209
+before the floors that test each bit of the normalized floor, 58,453
+without any floor case), and the twelve runs take 4.4 s together, one after another (sign-off's ``rtl_simulation_s``). In
 ``arith`` the first marked write is accepted after 416 beats of its symbol
 and the second after 302.
 
@@ -497,4 +506,9 @@ reciprocal crosses an integer when it is set, and no floor of the cases is
 such a floor: those with an even leading bit (0 and 1, 266, 6,699 and
 0x10000) keep their scale with the bit set, and 53, 200, 0x0A5A5 and
 0x3FFFF take the other arm. It is a weakness of
-the cases, not an input that the block cannot see.
+the cases, not an input that the block cannot see. The four floors that test each bit of the normalized floor
+(section Variance floor) were added to ``arith`` after release 2.0: with
+them sign-off's bench catches that mutant in ``arith`` (mutants check under
+``hussar_feq_111``, 29 of 30 caught, the two of release 1.2 left), and the
+floor faults of ``tests/faults`` still each fail the bench. Release 2.0's
+own sign-off ran without them.

@@ -277,7 +277,10 @@ Open, and not bars of sign-off:
 * three mutants of sign-off's draw survive: the two of release 1.2, and one
   in the floor's normalization (bit 7 of the divisor's arm for an even
   leading bit held at 1), which no floor of release 2.0's cases could
-  show (*Hussar-FEQ verification*, limits of the checks);
+  show (*Hussar-FEQ verification*, limits of the checks). The commit
+  after the release adds four floors to run ``arith`` that test each bit
+  of the normalized floor; sign-off's bench catches the mutant with them.
+  They are not part of release 2.0's sign-off;
 * the typical model is written and not compared with the block; the
   limits of the checks in *Hussar-FEQ verification* and the open items of
   *Hussar-FEQ integration*.

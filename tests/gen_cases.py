@@ -1300,6 +1300,20 @@ def neighbours(variance, floor, scale):
     return sorted(wrong - {scale})
 
 
+def bit_flip_scales(floor):
+    """Scales of the floor with one bit of its normalized form flipped, where they differ."""
+    xs = 17 - (floor.bit_length() - 1)
+    normalized = floor << xs
+    exact = fm.llr_scale(floor)
+    flips = []
+    for bit in range(17):
+        scale = (xs << 8) | (((1 << 25) - 1) // (normalized ^ (1 << bit)))
+        if scale != exact:
+            flips.append(scale)
+    assert flips, floor
+    return flips
+
+
 def other_than(carrier, scale, candidate):
     if candidate != scale:
         return candidate
@@ -1391,6 +1405,32 @@ def floor_cases(case):
     readback_symbol(case, lambda carrier, scale: other_than(
         carrier, scale, fm.llr_scale(variance(carrier))), 24)
     case.idle()
+
+    # floors that test each bit of the normalized floor: z shifted to
+    # 2^17 <= z * 2^xs < 2^18 leaves 17 bits below the leading one, and a bit
+    # taken as 0 or 1 wrongly in the normalization or its multiplexer changes
+    # the reciprocal only where the quotient crosses an integer. Two floors
+    # whose leading one is at an even bit (one place of shift left over after
+    # the even shifts) and two at an odd bit were chosen from random floors
+    # so that, together, a flip of most of the 17 bits each way changes the
+    # scale. With NOISE_SHIFT 0 every variance lies under the floor, so each
+    # carrier takes the floor's scale, and the read-back symbol's points tell
+    # it from the scale of one such flip, taken in turn along the carriers.
+    case.set_reg(fm.REG_STEP, 0x0000)
+    for floor in (0x12E02, 0x1C3F9, 0x21FDF, 0x36406):
+        flips = bit_flip_scales(floor)
+        case.set_reg(fm.REG_CTRL, 0x4)
+        case.write(fm.REG_VAR_FLOOR, floor)
+        case.barrier()
+        error_symbol(case, [(rng.randrange(64), rng.randrange(64)) for _ in range(2048)])
+        case.idle()
+        assert all(variance(carrier) < floor for carrier in range(2048)), case.name
+        case.set_reg(fm.REG_CTRL, 0x0)
+        case.barrier()
+        case.select(1, 1)
+        readback_symbol(case, lambda carrier, scale: other_than(
+            carrier, scale, flips[carrier // fm.LANES % len(flips)]), 24)
+        case.idle()
 
     # a sweep writes INIT_SCALE whatever the floor, and the symbol after it
     # demaps with that scale
