@@ -14,8 +14,8 @@ define scan_shift
 	test -f $(SCAN_REPORT) || { echo "SCAN FAIL no stitching report $(SCAN_REPORT)"; exit 1; }
 	test ! $(1) -ot $(SCAN_REPORT) || { echo "SCAN FAIL $(1) is older than $(SCAN_REPORT)"; exit 1; }
 	mkdir -p $(2)
-	tclsh tests/scan/scan_chains.tcl $(SCAN_REPORT) $(1) $(2)/scan_chains.vh
-	{ echo +define+FUNCTIONAL; echo +incdir+$(2); realpath $(KIT_MODELS) $(1) tests/scan/hussar_feq_scan_tb.sv; } > $(2)/files.f
+	tclsh tests/scan/scan_chains.tcl $(SCAN_REPORT) $(1) $(2)/scan_chains.vh $(SCAN_CHAINS)
+	{ echo +define+FUNCTIONAL; echo +incdir+$(2); echo +define+SCAN_TOP=$(TOP); realpath $(KIT_MODELS) $(1) tests/scan/hussar_feq_scan_tb.sv; } > $(2)/files.f
 	TIMEFORMAT='scan shift simulation: %1R s'; time { $(SIM_EXE) sim -f $(2)/files.f --top hussar_feq_scan_tb \
 	    --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS) > $(2)/run.log 2>&1; echo $$? > $(2)/status; }
 	grep '^SCAN' $(2)/run.log || tail -20 $(2)/run.log
@@ -38,7 +38,7 @@ scan-shift-fault:
 	$(call scan_shift,$(SCAN_DIR)/fault/netlist.v,$(SCAN_DIR)/fault)
 	[ $$(cat $(SCAN_DIR)/fault/status) -ne 0 ]
 	grep -q '^SCAN FAIL chain $(SCAN_FAULT_CHAIN) ' $(SCAN_DIR)/fault/run.log
-	grep -q '^SCAN FAIL 1 of 8 chains' $(SCAN_DIR)/fault/run.log
+	grep -q '^SCAN FAIL 1 of $(SCAN_CHAINS) chains' $(SCAN_DIR)/fault/run.log
 	@echo "scan shift fails on the $(SCAN_FAULT) link of chain $(SCAN_FAULT_CHAIN) alone"
 
 # Liberty of each corner, cells first

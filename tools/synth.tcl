@@ -1,4 +1,4 @@
-lassign $argv lanes folder sdc
+lassign $argv top folder sdc
 set sources [lrange $argv 3 end]
 set platform $::env(PLATFORM_DIR)
 set memories $::env(SRAM_DIR)
@@ -25,7 +25,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top hussar_feq -parameter LANES=$lanes {*}$sources
+read_rtl -top $top {*}$sources
 
 # A gate whose enable is constant would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -38,4 +38,4 @@ report_results > $folder/results.txt
 report_cell_usage > $folder/cells.txt
 report_checks -path_count 20 > $folder/paths.txt
 report_estimate > $folder/estimate.txt
-write_netlist $folder/hussar_feq.v
+write_netlist $folder/$top.v

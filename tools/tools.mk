@@ -9,7 +9,7 @@ EQUIV_DIR = $(BUILD_DIR)/eqcheck
 .PHONY: eqcheck
 eqcheck: equivalence
 
-# $(call synthesize,LANES,FOLDER,SDC,SOURCES)
+# $(call synthesize,TOP,FOLDER,SDC,SOURCES)
 define synthesize
 	mkdir -p $(2)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
@@ -20,7 +20,7 @@ endef
 
 # $(call equivalence_reference,OUTPUT,SOURCES): the RTL without its scan outputs
 define equivalence_reference
-	$(SYNTH_EXE) ref --top hussar_feq --threads $(TOOL_THREADS) \
+	$(SYNTH_EXE) ref --top $(TOP) --threads $(TOOL_THREADS) \
 	    --lib $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
 	    $(foreach sram,$(SRAMS),--lib $(realpath $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)) \
 	    --remove-port scan_out --findings $(1).findings -o $(1) $(2)
@@ -35,7 +35,7 @@ EQUIV_LIBERTY = $(realpath $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.li
     $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib))
 
 define equivalence_check
-	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))|" \
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBERTY),'$(lib)')))|" \
 	    -e 's|@THREADS@|$(TOOL_THREADS)|' tools/eqcheck.yaml.in > $(1)/job.yaml
 	cd $(1) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(1)/run.log; exit $$status
 endef
@@ -67,6 +67,6 @@ equivalence-final: signoff-layout
 	mkdir -p $(EQUIV_FINAL_DIR)/inputs
 	EQUIV_NETLIST=$(EQUIV_FINAL_DIR)/inputs/netlist.v $(call run_script,export_final,6_export_final)
 	rm -rf $(EQUIV_FINAL_DIR)/inputs/stages
-	cp -r $(SYNTH_DIR)/lanes2/stages $(EQUIV_FINAL_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/inputs/stages
 	$(call equivalence_reference,$(EQUIV_FINAL_DIR)/inputs/reference.v,$(RTL_FILES))
 	$(call equivalence_check,$(EQUIV_FINAL_DIR))
