@@ -1,15 +1,34 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
-TOP := hussar_feq
-
-# The speed grade at 9 ns and the block's own limits at 10 ns sign off one
-# database. The flow, the views and the project's checks take the grade.
-GRADE := hussar_feq_111
-CONFIG := signoff/$(GRADE).toml
-BLOCK_CONFIG := signoff/$(TOP).toml
+# Two products are built from the same RTL and scripts: the two-lane block
+# (DESIGN=hussar_feq, the default) and its one-lane product for the 2,048-carrier
+# plans (DESIGN=hussar_feq_2k), each in a build folder of its own.
+DESIGN ?= hussar_feq
 BUILD := build
 JOBS ?= 8
+
+ifeq ($(DESIGN),hussar_feq)
+# The speed grade at 9 ns and the block's own limits at 10 ns sign off one
+# database. The flow, the views and the project's checks take the grade.
+TOP := hussar_feq
+GRADE := hussar_feq_111
+BLOCK_CONFIG := signoff/$(TOP).toml
+DESIGN_BUILD := $(BUILD)
+SCAN_CHAINS := 8
+export CORE_PERIOD ?= 9.0
+else ifeq ($(DESIGN),hussar_feq_2k)
+# one level at 10 ns, so the flow never repairs to the grade's period
+TOP := hussar_feq_2k
+GRADE := hussar_feq_2k
+BLOCK_CONFIG :=
+DESIGN_BUILD := $(BUILD)/hussar_feq_2k
+SCAN_CHAINS := 5
+export CORE_PERIOD ?= 10.0
+else
+$(error DESIGN is hussar_feq or hussar_feq_2k, not $(DESIGN))
+endif
+CONFIG := signoff/$(GRADE).toml
 
 include tools/tools.mk
 include flow/flow.mk
@@ -24,7 +43,7 @@ model-check:
 	python3 tests/gen_cases.py --check
 
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(DESIGN_BUILD)/signoff/function
 
 # every reStructuredText file of the repository, parsed by docutils
 rst:

@@ -51,14 +51,20 @@ set controls [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max 4.0 $controls
 set_input_delay {*}$core -min 0.0 $controls
 
-# scan chains, chain 7 on cfg_clk
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 4.0 $core_scan_inputs
-set_input_delay {*}$core -min 0.0 $core_scan_inputs
-set_output_delay {*}$core -max 4.5 $core_scan_outputs
-set_output_delay {*}$core -min 0.0 $core_scan_outputs
-set_input_delay {*}$config -max 4.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$config -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$config -max 4.5 [get_ports {scan_out[7]}]
-set_output_delay {*}$config -min 0.0 [get_ports {scan_out[7]}]
+# scan chains, the last one on cfg_clk (chain 7 of the two-lane block,
+# chain 4 of the one-lane product)
+set config_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $config_chain} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4.0 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0.0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 4.5 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_outputs]
+set_input_delay {*}$config -max 4.0 [get_ports "scan_in\[$config_chain\]"]
+set_input_delay {*}$config -min 0.0 [get_ports "scan_in\[$config_chain\]"]
+set_output_delay {*}$config -max 4.5 [get_ports "scan_out\[$config_chain\]"]
+set_output_delay {*}$config -min 0.0 [get_ports "scan_out\[$config_chain\]"]

@@ -47,15 +47,10 @@ if {abs([microns [$core dx]] / [microns [$core dy]] - $::env(CORE_WIDTH_PER_HEIG
 }
 
 # macros: rows, orientation, the north edge, halos
-set expected {
-    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank0 R0 north
-    RM_IHPSG13_1P_1024x32_c2_bm_bist u_table0 R0 north
-    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank1 R0 north
-    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank2 MX second
-    RM_IHPSG13_1P_1024x32_c2_bm_bist u_table1 MX second
-    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank3 MX second
+set expected $::env(FLOORPLAN_MACROS)
+if {[llength $macros] != [llength $expected] / 4} {
+    fault "[llength $macros] macros, expected [expr {[llength $expected] / 4}]"
 }
-if {[llength $macros] != 6} { fault "[llength $macros] macros, expected six" }
 set rows {}
 foreach {master wrapper orientation row} $expected {
     set found {}
@@ -214,7 +209,8 @@ foreach inst $cells {
 if {$plain_flops} { fault "$plain_flops flops are not scan flops" }
 set chained 0
 set scan_ins [lsort -dictionary [lsearch -all -inline [dict keys $sides] {scan_in*}]]
-if {[llength $scan_ins] != 8} { fault "[llength $scan_ins] scan inputs, expected eight" }
+set chain_count [expr {$::env(SCAN_CHAINS_CORE) + 1}]
+if {[llength $scan_ins] != $chain_count} { fault "[llength $scan_ins] scan inputs, expected $chain_count" }
 foreach scan_in $scan_ins {
     set index [string trim [string range $scan_in 7 end] {[]}]
     set clock [expr {$index == [llength $scan_ins] - 1 ? "cfg_clk" : "clk"}]

@@ -1,7 +1,9 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-export DESIGN_NAME = hussar_feq
+# outline, macros and scan chains of the product that the flow builds
+include $(FLOW_DIR)/designs/$(FLOW_DESIGN).mk
+
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.v)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
@@ -23,11 +25,6 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-# The outline was frozen at RTL freeze, as sized from 644,447.7 um2 of cells
-# (every flop at its scan twin's area), grown by 20% and placed with the
-# macros at 45%. The sizing script still reports the utilization of the netlist.
-export DIE_AREA = 0 0 2759.040 1735.020
-export CORE_AREA = 10.080 11.340 2748.960 1723.680
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_core.tcl
 export CORE_TARGET_UTILIZATION = 45
 export CORE_GROWTH_PERCENT = 20
@@ -44,10 +41,7 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PIN_PITCH = 6.72
 
 # macros
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 20 20
-export LANE_CHANNEL_HEIGHT = 320
-export CHANNEL_MOUTH_DEPTH = 40
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
 # power grid
@@ -60,20 +54,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
-export SCAN_CHAINS_CORE = 7
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-# Placement estimates read the clk tree about 0.15 ns longer than extraction
-# does after routing, so the stage count is set from the routed clock report,
-# which extracts as sign-off does. On the layout with the port buffers at
-# their pins, eleven stages left cfg_clk 0.087 ns (slow), 0.027 ns (typical)
-# and 0.012 ns (fast) after clk, and ten left it 0.035, 0.047 and 0.037 ns
-# before; ten keep the larger gap smaller.
 export CFG_CLK_DELAY_CELL = sg13g2_buf_4
-export CFG_CLK_DELAY_STAGES = 10
 export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100

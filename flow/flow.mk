@@ -6,7 +6,7 @@ SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 # Work in the real folder behind build, as the equivalence check refuses
 # paths through a link.
-BUILD_DIR := $(shell mkdir -p $(BUILD) && cd -P $(BUILD) && pwd)
+BUILD_DIR := $(shell mkdir -p $(DESIGN_BUILD) && cd -P $(DESIGN_BUILD) && pwd)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_WORK := $(BUILD_DIR)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
@@ -16,25 +16,22 @@ LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-# the speed grade's core period, which the constraints read
-export CORE_PERIOD ?= 9.0
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_DESIGN=$(DESIGN) WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
 .PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
     picture final-picture units-picture clean-flow signoff utilization
 
-# synthesis, at the planned two lanes for the flow and at one lane for the count
-synth: $(SYNTH_DIR)/lanes2/$(TOP).v $(SYNTH_DIR)/lanes1/$(TOP).v
+# synthesis of the product's top
+synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/lanes%/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
-	$(call synthesize,$*,$(SYNTH_DIR)/lanes$*,constraints/flow.sdc,$(RTL_FILES))
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	$(call synthesize,$(TOP),$(SYNTH_DIR),constraints/flow.sdc,$(RTL_FILES))
 
 # The flow starts from the netlist of synthesis and a copy of the SDC that
 # reads the committed constraints.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/lanes2/$(TOP).v
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(RESULTS)
 	cp $< $@
 
@@ -140,11 +137,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 early: $(RESULTS)/3_place.def
 	signoff run $(CONFIG) --early $<
-	signoff run $(BLOCK_CONFIG) --early $<
+	$(if $(BLOCK_CONFIG),signoff run $(BLOCK_CONFIG) --early $<)
 
-equivalence: $(EQUIV_DIR)/inputs/netlist.v $(SYNTH_DIR)/lanes2/$(TOP).v
+equivalence: $(EQUIV_DIR)/inputs/netlist.v $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQUIV_DIR)/inputs/stages
-	cp -r $(SYNTH_DIR)/lanes2/stages $(EQUIV_DIR)/inputs/stages
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	$(call equivalence_reference,$(EQUIV_DIR)/inputs/reference.v,$(RTL_FILES))
 	$(call equivalence_check,$(EQUIV_DIR))
 

@@ -8,9 +8,9 @@ module hussar_feq_scan_tb;
 
   reg clk = 1'b0;
   reg cfg_clk = 1'b0;
-  reg [7:0] scan_in = 8'd0;
+  reg [CHAINS-1:0] scan_in = '0;
 
-  wire [7:0] scan_out;
+  wire [CHAINS-1:0] scan_out;
   wire bin_ready;
   wire llr_valid;
   wire llr_last;
@@ -36,7 +36,7 @@ module hussar_feq_scan_tb;
 
   // The raw resets stay high, since test mode takes them past the
   // synchronizers straight to the flops.
-  hussar_feq dut (
+  `SCAN_TOP dut (
     .clk(clk),
     .cfg_clk(cfg_clk),
     .rst_n(1'b1),
@@ -47,11 +47,11 @@ module hussar_feq_scan_tb;
     .scan_out(scan_out),
     .bin_valid(1'b0),
     .bin_ready(bin_ready),
-    .bin_i(24'd0),
-    .bin_q(24'd0),
-    .bin_index(12'd0),
+    .bin_i('0),
+    .bin_q('0),
+    .bin_index('0),
     .bin_sym_start(1'b0),
-    .bin_pilot(2'd0),
+    .bin_pilot('0),
     .bin_header(1'b0),
     .llr_valid(llr_valid),
     .llr_ready(1'b1),
@@ -91,12 +91,12 @@ module hussar_feq_scan_tb;
   reg expected;
   string arrived;
 
-  bit pattern [0:7][];
-  integer mismatches [0:7];
-  integer first_cycle [0:7];
-  reg first_expected [0:7];
-  reg first_seen [0:7];
-  integer arrival [0:7];
+  bit pattern [0:CHAINS-1][];
+  integer mismatches [0:CHAINS-1];
+  integer first_cycle [0:CHAINS-1];
+  reg first_expected [0:CHAINS-1];
+  reg first_seen [0:CHAINS-1];
+  integer arrival [0:CHAINS-1];
 
   // Each chain gets a walking one, a walking zero, an alternating run and a
   // pseudo-random run of its own, each longer than the longest chain. The
@@ -104,13 +104,13 @@ module hussar_feq_scan_tb;
   // chains fail as well.
   initial begin
     longest = 0;
-    for (chain = 0; chain < 8; chain = chain + 1)
+    for (chain = 0; chain < CHAINS; chain = chain + 1)
       if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
     segment = longest + 1;
     bits = 4 * segment;
     cycles = bits + longest;
 
-    for (chain = 0; chain < 8; chain = chain + 1) begin
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       pattern[chain] = new[bits];
       lfsr = 31'h1234567 + 31'd7919 * chain;
       for (position = 0; position < bits; position = position + 1) begin
@@ -131,10 +131,10 @@ module hussar_feq_scan_tb;
 
     // A bit driven before rising edge n leaves a chain of length L on the
     // falling edge after rising edge n + L - 1.
-    for (chain = 0; chain < 8; chain = chain + 1) scan_in[chain] = pattern[chain][0];
+    for (chain = 0; chain < CHAINS; chain = chain + 1) scan_in[chain] = pattern[chain][0];
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       @(negedge clk);
-      for (chain = 0; chain < 8; chain = chain + 1) begin
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         if (arrival[chain] < 0 && scan_out[chain] === 1'b1) arrival[chain] = cycle + 1;
         position = cycle - CHAIN_LENGTH[chain] + 1;
         if (position >= 0 && position < bits) begin
@@ -153,7 +153,7 @@ module hussar_feq_scan_tb;
     end
 
     failed = 0;
-    for (chain = 0; chain < 8; chain = chain + 1) begin
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (mismatches[chain] == 0) begin
         $display("SCAN chain %0d on %0s: %0d flops, %0d bits shifted through", chain,
                  CHAIN_CLOCK[chain], CHAIN_LENGTH[chain], bits);
@@ -167,10 +167,10 @@ module hussar_feq_scan_tb;
       end
     end
     if (failed != 0) begin
-      $display("SCAN FAIL %0d of 8 chains", failed);
+      $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
       $error("scan shift failed");
     end else begin
-      $display("SCAN PASS 8 chains, %0d shift cycles at %0.0f ns", cycles, SHIFT_PERIOD);
+      $display("SCAN PASS %0d chains, %0d shift cycles at %0.0f ns", CHAINS, cycles, SHIFT_PERIOD);
     end
     $finish;
   end

@@ -1,4 +1,4 @@
-lassign $argv report_file netlist_file header_file
+lassign $argv report_file netlist_file header_file chain_count
 
 # chains of the stitching report, with their members in shift order
 set clocks {}
@@ -23,7 +23,9 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
-set chains {0 1 2 3 4 5 6 7}
+if {![string is integer -strict $chain_count] || $chain_count < 1} { error "no chain count given" }
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} { lappend chains $chain }
 if {[lsort -integer [dict keys $lengths]] ne $chains} {
     error "$report_file holds chains [dict keys $lengths], expected $chains"
 }
@@ -52,8 +54,10 @@ if {[llength $absent]} {
 
 set header [open $header_file w]
 set ordered [lmap chain $chains { dict get $lengths $chain }]
-puts $header "localparam integer CHAIN_LENGTH \[0:7\] = '{[join $ordered {, }]};"
+set last [expr {$chain_count - 1}]
+puts $header "localparam integer CHAINS = $chain_count;"
+puts $header "localparam integer CHAIN_LENGTH \[0:$last\] = '{[join $ordered {, }]};"
 set names [lmap chain $chains { string cat \" [dict get $clocks $chain] \" }]
-puts $header "localparam string CHAIN_CLOCK \[0:7\] = '{[join $names {, }]};"
+puts $header "localparam string CHAIN_CLOCK \[0:$last\] = '{[join $names {, }]};"
 close $header
 puts "scan chains: $ordered flops, [dict size $flops] scan flops in the netlist"
