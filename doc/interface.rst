@@ -3,7 +3,9 @@ Hussar-FEQ interface
 
 This document gives what is seen at the ports and registers of
 ``hussar_feq``, fully enough to verify the block from. Formats, equations and
-the segment rules are in the specification.
+the segment rules are in the specification. The one-lane product
+``hussar_feq_2k`` has the same ports, registers and rules, except where
+section One-lane product says otherwise.
 
 Ports
 -----
@@ -220,3 +222,128 @@ sweep requested with a partly filled word         the partial word and fill posi
                                                   initialization sweep
 ================================================  ============================================================
 
+
+One-lane product
+----------------
+
+``hussar_feq_2k`` is ``hussar_feq`` with ``LANES = 1``, built for the
+2,048-carrier band plans. The specification derives its figures in its
+section One-lane product. Every symbol carries carriers 0 to 2,047, one per
+beat, and ``bin_index`` gives the beat's carrier.
+
+Ports
+~~~~~
+
+These ports differ from the two-lane block.
+
+=====================  ===  =====  ===========  =======================================
+Port                   Dir  Width  Clock        Meaning
+=====================  ===  =====  ===========  =======================================
+``bin_i[11:0]``        in   12     ``clk``      I of the beat's carrier
+``bin_q[11:0]``        in   12     ``clk``      Q of the beat's carrier
+``bin_pilot``          in   1      ``clk``      pilot flag of the beat's carrier
+``bin_index[10:0]``    in   11     ``clk``      the beat's carrier
+``scan_in[4:0]``       in   5      per chain    chain 4 is on ``cfg_clk``
+``scan_out[4:0]``      out  5      per chain    chain outputs (tied low in the RTL)
+=====================  ===  =====  ===========  =======================================
+
+The clocks and the port budgets in functional mode are below. In scan shift
+both clocks run at 40 ns. Every other port keeps the clock and budget of the
+Ports table.
+
+==================  ===========  =====================================
+Ports               Clock        Period or budget in ``func``
+==================  ===========  =====================================
+``clk``             --           10 ns
+``cfg_clk``         --           20 ns, edges on ``clk``
+``bin_*`` inputs    ``clk``      input 4.0 ns
+``hdr_*``           ``clk``      input 5.5 ns
+``llr_*`` outputs   ``clk``      output 4.5 ns
+``s_axi_*``         ``cfg_clk``  9.0 ns each way
+==================  ===========  =====================================
+
+Pins
+~~~~
+
+Both wide interfaces are on the south edge, the bins in the west half and the
+LLR words in the east half, each in its neighbour's order. All other pins are
+on the west edge. Layers and pitch are those of the two-lane block.
+
+=================  ====================================================================
+Edge               Pins in order
+=================  ====================================================================
+south, west half   from the west: ``bin_i[11:0]``, ``bin_q[11:0]`` and
+                   ``bin_index[10:0]``, each from its MSB, then ``bin_sym_start``,
+                   ``bin_header``, ``bin_pilot``, ``bin_valid`` and ``bin_ready``
+south, east half   from the west: LLR 0 to LLR 23 of ``llr_data``, each from its MSB,
+                   then ``llr_last``, ``llr_valid`` and ``llr_ready``
+west               from the south: ``hdr_valid``, ``hdr_table``, ``hdr_symbols``, the
+                   AXI4-Lite ports in the order in which the two-lane block's Ports
+                   section lists them, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
+                   ``scan_en``, ``clk``, ``cfg_clk``, and ``scan_in`` and ``scan_out``
+                   of chains 0 to 4 in pairs, each bus from its MSB
+=================  ====================================================================
+
+Registers
+~~~~~~~~~
+
+These registers differ from the two-lane block. Every other register and
+response is as described in Registers.
+
+========  ===========  ====  ===========================================================  ==========
+Address   Name         Type  Fields                                                       Reset
+========  ===========  ====  ===========================================================  ==========
+0x0000    ``ID``       RO    identifier of the one-lane product                           0x46455102
+0x0004    ``CTRL``     RW    [0] ``LMS_EN``, [1] ``DD_EN``, [2] ``NOISE_EN``, and         0x00000007
+                             [3] ``PLAN_4096``, which reads 0 and ignores writes
+0x2000    ``TABLE``    WO    table ``t = addr[12:11]``, word ``w = addr[10:2]``. Words    --
+to                           0 to 255 hold carriers ``8w`` to ``8w+7``, carrier ``8w+n``
+0x3FFF                       at bits ``[4n+3:4n]``. Words 256 to 511 (``addr[10]`` set)
+                             hold no carriers
+========  ===========  ====  ===========================================================  ==========
+
+A ``CTRL`` write answers OKAY and sets bits [2:0] whatever bit 3 holds.
+
+=====================================================  ============================================
+Access                                                 Response
+=====================================================  ============================================
+table write with a word index of 256 or more           SLVERR, nothing written
+=====================================================  ============================================
+
+LLR link
+~~~~~~~~
+
+Words transfer as described in LLR link. Each is a full 24-LLR word, except
+the last word of a segment, which can be padded. With every carrier at
+12 bits a word holds two carriers, an even one and the odd one after it. With
+``llr_ready`` high and a gap-free stream of beats, an odd carrier's LLRs
+transfer 13 cycles after its bin and an even carrier's 14 cycles after, so
+every carrier meets the bound of 14.
+
+After a gap the even carrier's half word waits in the block until the next
+carrier completes it, a segment end pads it or a flush ends the segment.
+When no beat transfers for ``g`` cycles after an even carrier and the next
+carrier has 12 bits, the even carrier's LLRs transfer ``14 + g`` cycles after
+its bin. An end that comes with the even carrier's own beat sends the padded
+word with ``llr_last`` after 13 cycles. These figures hold with
+``llr_ready`` high, and a stall by the decoder adds to them.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+These cases differ from, or add to, the table of Where requests meet.
+
+================================================  ============================================================
+Case                                              Outcome
+================================================  ============================================================
+table write and a table read on the table SRAM    the read wins, and the write takes the SRAM in the next
+                                                  cycle, so it waits at most one cycle during traffic. The
+                                                  one SRAM holds all four tables, so this applies to a write
+                                                  of any table
+sweep requested after an even carrier at 12 bits  the half word and fill position 12 stay in the block
+                                                  through the wait and the sweep, and the first carrier
+                                                  after the sweep completes the word
+sweep requested after an odd carrier at 12 bits   no half word is kept
+``VAR_FLOOR`` written while beats transfer        as for the two-lane block, with one carrier per beat, so
+                                                  the nine beats ``J - 9`` to ``J - 1`` are nine carriers
+================================================  ============================================================

@@ -6,10 +6,17 @@ the G.hn receive path. It takes FFT bins on a valid/ready link, equalizes each
 carrier with a one-tap complex coefficient, turns it into max-log LLRs and
 packs the LLRs into 24-LLR words for the LDPC decoder. Each carrier's
 coefficient, noise variance and LLR scale are kept in SRAM and updated once
-per symbol. The block is one flat hard macro on IHP SG13G2 with top module
-``hussar_feq``. It is built as the speed grade at 111 MHz (sign-off level
-``hussar_feq_111``), and the same layout signs off at 100 MHz under the
-block's own limits (level ``hussar_feq``).
+per symbol. The block is one flat hard macro on IHP SG13G2, and the same
+RTL is built in two products. The two-lane block, top module
+``hussar_feq``, serves the 4,096- and 2,048-carrier band plans and is the
+design that the requirements' exit criteria name. It is built as the speed
+grade at 111 MHz (sign-off level ``hussar_feq_111``), and the same layout
+signs off at 100 MHz under the block's own limits (level ``hussar_feq``).
+The one-lane product, top module ``hussar_feq_2k``, serves the 2,048-carrier
+plans at 100 MHz with a layout and sign-off level of its own.
+
+This document describes the two-lane block. Section One-lane product gives
+every point in which the one-lane product differs.
 
 This document is the reference for the RTL, the reference model
 and the testbench. Where the RTL and this document
@@ -60,8 +67,8 @@ Top                 ``hussar_feq``         instances and the clock-domain handsh
 Ports
 -----
 
-All ports are listed in ``doc/interface.rst`` with their timing. The core
-ports are summarized here for ``LANES = 2``.
+All ports are listed with their timing in the Hussar-FEQ interface, section
+Ports. The core ports are summarized here for ``LANES = 2``.
 
 =================  =====  =====  ===========================================================
 Port               Dir    Width  Meaning
@@ -301,9 +308,10 @@ Carrier store
 ~~~~~~~~~~~~~
 
 Carrier ``k`` lives in bank ``{k[1], k[0]}`` at address ``k[11:2]``. With two
-lanes, lane 0 owns banks 0 and 2 and lane 1 owns banks 1 and 3. With one lane,
-the lane owns all four. A lane reads one carrier in the cycle after its beat
-enters stage 1, and writes the updated word back from a stage-12 register, so
+lanes, lane 0 owns banks 0 and 2 and lane 1 owns banks 1 and 3. With one lane
+and 4,096 carriers, the lane owns all four. The one-lane product, built for
+2,048 carriers, has two banks (section One-lane product). A lane reads one
+carrier in the cycle after its beat enters stage 1, and writes the updated word back from a stage-12 register, so
 the macro latches the write 11 cycles after the read. Eleven is odd, so in a
 gap-free stream the read and the write of a lane hit different banks.
 
@@ -331,8 +339,9 @@ and a new write-back, if any, is the successor of the buffered one and also
 uses the other bank. The buffered write therefore drains at once, and at most
 the new write enters the buffer, again with the bank of this cycle's read. By
 induction the buffer never holds more than one write, and every write waits at
-most one advancing cycle. With one lane the same argument holds with four
-banks in rotation.
+most one advancing cycle. With one lane and four banks the same argument holds
+with the banks in rotation, and with the one-lane product's two banks it holds
+as written.
 
 A symbol shorter than the plan would break the alternation and could let the
 next symbol read a carrier before its write-back. The ingress therefore holds
@@ -741,4 +750,188 @@ kit's integrated clock gate with test enable (``sg13g2_slgcp_1``) behind
 Registers
 ---------
 
-The register map is in ``doc/interface.rst``.
+The register map is in the Hussar-FEQ interface, section Registers.
+
+One-lane product
+----------------
+
+``hussar_feq_2k`` is the one-lane product of the block, for modems that use
+only the 2,048-carrier band plans. Its top module ``hussar_feq_2k``
+instantiates ``hussar_feq`` with the parameters below and maps its ports. It
+signs off at 100 MHz as the level ``hussar_feq_2k``, with its own layout,
+limits and hand-off views. What the block does per carrier is as described
+above, and so are the segments, sweeps, resets and register map, except where
+this section says otherwise. The two-lane block keeps its ports and
+behaviour.
+
+=============  ================  ==================  =======================================
+Parameter      ``hussar_feq``    ``hussar_feq_2k``   Sets
+=============  ================  ==================  =======================================
+``LANES``      2                 1                   carriers per beat and number of lanes
+``CARRIERS``   4096              2048                size of the carrier store and tone map
+=============  ================  ==================  =======================================
+
+=======================  ================================  ================================
+Item                     Two-lane block                    One-lane product
+=======================  ================================  ================================
+core clock               111 MHz, or 100 MHz               100 MHz
+carriers per beat        2                                 1
+band plans               4,096 or 2,048 carriers           2,048 carriers
+beats per symbol         2,048 or 1,024                    2,048
+``ID``                   0x46455101                        0x46455102
+``CTRL.PLAN_4096``       read-write, reset 1               reads 0, writes ignored
+``TABLE`` window         four tables of 4,096 codes        four tables of 2,048 codes
+state SRAMs              4                                 2
+table SRAMs              2                                 1
+scan chains              8, one of them on ``cfg_clk``     5, one of them on ``cfg_clk``
+workload throughput      100 words per 100 cycles          50 words per 100 cycles
+latency at 12 bits       13 cycles                         13 cycles for odd carriers,
+                                                           14 for even carriers
+=======================  ================================  ================================
+
+Carriers and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each beat carries one carrier, and a symbol carries carriers 0 to 2,047 in
+2,048 beats. ``CTRL.PLAN_4096`` reads 0 and ignores writes, so ``NC`` is
+always 2,048 and the 4,096-carrier plan can never be selected. ``ID`` reads
+0x46455102, so software can tell the two products apart. The ``TABLE`` window
+holds four tables of 2,048 codes, 256 words of eight codes each, and keeps
+the address layout of the two-lane block. A table write whose word index is
+256 or more answers SLVERR and writes nothing. The Hussar-FEQ interface gives
+the addresses in its section One-lane product.
+
+Memories
+~~~~~~~~
+
+===============  ====================================  =====  ==============================
+Memory           Macro                                 Count  Contents
+===============  ====================================  =====  ==============================
+carrier state    RM_IHPSG13_1P_1024x64_c2_bm_bist      2      state words of 2,048 carriers
+bit allocation   RM_IHPSG13_1P_1024x32_c2_bm_bist      1      four tables of 2,048 codes
+===============  ====================================  =====  ==============================
+
+Carrier ``k`` lives in bank ``k[0]`` at address ``k[10:1]``, so consecutive
+carriers alternate between the two banks, as each lane's pair of banks does
+in the two-lane block. The write-back stays 11 cycles after the read, and a
+full symbol has 2,048 beats, an even number, so the proof in Carrier store
+holds as written. The one-entry write buffer never overflows, a buffered
+write waits at most one advancing cycle, and the hold after a short symbol is
+unchanged.
+
+Table ``t``, carrier ``k`` lives at address ``{t, k[10:3]}``, nibble
+``k[2:0]``. A word holds eight carriers and a beat carries one, so the SRAM
+is read once in eight beats, on each beat whose carrier has ``k[2:0] = 0``,
+and the word is held for the other seven. The one SRAM holds all four tables,
+so every AXI table write shares it with the reads of the table in use. Two
+reads never fall in consecutive cycles, because the beat after a read has
+``k[2:0] = 1`` and the first beat of a symbol follows either carrier 2,047 or
+a short symbol, after which it is held for 12 cycles. A write that meets a
+read loses to it and takes the SRAM in the next cycle, which has no read.
+During traffic a table write therefore waits at most one cycle for the SRAM.
+A write to the table in use is refused with SLVERR as in the two-lane block.
+
+The initialization sweep writes one address of all three macros per cycle.
+It covers the 1,024 words of each bank and the 1,024 table words, 256 for
+each table, and still takes 1,024 cycles.
+
+Latency at one lane
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline keeps the 13 stages of Pipeline and latency. At one lane,
+stage 11 registers the lane's 12 LLR positions without a merge, and stage 12
+places them at the fill position. With every carrier at 12 bits a word holds
+two carriers, and the fill position is 0 before every even carrier and 12
+before every odd one. Edges are counted as in Pipeline and latency, with
+``llr_ready`` high.
+
+* Even carrier ``2j`` reaches stage 12 at edge 12 with ``p = 0``. Its LLRs
+  fill slots 0 to 11, no word forms, and ``p`` becomes 12.
+* In a gap-free stream the odd carrier ``2j + 1`` transfers one edge later
+  and reaches stage 12 at edge 13. It fills slots 12 to 23 and completes the
+  word, which is loaded into the output register at edge 14 and transfers at
+  edge 15.
+
+The odd carrier therefore leaves 13 cycles after its bin, as in the two-lane
+block, and the even carrier 14 cycles after its bin. The requirement's bound
+of 14 holds for every carrier of a gap-free stream with no cycle to spare, so
+the pipeline, which both products share, may not grow beyond 13 stages. At
+12 bits the fill position and a carrier's count never add up to more than 24,
+so no remainder word forms and a segment end costs no cycle. Words stay full
+24-LLR words, and only the last word of a segment can be padded.
+
+After a gap the half word waits in the packer. When no beat transfers for
+``g`` cycles after carrier ``2j`` and the next carrier has 12 bits, that
+carrier transfers ``g + 1`` cycles after ``2j`` and completes the word, so
+carrier ``2j`` leaves ``14 + g`` cycles after its bin (17 for a gap of three
+cycles). A carrier with fewer LLRs, a pilot or masked carrier among them,
+does not complete the word, which then waits for the carriers after it. A
+segment end or a flush that comes first sends the half word padded and
+marked with ``llr_last``, 13 cycles after the end enters stage 1. An end that
+travels with carrier ``2j`` itself therefore sends it after 13 cycles.
+
+Software sweep at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A software sweep waits as described in Sweeps, for every beat taken to be
+written back and every complete word of those beats to leave. At one lane
+with every carrier at 12 bits, a half word sits at ``p = 12`` after every
+even carrier. A sweep that starts after an even carrier keeps that half word
+and its fill position in the packer through the wait and the 1,024 cycles of
+the sweep, and the first carrier taken after the sweep completes the word.
+The even carrier's latency then includes the wait and the sweep, as after any
+gap. A sweep that starts after an odd carrier finds ``p = 0`` and keeps
+nothing. Note that a wait for an empty packer would never end after an even
+carrier, because no beat is taken until the sweep is over.
+
+Ports
+~~~~~
+
+=============  ==================================  ========================================
+Port           Two-lane block                      One-lane product
+=============  ==================================  ========================================
+``bin_i``      24 bits, two lanes                  ``bin_i[11:0]``
+``bin_q``      24 bits, two lanes                  ``bin_q[11:0]``
+``bin_pilot``  2 bits, one per lane                1 bit
+``bin_index``  12 bits, first carrier of the beat  ``bin_index[10:0]``, the beat's carrier
+``scan_in``    8 bits                              ``scan_in[4:0]``
+``scan_out``   8 bits, tied low in the RTL         ``scan_out[4:0]``, tied low in the RTL
+=============  ==================================  ========================================
+
+Every other port keeps its name, width and meaning. The Hussar-FEQ interface
+gives the port budgets, pin sides and pin order in its section One-lane
+product.
+
+Clocks, modes and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode ``clk`` runs at 10 ns and ``cfg_clk`` at 20 ns, the chip
+top's ``clk`` divided by two as described in Clocks. In scan shift both run
+at 40 ns. The modes and their case analysis are those of Modes. The flow
+builds and repairs the layout at 10 ns, the period that the product signs off
+at, to avoid buffers and power spent on the two-lane block's 9 ns.
+
+Every flop is a scan flop, stitched by placement into five chains, chains 0
+to 3 on ``clk`` and chain 4 on ``cfg_clk``. No chain holds more than about
+700 flops, and the rules of Modes for chain ends and port buffers hold.
+
+Workload
+~~~~~~~~
+
+With every carrier at 12 bits, a beat delivers 12 LLRs a cycle and a 24-LLR
+word forms every second cycle. The fully loaded workload therefore gives 50
+words per 100 cycles, and a symbol of 2,048 carriers gives 1,024 words in
+2,048 cycles. This is the product's throughput figure, and its latency limit
+is the bound of 14.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size of the one-lane product is set from its first synthesis at
+one lane.
+
+Floorplan
+~~~~~~~~~
+
+The outline, macro placement and power grid of the one-lane product are set
+from its floorplan's run.
