@@ -4,10 +4,7 @@
 import argparse
 import sys
 
-LANES = 2
 WORD_LLRS = 24
-
-ID_VALUE = 0x46455101
 
 REG_ID = 0x0000
 REG_CTRL = 0x0004
@@ -44,6 +41,8 @@ WRITE_MASKS = {
 
 OKAY = 0
 SLVERR = 2
+
+PLAN_4096 = 1 << 3
 
 CODE_MASKED = 0
 CODE_PILOT = 13
@@ -156,6 +155,38 @@ def lms_update(wr, wi, er, ei, xr, xi, mu_shift):
     return saturate(wr + round_shift(gr, sa), 14), saturate(wi + round_shift(gi, sa), 14)
 
 
+class Product:
+    """One top built from the RTL: its lanes, carrier store size and ID."""
+
+    def __init__(self, name, lanes, carriers, ident):
+        self.name = name
+        self.lanes = lanes
+        self.carriers = carriers
+        self.ident = ident
+
+    @property
+    def table_words(self):
+        return self.carriers // 8
+
+    @property
+    def index_mask(self):
+        return self.carriers - 1
+
+    def write_mask(self, addr):
+        mask = WRITE_MASKS[addr]
+        # without a 4,096-carrier store PLAN_4096 reads 0 and ignores writes
+        if addr == REG_CTRL and self.carriers < 4096:
+            mask &= ~PLAN_4096
+        return mask
+
+    def reset_values(self):
+        return {addr: value & self.write_mask(addr) for addr, value in RESET_VALUES.items()}
+
+
+HUSSAR_FEQ = Product("hussar_feq", 2, 4096, 0x46455101)
+HUSSAR_FEQ_2K = Product("hussar_feq_2k", 1, 2048, 0x46455102)
+
+
 class Settings:
     """Core view of the configuration registers."""
 
@@ -167,7 +198,7 @@ class Settings:
         self.lms_en = ctrl & 1
         self.dd_en = (ctrl >> 1) & 1
         self.noise_en = (ctrl >> 2) & 1
-        self.carriers = 4096 if (ctrl >> 3) & 1 else 2048
+        self.carriers = 4096 if ctrl & PLAN_4096 else 2048
         self.mu_shift = step & 0xF
         self.noise_shift = (step >> 8) & 0xF
         self.pilot_i = signed(pilot, 12)
@@ -204,12 +235,17 @@ def process_carrier(state, xr, xi, kind, bits, settings):
 
 
 class Word:
-    __slots__ = ("last", "llrs", "tag")
+    __slots__ = ("last", "llrs", "tags")
 
-    def __init__(self, llrs, last, tag):
+    def __init__(self, llrs, last, tags):
         self.llrs = llrs
         self.last = last
-        self.tag = tag
+        self.tags = tags
+
+    @property
+    def tag(self):
+        """Number of the earliest beat whose last LLR is in the word."""
+        return self.tags[0] if self.tags else None
 
     @property
     def data(self):
@@ -230,8 +266,8 @@ class Packer:
 
     def emit(self, slots, last):
         llrs = [llr for llr, _ in slots] + [0] * (WORD_LLRS - len(slots))
-        tags = [tag for _, tag in slots if tag is not None]
-        self.output.append(Word(llrs, last, min(tags) if tags else None))
+        tags = sorted(tag for _, tag in slots if tag is not None)
+        self.output.append(Word(llrs, last, tags))
 
     def push(self, llrs, tag):
         for position, llr in enumerate(llrs):
@@ -261,16 +297,17 @@ class Segment:
 class Core:
     """Core clock domain: carrier states, tables, ingress and packer."""
 
-    def __init__(self, regs, output):
+    def __init__(self, regs, output, product):
         self.regs = regs
         self.output = output
+        self.product = product
         self.reset()
 
     def settings(self):
         return Settings(self.regs)
 
     def reset(self):
-        self.tables = [[CODE_MASKED] * 4096 for _ in range(4)]
+        self.tables = [[CODE_MASKED] * self.product.carriers for _ in range(4)]
         self.sweep()
         self.started = False
         self.count = 0
@@ -287,7 +324,7 @@ class Core:
     def sweep(self):
         settings = self.settings()
         default = (4096, 0, settings.init_var, settings.init_scale)
-        self.states = [default] * 4096
+        self.states = [default] * self.product.carriers
 
     def count_index_error(self):
         self.index_errors = min(255, self.index_errors + 1)
@@ -363,7 +400,7 @@ class Core:
             self.symbol_is_last = self.segment.done == self.segment.total
 
     def beat(self, bins, index, sym_start, header, pilots, select=None):
-        """One transferred beat; bins is ((i0, q0), (i1, q1))."""
+        """One transferred beat; bins holds (i, q) of each lane."""
         settings = self.settings()
         self.beats += 1
         tag = self.beats - 1
@@ -379,8 +416,9 @@ class Core:
                 return
             if index != self.count:
                 self.count_index_error()
+        lanes = self.product.lanes
         llrs = []
-        for lane in range(LANES):
+        for lane in range(lanes):
             carrier = self.count + lane
             xr, xi = bins[lane]
             code = CODE_MASKED
@@ -395,7 +433,7 @@ class Core:
             carrier_llrs, self.states[carrier] = process_carrier(
                 self.states[carrier], xr, xi, kind, code, settings)
             llrs += carrier_llrs
-        self.count += LANES
+        self.count += lanes
         self.packer.push(llrs, tag)
         if self.count >= settings.carriers:
             self.complete = True
@@ -410,10 +448,11 @@ class Core:
 class Model:
     """The whole block as seen at its ports."""
 
-    def __init__(self):
+    def __init__(self, product=HUSSAR_FEQ):
+        self.product = product
         self.output = []
-        self.regs = dict(RESET_VALUES)
-        self.core = Core(self.regs, self.output)
+        self.regs = product.reset_values()
+        self.core = Core(self.regs, self.output, product)
 
     def copy(self):
         import copy
@@ -423,7 +462,7 @@ class Model:
         self.core.reset()
 
     def reset_cfg(self):
-        self.regs.update(RESET_VALUES)
+        self.regs.update(self.product.reset_values())
 
     def take_words(self, start=0):
         return self.output[start:]
@@ -442,7 +481,7 @@ class Model:
         if TABLE_BASE <= addr <= TABLE_END or addr & 3:
             return 0, SLVERR
         if addr == REG_ID:
-            return ID_VALUE, OKAY
+            return self.product.ident, OKAY
         if addr in RESET_VALUES:
             return self.regs[addr], OKAY
         if addr == REG_CMD:
@@ -461,13 +500,15 @@ class Model:
             word = (addr >> 2) & 0x1FF
             if strb != 0xF or table in self.core.tables_in_use():
                 return SLVERR
+            if word >= self.product.table_words:
+                return SLVERR
             self.core.write_table(table, word, data)
             return OKAY
         if addr & 3:
             return SLVERR
         if addr in RESET_VALUES:
             merged = (self.regs[addr] & ~byte_mask) | (data & byte_mask)
-            self.regs[addr] = merged & WRITE_MASKS[addr]
+            self.regs[addr] = merged & self.product.write_mask(addr)
             return OKAY
         if addr == REG_CMD:
             command = data & byte_mask
@@ -587,7 +628,7 @@ def selftest():
     check("segment with no llrs", segment([0]), [(True, 0)])
 
     model = Model()
-    check("id", model.axi_read(REG_ID), (ID_VALUE, OKAY))
+    check("id", model.axi_read(REG_ID), (0x46455101, OKAY))
     check("write to status", model.axi_write(REG_STATUS, 1, 0xF), SLVERR)
     check("strobed write", model.axi_write(REG_PILOT, 0xFFFFFFFF, 0x4), OKAY)
     check("strobed value", model.axi_read(REG_PILOT), (0x00FF0400, OKAY))
@@ -618,6 +659,76 @@ def selftest():
     check("floor bounds the scale, not the variance", floored[2:], (16624, 0x0AA))
     model.axi_write(REG_CMD, 1, 0xF)
     check("sweep writes INIT_SCALE under a floor", model.core.states[7][3], 0x9FF)
+
+    # two-lane block keeps its plan bit and its upper table words
+    model = Model()
+    check("two-lane CTRL reset", model.axi_read(REG_CTRL), (0xF, OKAY))
+    upper = 0x2000 | (3 << 11) | (256 << 2)
+    check("two-lane table word 256", model.axi_write(upper, 0x21, 0xF), OKAY)
+    check("two-lane table word 256 lands at carrier 2048", model.core.tables[3][2047:2050],
+          [0, 1, 2])
+
+    # one-lane product
+    model = Model(HUSSAR_FEQ_2K)
+    core = model.core
+    check("one-lane id", model.axi_read(REG_ID), (0x46455102, OKAY))
+    check("one-lane CTRL reset", model.axi_read(REG_CTRL), (0x7, OKAY))
+    check("one-lane PLAN_4096 write", model.axi_write(REG_CTRL, 0xF, 0xF), OKAY)
+    check("one-lane PLAN_4096 ignored", model.axi_read(REG_CTRL), (0x7, OKAY))
+    check("one-lane plan", core.settings().carriers, 2048)
+    check("one-lane store sizes", (len(core.states), [len(table) for table in core.tables]),
+          (2048, [2048] * 4))
+    last_word = 0x2000 | (2 << 11) | (255 << 2)
+    check("one-lane last table word", model.axi_write(last_word, 0xC0000000, 0xF), OKAY)
+    check("one-lane last table word lands", core.tables[2][2046:2048], [0, 12])
+    for word in (256, 300, 511):
+        address = 0x2000 | (2 << 11) | (word << 2)
+        check(f"one-lane table word {word} refused", model.axi_write(address, 0x33333333, 0xF),
+              SLVERR)
+    check("one-lane refused words write nothing", core.tables[2][:2046], [0] * 2046)
+    check("one-lane table read", model.axi_read(0x2000 | (256 << 2)), (0, SLVERR))
+    model.axi_write(REG_CTRL, 0x0, 0xF)
+
+    # one carrier per beat, carrier k reads code k and state k
+    for word in range(256):
+        model.axi_write(0x2000 | (1 << 11) | (word << 2), 0xCCCCCCCC, 0xF)
+    model.axi_write(0x2000 | (1 << 11), 0xCCCCCC0C, 0xF)
+    rotated = (0, 4096, 256, 0x9FF)
+    core.states[2] = rotated
+    model.select(1, 1)
+    model.beat(((1024, 0), (-1024, 0)), 0, sym_start=True)
+    check("one-lane beat takes one carrier", (core.count, core.packer.fill), (1, 12))
+    model.beat(((1024, 0), (-1024, 0)), 1)
+    check("one-lane carrier 1 masked", (core.count, core.packer.fill, len(model.output)),
+          (2, 12, 0))
+    model.beat(((-1024, 300), (0, 0)), 2)
+    check("one-lane two carriers a word", [(word.tags, word.last) for word in model.output],
+          [([0, 2], False)])
+    settings = core.settings()
+    first, _ = process_carrier((4096, 0, 256, 0x9FF), 1024, 0, "data", 12, settings)
+    second, _ = process_carrier(rotated, -1024, 300, "data", 12, settings)
+    check("one-lane word from carriers 0 and 2", [word.llrs for word in model.output],
+          [first + second])
+    check("one-lane state 2 rotates", second[:6] == first[:6], False)
+
+    # a half word and its fill position stay through a sweep
+    model.axi_write(REG_INIT_VAR, 0x10000, 0xF)
+    model.axi_write(REG_INIT_SCALE, llr_scale(0x10000), 0xF)
+    model.beat(((30, 0), (0, 0)), 3)
+    half = list(core.packer.slots)
+    model.axi_write(REG_CMD, 1, 0xF)
+    check("one-lane sweep keeps the half word", (core.packer.fill, core.packer.slots), (12, half))
+    check("one-lane sweep writes every state", core.states[2047][2:], (0x10000, 0x1FF))
+    model.beat(((30, 0), (0, 0)), 4)
+    across = [(word.llrs[:12] == [llr for llr, _ in half], word.llrs[0] != word.llrs[12])
+              for word in model.output[1:]]
+    check("one-lane word across the sweep", across, [(True, True)])
+    for index in range(5, 2048):
+        model.beat(((0, 0), (0, 0)), index)
+    check("one-lane symbol ends at carrier 2047",
+          (core.complete, model.output[-1].last, len(model.output)), (True, True, 1024))
+    model.beat(((0, 0), (0, 0)), 0)
+    check("one-lane beat after the last beat", core.index_errors, 1)
 
     for failure in failures:
         print("FAIL", failure)
