@@ -1793,6 +1793,19 @@ def one_lane_frame_ends():
     case.symbol(False, 1, explicit=64, select=(1, 3), select_at=0, mode=SEL_SAME)
     case.symbol(False, 1, explicit=64)
     case.symbol(False, 1, explicit=64)
+
+    # One-symbol headers that end at fill 10 on a 12-bit carrier, so that its
+    # LLR 8 lands in slot 18 of the last word. The noise rises from symbol to
+    # symbol until every bit of that LLR has been seen.
+    case.idle()
+    case.load_table(0, [1] * 10 + [0] * 2037 + [12])
+    case.set_reg(fm.REG_FRAME, 0x100)
+    case.barrier()
+    case.mode(gap=10, gap_max=3)
+    for number in range(6):
+        case.symbol(True, 0, explicit=0)
+        case.symbol(True, 0, explicit=2048, sigma=40.0 * number)
+        case.drain(deadline)
     case.finish()
     return case
 
