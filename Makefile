@@ -16,7 +16,7 @@ GRADE := hussar_feq_111
 BLOCK_CONFIG := signoff/$(TOP).toml
 DESIGN_BUILD := $(BUILD)
 SCAN_CHAINS := 8
-export CORE_PERIOD ?= 9.0
+export CORE_PERIOD := 9.0
 else ifeq ($(DESIGN),hussar_feq_2k)
 # one level at 10 ns, so the flow never repairs to the grade's period
 TOP := hussar_feq_2k
@@ -24,7 +24,7 @@ GRADE := hussar_feq_2k
 BLOCK_CONFIG :=
 DESIGN_BUILD := $(BUILD)/hussar_feq_2k
 SCAN_CHAINS := 5
-export CORE_PERIOD ?= 10.0
+export CORE_PERIOD := 10.0
 else
 $(error DESIGN is hussar_feq or hussar_feq_2k, not $(DESIGN))
 endif
@@ -34,6 +34,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/fill.mk
 include tools/scan.mk
+include tools/release_equivalence.mk
 include flow/views.mk
 
 .PHONY: ci function rst model-check
@@ -50,11 +51,15 @@ rst:
 	python3 tests/rst_check.py
 
 CI_STEPS := rst model-check function xcheck place check-floorplan early equivalence scan-shift
+CI_STEPS_2K := function place check-floorplan early equivalence scan-shift
 
-# the steps run in this order, and make stops at the first that fails
+# the steps run in this order, the two-lane block's first, and make stops at
+# the first that fails
 ci:
 	@for step in $(CI_STEPS); do echo "== make $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	@for step in $(CI_STEPS_2K); do echo "== make DESIGN=hussar_feq_2k $$step"; \
+	    $(MAKE) --no-print-directory DESIGN=hussar_feq_2k $$step || exit 1; done
+	@echo "ci: $(words $(CI_STEPS) $(CI_STEPS_2K)) passed, 0 failed"
 
 # the routed netlist is also proved equal to the RTL before sign-off runs
 signoff: equivalence-final

@@ -117,6 +117,9 @@ for name, cell in cells.items():
     if cell["master"].startswith("sg13g2_fill"):
         continue
     plain = name.replace("\\", "")
+    # the one-lane product's top holds the block as u_feq
+    if plain.startswith("u_feq."):
+        plain = plain[len("u_feq."):]
     unit = next((key for prefix, key in prefixes.items() if plain.startswith(prefix)), None)
     if unit is None and ("$_DFF" in plain or plain.startswith("u_")):
         unit = "top"
@@ -448,10 +451,11 @@ for key, label, size, bold in labels:
 legend_top = pixel(0, die[1])[1] + south_margin
 swatch = font_pixels * 1.2
 entries = [(colour, f"{label}, {counts[key]:,} cells" if instance is None else f"{label} ({instance}), {counts[key]:,} cells")
-           for key, label, instance, colour in units]
+           for key, label, instance, colour in units if counts[key] or key != "lane1"]
 if counts[None]:
     entries.append((0xff00ff, f"in no unit, {counts[None]:,} cells"))
-columns = [entries[0:4], entries[4:8], entries[8:]]
+third = (len(entries) + 2) // 3
+columns = [entries[0:third], entries[third:2 * third], entries[2 * third:]]
 widths = [swatch * 1.4 + 14 + max(measure(entry, font_pixels)[0] for _, entry in column) for column in columns]
 space = (pixels_wide - 60 - sum(widths)) / (len(columns) - 1)
 column_left = 30

@@ -4,8 +4,9 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set pitch $::env(PIN_PITCH)
 
-# the bits of a bus, most significant first
+# the bits of a bus, most significant first, or a one-bit port itself
 proc bus_bits {name {low 0} {high -1}} {
+    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} { return [list $name] }
     set prefix "$name\["
     set bits {}
     foreach bterm [[ord::get_db_block] getBTerms] {
