@@ -61,5 +61,12 @@ ci:
 	    $(MAKE) --no-print-directory DESIGN=hussar_feq_2k $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS) $(CI_STEPS_2K)) passed, 0 failed"
 
-# the routed netlist is also proved equal to the RTL before sign-off runs
-signoff: equivalence-final
+# make signoff builds and signs off both products, the two-lane block first,
+# each with its project checks; make signoff-design does the one that DESIGN
+# names. The routed netlist is proved equal to the RTL before sign-off runs.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory DESIGN=hussar_feq signoff-design
+	$(MAKE) --no-print-directory DESIGN=hussar_feq_2k signoff-design
+
+signoff-design: equivalence-final

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
 .PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
-    picture final-picture units-picture clean-flow signoff utilization
+    picture final-picture units-picture clean-flow signoff-design utilization
 
 # synthesis of the product's top
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -221,13 +221,21 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 	$(call run_script,utilization,6_utilization)
 	cat $(REPORTS)/6_utilization.txt
 
-signoff: signoff-layout xcheck check-floorplan utilization port-stubs
+# The two-lane block adds the four-state check of its RTL, the proof of its
+# RTL against release 2.0's and its hand-off views with their checks. The
+# one-lane product's views and their checks come with its release.
+ifeq ($(DESIGN),hussar_feq)
+DESIGN_CHECKS := xcheck rtl-equivalence
+DESIGN_VIEWS := 1
+endif
+
+signoff-design: signoff-layout $(DESIGN_CHECKS) check-floorplan utilization port-stubs
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report final-picture units-picture
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE)
-	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k check-views
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(DESIGN_BUILD)/signoff/$(GRADE)
+	$(if $(BLOCK_CONFIG),signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(DESIGN_BUILD)/signoff/$(TOP))
+	$(if $(DESIGN_VIEWS),$(MAKE) --no-print-directory views)
+	$(if $(DESIGN_VIEWS),$(MAKE) --no-print-directory -k check-views)
 	$(MAKE) --no-print-directory density fill-timing
 
 # The kit's density deck on the filled GDS, in a configuration of its own:
@@ -236,4 +244,4 @@ signoff: signoff-layout xcheck check-floorplan utilization port-stubs
 # global minimums, which are the chip's (their rows in signoff/pending).
 .PHONY: density
 density: $(RESULTS)/6_final_filled.gds
-	signoff run signoff/$(TOP)_density.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/density
+	signoff run signoff/$(TOP)_density.toml -j $(SIGNOFF_JOBS) --only drc --out $(DESIGN_BUILD)/signoff/density
