@@ -469,3 +469,72 @@ Review of the speed grade at 111 MHz
      - sign-off's ``shift`` mode at 40 ns under ``hussar_feq`` and
        ``hussar_feq_111`` (run 22: +26.09 ns setup at the slow corner
        under both)
+
+Review of the one-lane product
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With every carrier at 12 bits, carrier ``2j`` fills half a word and
+       leaves only when carrier ``2j + 1`` completes it a cycle later, so
+       it reaches the pins after 14 cycles; a pipeline grown to 14 stages
+       would give 15 and miss the bound, and a gap of three cycles after
+       ``2j`` gives 17.
+     - serious
+     - The pipeline keeps release 2.0's 13 stages. The specification
+       derives 14 cycles for even carriers and 13 for odd ones, states that
+       the bound holds for a gap-free stream, and gives ``14 + g`` for a
+       half word after a gap of ``g`` cycles. Words stay full 24-LLR words.
+     - the product's run ``workload`` (``bench_llr_latency_max`` 14, even
+       carriers 14 and odd 13, against the goal of 14, runs 23 and 24); run
+       ``gap``, whose words carry their due latency and fail the bench when
+       later (seen to fail on a copy with one bound lowered by a cycle)
+   * - D2
+     - A sweep started just after an even carrier finds a half word at fill
+       position 12 with no beat to complete it, so a wait for an empty
+       packer would never end.
+     - moderate
+     - None in the design: the sweep waits for the write-backs and the
+       complete words only, and keeps the half word and its fill position.
+       The specification says so for one lane.
+     - the product's run ``sweep``, which stops the stream after carrier 776
+       (even) and after carrier 1,289 (odd) and starts a sweep, compared
+       with the model
+   * - D3
+     - The new two-lane RTL is equal in function to release 2.0's, but its
+       netlist and layout are new, so release 2.0's views match no build
+       of the main line.
+     - moderate
+     - ``make rtl-equivalence`` proves the two-lane RTL equal to release
+       2.0's. The two-lane block built from the new RTL is a new build that
+       signs off again under ``hussar_feq_111`` and ``hussar_feq`` with the
+       footprint check (``make signoff``), and release 2.0 is rebuilt from
+       its release commit.
+     - ``make rtl-equivalence`` (both proofs EQUIVALENT, and NOT-EQUIVALENT
+       on the deliberately changed copy in ``tests/faults``); the two-lane
+       block's next ``make signoff`` has not run yet
+   * - D4
+     - The requirements ask for one design at full size, and the product
+       adds a second top, level, bench and views.
+     - moderate
+     - The product is the same RTL at one lane, for the 2,048-carrier plans,
+       at full size for them and signed off as a product of its own. The
+       two-lane block stays the design of the exit criteria.
+     - the specification's opening and section *One-lane product*, and the
+       README
+   * - D5
+     - With one core period in the flow, the product would be placed and
+       repaired to 9 ns, a clock that its level never signs off at.
+     - minor
+     - The core period is a setting per product, 10 ns for
+       ``hussar_feq_2k``.
+     - the product's flow reports at 10 ns (run 24) and CI's placement and
+       early sign-off of the product at that period

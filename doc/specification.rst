@@ -927,11 +927,44 @@ is the bound of 14.
 Planned size
 ~~~~~~~~~~~~
 
-The planned size of the one-lane product is set from its first synthesis at
-one lane.
+The first synthesis of ``hussar_feq_2k`` at 10 ns gave 21,756 cells, 2,837
+of them registers, and three macros (runs 23 and 24). The planned size is
+therefore 22,000 synthesized cells, half the sign-off ceiling of 44,000, and
+about 25,000 placed cells once scan flops, the clock trees and repair are in
+(25,250 in run 24).
 
 Floorplan
 ~~~~~~~~~
 
-The outline, macro placement and power grid of the one-lane product are set
-from its floorplan's run.
+The core is 1,978.08 um by 1,239.84 um (1.6 to 1, long side south) in a die
+of 1,998.24 um by 1,262.52 um. It is sized as the two-lane block's was:
+360,154.8 um2 of cells with every flop at its scan twin's area, grown by 20%,
+and the 668,075 um2 of the three macros, at 45%. The RTL and this outline
+are frozen for the product.
+
+The two banks stand in a north row, flush with the north edge and unmirrored
+(``R0``), so that their pins face south into the logic. The row leaves three
+equal channels of 136.4 um, at both sides and between the banks, and a soft
+blockage keeps placement out of the mouth of the middle channel, as in the
+two-lane block. The three macros are 1,985.6 um wide side by side, more than
+the core, so the table SRAM stands in a second row. It is placed at the west
+end, under bank 0 and 200 um below it, mirrored (``MX``) so that its pins face
+north into that channel. There it sits beside the registers that load it,
+whose AXI4-Lite pins are on the west edge, and beside the ingress, whose
+carrier index addresses it; its four-bit code reaches the lane's stage 3,
+which is placed east of it. The lane fills the area east of the table SRAM
+and under both banks, with its equalizer, LMS and noise units under the
+banks that they read and write, and the demapper and packer in the south
+band above the LLR pins. The ingress lies under the bin pins. Placement in
+run 24 put every unit there, so no other place for the table SRAM was
+tried. Halos of 20 um and the pin rules are those of the two-lane block.
+
+The power grid is the two-lane block's. The product's workload draws
+43.4 mW at 10 ns (sign-off, run 24), 17.7 mW per mm2 of core, against
+18.2 mW per mm2 for the two-lane block at the same period (85.2 mW, run 22).
+The current that a Metal1 rail carries between two TopMetal1 straps is
+therefore the same as in the two-lane block, and so is the strap pitch of
+37.8 um. Each of the 52 VDD straps carries about 0.7 mA, and sign-off's
+static drop with the chip's TopMetal2 straps every 200 um is 0.040% of the
+supply against the limit of 3% (run 24). A wider pitch would free few
+tracks in a core that is 43% full, so the pitch is not widened.

@@ -512,3 +512,79 @@ them sign-off's bench catches that mutant in ``arith`` (mutants check under
 ``hussar_feq_111``, 29 of 30 caught, the two of release 1.2 left), and the
 floor faults of ``tests/faults`` still each fail the bench. Release 2.0's
 own sign-off ran without them.
+
+One-lane product
+----------------
+
+``hussar_feq_2k`` has its own testbench, ``tb/hussar_feq_2k_tb.sv``, written
+from the specification's section *One-lane product* and the interface
+document's section of the same name, and its own cases in
+``tests/cases_2k``, which ``python3 tests/gen_cases.py --design
+hussar_feq_2k`` writes from the model's one-lane configuration. The
+two-lane testbench and its cases stay as they are. The one-lane bench keeps
+the structure, clocking and checks of the two-lane bench, drives one
+carrier per beat and fails on a beat record with a second lane. Its twelve
+runs are listed in ``designs/hussar_feq_2k.json``:
+
+================  ============================================================
+Run               What it covers at one lane
+================  ============================================================
+``workload``      every carrier at 12 bits, 2,048-carrier symbols; the figures
+``mixed``         mixed codes, pilots and short symbols
+``backpressure``  ``llr_ready`` dropped at random and held low, with flushes
+``frame_ends``    header selects, frame ends, flushes, and one-symbol headers
+                  that end at fill 10 on a 12-bit carrier
+``crossings``     both resets at their minimum length in each cycle of a
+                  transfer between the clocks
+``reset_core``    the core reset alone in mid-traffic, and an access in the
+                  first cycle after it ends
+``reset_cfg``     the configuration reset alone in mid-traffic, and an access
+                  in the first cycle after it ends
+``reset_both``    both resets together from a random start state
+``sweep``         sweeps after an even carrier (carrier 776, a half word kept)
+                  and after an odd one (carrier 1,289)
+``gap``           gaps after even carriers, each word checked against its
+                  stated latency of ``14 + g``
+``axi_tables``    table writes, tables in use, SLVERR above word 255 with
+                  nothing written, the ignored ``PLAN_4096`` and ``ID``
+``arith``         the arithmetic cases and the floors of the two-lane ``arith``
+================  ============================================================
+
+A word record of the one-lane cases can carry the latency at which the word
+is due and the offset to the latest beat in the word
+(``tests/cases_2k/README.rst``). The bench fails a word that leaves later
+than its due latency, which is how ``gap`` checks the specification's
+latency after a gap; a word that leaves early is not failed by that field,
+and the word stream itself is compared word for word. In ``workload`` the
+bench measures the latency of both carriers of each word: 14 cycles for
+even carriers and 13 for odd ones (``llr_latency_even_max``,
+``llr_latency_odd_max``), so ``llr_latency_max`` is 14, and 50 words per 100
+cycles (sign-off's function checks of run 24).
+
+The bench fails on a patched copy of the RTL that takes a table write above
+word 255 (``tests/faults/2k_table_word_limit.patch``, the fault of
+``signoff/hussar_feq_2k.block.toml``), on a ``gap`` file with one due
+latency lowered by a cycle, and on the two-lane cases, whose ``ID`` read
+differs.
+
+Sign-off's mutants check under ``hussar_feq_2k`` first let mutant 25
+through: the packer's term that puts position 8 into slot 18 of a word that
+a segment end closes at fill 10, with bit 3 held at 0. No case ended a
+segment at fill 10 with bit 3 of that LLR set, so ``frame_ends`` gained six
+one-symbol headers of ten one-bit carriers and one 12-bit carrier at rising
+noise, and the mutant is caught. Three survivors are left, none of which a
+legal input shows:
+
+* ``u_packer.stage9_count`` without its reset: it is reloaded from the
+  stage-8 count, which is reset, at the first edge inside any core reset;
+* ``u_ingress.beat`` without its reset: it is read only while
+  ``symbol_open`` is set, and the symbol start that sets ``symbol_open``
+  also clears ``beat``;
+* ``~lane_new_go`` held at 1 in the carrier store's write of a new
+  write-back: the write then also enters the write buffer and is written
+  again with the same data to the same address in the next free cycle,
+  before any newer write to that carrier, so nothing changes at the ports.
+
+Coverage of the one-lane RTL is 100% of lines and 99.7% of branches; the
+missed branch is the ``test_mode`` arm of the reset synchronizer, which the
+bench holds at 0.

@@ -75,6 +75,16 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 22   release 2.0: ``make         routed 9 ns   +0.333 s  0         +0.063 s   --        0      43.7%
      signoff`` of the grade
 22                               routed 10 ns  +1.333 s  0         +0.063 s   --        0      43.7%
+23   one-lane product, first     synthesis     +0.11 e   --        --         --        --     0.987 mm2
+     pass from the working tree
+23                               placement     +0.651    0         -0.493     --        --     42.7%
+23                               routed        +1.278 s  0         +0.055 s   --        0      43.1%
+24   one-lane product from a     synthesis     +0.11 e   --        --         --        --     0.987 mm2
+     clean checkout
+24                               placement     +0.651    0         -0.493     --        --     42.7%
+24                               tree          +1.169    0         +0.100     --        --     43.4%
+24                               global route  +1.306    0         +0.100     1         --     43.5%
+24                               routed        +1.278 s  0         +0.055 s   --        0      43.1%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -103,7 +113,13 @@ database (record *ECO of release 1.3*); the ECO's row is release 1.3. Run
 22 was built by ``make signoff`` from a clean checkout of commit e76943c
 into an empty build folder; it signed the one routed layout off at 9 ns
 under ``hussar_feq_111`` and at 10 ns under ``hussar_feq``, and it is
-release 2.0 (record *Release 2.0*). Hold after the tree and
+release 2.0 (record *Release 2.0*). Runs 23 and 24 are the one-lane
+product ``hussar_feq_2k`` at 10 ns on its own outline (record *One-lane
+product, first full pass*): run 23 was built stage by stage from the
+working tree while its RTL, bench and settings were committed, and run 24
+by ``make DESIGN=hussar_feq_2k signoff-design`` from a clean checkout of
+commit bbe1d88 into an empty build folder, with the same figures at every
+stage. Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -166,6 +182,9 @@ Record                                      Decision
 *Release 1.3*                               run 17 from a clean checkout: release 1.2 rebuilt and
                                             the ECO, summary, views compared with release 1.2's,
                                             steps
+*One-lane product, first full pass*         runs 23 and 24: trial synthesis at one lane, the
+                                            floorplan and its reasons, the first placement's worst
+                                            paths, the first routed pass with its sign-off lines
 *Release 2.0*                               run 22 from a clean checkout: the speed grade signed
                                             off at 9 ns and at 10 ns on one database, summary,
                                             views and the footprint against release 1.3's, slack

@@ -33,6 +33,25 @@ hussar_feq_111,setup_slack_ns,0.332643
 hussar_feq_111,synth_cells,41676
 hussar_feq_111,timed_endpoints,30118
 hussar_feq_111,wire_length_um,2.56173e+06
+hussar_feq_2k,bench_cycles,12523
+hussar_feq_2k,bench_llr_latency_even_max,14
+hussar_feq_2k,bench_llr_latency_max,14
+hussar_feq_2k,bench_llr_latency_odd_max,13
+hussar_feq_2k,bench_traffic_end_ns,124280
+hussar_feq_2k,bench_traffic_start_ns,42240
+hussar_feq_2k,bench_words_per_100_cycles,50
+hussar_feq_2k,cell_area_um2,389905
+hussar_feq_2k,core_area_um2,2.4525e+06
+hussar_feq_2k,die_area_um2,2.52282e+06
+hussar_feq_2k,excepted_endpoints,0
+hussar_feq_2k,exceptions,4
+hussar_feq_2k,hold_slack_ns,0.055332
+hussar_feq_2k,period_ns,10
+hussar_feq_2k,power_mw,43.371
+hussar_feq_2k,setup_slack_ns,1.27791
+hussar_feq_2k,synth_cells,21753
+hussar_feq_2k,timed_endpoints,17832
+hussar_feq_2k,wire_length_um,1.22018e+06
 hussar_feq_eco,bench_cycles,15699
 hussar_feq_eco,bench_llr_latency_max,13
 hussar_feq_eco,bench_traffic_end_ns,156040
