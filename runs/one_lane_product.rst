@@ -223,6 +223,9 @@ had no pending row at commit bbe1d88, so run 24's density run ended
 ``SIGNOFF FAIL`` and ``make`` stopped before the fill's timing; the rows are
 now in ``signoff/pending`` with these figures, and the fill's timing above
 was run on run 24's build by ``make DESIGN=hussar_feq_2k fill-timing``.
+With the rows in place, the density configuration run with ``--only drc``
+on run 23's layout, whose final DEF is run 24's byte for byte, ends with
+``drc`` open (``SIGNOFF PARTIAL``, exit 0).
 
 Not done in these runs: the product's hand-off views and their checks, and
 the four-state reset check of ``make xcheck``, which simulates the two-lane
