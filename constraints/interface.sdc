@@ -56,9 +56,11 @@ set_input_delay {*}$core -min 0.0 $controls
 set config_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < $config_chain} {incr chain} {
-    lappend core_scan_inputs "scan_in\[$chain\]"
-    lappend core_scan_outputs "scan_out\[$chain\]"
+foreach chain {0 1 2 3 4 5 6} {
+    if {$chain < $config_chain} {
+        lappend core_scan_inputs "scan_in\[$chain\]"
+        lappend core_scan_outputs "scan_out\[$chain\]"
+    }
 }
 set_input_delay {*}$core -max 4.0 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0.0 [get_ports $core_scan_inputs]
