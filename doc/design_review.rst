@@ -519,8 +519,11 @@ Review of the one-lane product
        footprint check (``make signoff``), and release 2.0 is rebuilt from
        its release commit.
      - ``make rtl-equivalence`` (both proofs EQUIVALENT, and NOT-EQUIVALENT
-       on the deliberately changed copy in ``tests/faults``); the two-lane
-       block's next ``make signoff`` has not run yet
+       on the deliberately changed copy in ``tests/faults``); run 25, the
+       new two-lane build at both levels: every check of the layout passes
+       and the footprint check passes, and the record fails on a wire length
+       2.03% below release 2.0's (record *Two-lane block, new
+       build*); the README's steps for release 2.0
    * - D4
      - The requirements ask for one design at full size, and the product
        adds a second top, level, bench and views.

@@ -85,6 +85,12 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 24                               tree          +1.169    0         +0.100     --        --     43.4%
 24                               global route  +1.306    0         +0.100     1         --     43.5%
 24                               routed        +1.278 s  0         +0.055 s   --        0      43.1%
+25   two-lane block from the     synthesis     +0.22 e   --        --         --        --     1.925 mm2
+     parameterized RTL
+25                               placement     -0.209    -0.604    -0.466     --        --     43.2%
+25                               global route  +0.160    0         +0.100     1         --     --
+25                               routed 9 ns   +0.196 s  0         +0.049 s   --        0      43.7%
+25                               routed 10 ns  +1.196 s  0         +0.049 s   --        0      43.7%
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -119,7 +125,10 @@ product, first full pass*): run 23 was built stage by stage from the
 working tree while its RTL, bench and settings were committed, and run 24
 by ``make DESIGN=hussar_feq_2k signoff-design`` from a clean checkout of
 commit bbe1d88 into an empty build folder, with the same figures at every
-stage. Hold after the tree and
+stage. Run 25 is the two-lane block built from the parameterized RTL by
+``make DESIGN=hussar_feq signoff-design`` from a clean checkout of commit
+af4191a (record *Two-lane block, new build*); its sign-off
+failed only on the recorded wire length at both levels. Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -185,6 +194,9 @@ Record                                      Decision
 *One-lane product, first full pass*         runs 23 and 24: trial synthesis at one lane, the
                                             floorplan and its reasons, the first placement's worst
                                             paths, the first routed pass with its sign-off lines
+*Two-lane block, new build*                 run 25: the two-lane block from the parameterized RTL at
+                                            both levels, the footprint against release 2.0's, the
+                                            views' SDC check
 *Release 2.0*                               run 22 from a clean checkout: the speed grade signed
                                             off at 9 ns and at 10 ns on one database, summary,
                                             views and the footprint against release 1.3's, slack
