@@ -53,8 +53,8 @@ KIT_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 .PHONY: xcheck
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	{ echo +define+FUNCTIONAL; realpath $(RTL_FILES) $(KIT_MODELS) tests/xcheck/hussar_feq_xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
-	$(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top hussar_feq_xcheck_tb --timescale 1ns/1ps > $(XCHECK_DIR)/run.log 2>&1; \
+	{ echo +define+FUNCTIONAL; realpath $(RTL_FILES) $(KIT_MODELS) tests/xcheck/$(TOP)_xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
+	$(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top $(TOP)_xcheck_tb --timescale 1ns/1ps > $(XCHECK_DIR)/run.log 2>&1; \
 	    status=$$?; tail -3 $(XCHECK_DIR)/run.log; \
 	    [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log
 
