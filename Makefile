@@ -51,7 +51,7 @@ rst:
 	python3 tests/rst_check.py
 
 CI_STEPS := rst model-check function xcheck place check-floorplan early equivalence scan-shift
-CI_STEPS_2K := function place check-floorplan early equivalence scan-shift
+CI_STEPS_2K := function xcheck place check-floorplan early equivalence scan-shift
 
 # the steps run in this order, the two-lane block's first, and make stops at
 # the first that fails
@@ -61,12 +61,16 @@ ci:
 	    $(MAKE) --no-print-directory DESIGN=hussar_feq_2k $$step || exit 1; done
 	@echo "ci: $(words $(CI_STEPS) $(CI_STEPS_2K)) passed, 0 failed"
 
-# make signoff builds and signs off both products, the two-lane block first,
-# each with its project checks; make signoff-design does the one that DESIGN
-# names. The routed netlist is proved equal to the RTL before sign-off runs.
-.PHONY: signoff
-signoff:
-	$(MAKE) --no-print-directory DESIGN=hussar_feq signoff-design
-	$(MAKE) --no-print-directory DESIGN=hussar_feq_2k signoff-design
+# make signoff builds and signs off both products, each with its project
+# checks, and make signoff-design the one that DESIGN names. With -j2 the two
+# products are built side by side, each in order, while their sign-off runs
+# take turns (SIGNOFF_RUN). The routed netlist is proved equal to the RTL
+# before sign-off runs.
+.PHONY: signoff signoff-hussar_feq signoff-hussar_feq_2k
+signoff: signoff-hussar_feq signoff-hussar_feq_2k
+
+signoff-hussar_feq signoff-hussar_feq_2k: signoff-%:
+	mkdir -p $(BUILD)
+	set -o pipefail; $(MAKE) --no-print-directory -j1 DESIGN=$* signoff-design 2>&1 | tee $(BUILD)/signoff_$*.log
 
 signoff-design: equivalence-final

@@ -174,8 +174,12 @@ clean-flow:
 CLOCK_GAP_LIMIT ?= 0.100
 
 # Every stage to GDS, the whole sign-off and the project's own checks. The
-# sign-off run needs about 31 GB at this size, so it takes four cores.
+# sign-off run needs about 31 GB at the two-lane block's size, so it takes
+# four cores, and a lock lets one run at a time when both products are built
+# together.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_LOCK = $(BUILD)/signoff.lock
+SIGNOFF_RUN = mkdir -p $(BUILD) && flock $(SIGNOFF_LOCK) signoff run
 
 # SIGNOFF_FLAGS=--record renews the figures of runs/signoff.csv after a
 # change that moves them.
@@ -221,19 +225,21 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 	$(call run_script,utilization,6_utilization)
 	cat $(REPORTS)/6_utilization.txt
 
-# The two-lane block adds the four-state check of its RTL, the proof of its
-# RTL against release 2.0's and its hand-off views with their checks. The
-# one-lane product's views and their checks come with its release.
+# Both products add the four-state check of their top. The two-lane block
+# adds the proof of its RTL against release 2.0's and its hand-off views with
+# their checks. The one-lane product's views and their checks come with its
+# release.
+DESIGN_CHECKS := xcheck
 ifeq ($(DESIGN),hussar_feq)
-DESIGN_CHECKS := xcheck rtl-equivalence
+DESIGN_CHECKS += rtl-equivalence
 DESIGN_VIEWS := 1
 endif
 
 signoff-design: signoff-layout $(DESIGN_CHECKS) check-floorplan utilization port-stubs
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory clock-report final-picture units-picture
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(DESIGN_BUILD)/signoff/$(GRADE)
-	$(if $(BLOCK_CONFIG),signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(DESIGN_BUILD)/signoff/$(TOP))
+	$(SIGNOFF_RUN) $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(DESIGN_BUILD)/signoff/$(GRADE)
+	$(if $(BLOCK_CONFIG),$(SIGNOFF_RUN) $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(DESIGN_BUILD)/signoff/$(TOP))
 	$(if $(DESIGN_VIEWS),$(MAKE) --no-print-directory views)
 	$(if $(DESIGN_VIEWS),$(MAKE) --no-print-directory -k check-views)
 	$(MAKE) --no-print-directory density fill-timing
@@ -244,4 +250,4 @@ signoff-design: signoff-layout $(DESIGN_CHECKS) check-floorplan utilization port
 # global minimums, which are the chip's (their rows in signoff/pending).
 .PHONY: density
 density: $(RESULTS)/6_final_filled.gds
-	signoff run signoff/$(TOP)_density.toml -j $(SIGNOFF_JOBS) --only drc --out $(DESIGN_BUILD)/signoff/density
+	$(SIGNOFF_RUN) signoff/$(TOP)_density.toml -j $(SIGNOFF_JOBS) --only drc --out $(DESIGN_BUILD)/signoff/density

@@ -86,3 +86,10 @@ reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of both 
 [[fault]]
 patch = "tests/faults/2k_table_word_limit.patch"
 fails = "bench"
+
+# the output word's valid without its reset, which the four-state check of
+# the product's top must see
+[[fault]]
+patch = "tests/faults/packer_valid_no_reset.patch"
+command = "make DESIGN=hussar_feq_2k xcheck"
+says = "XCHECK FAIL"
