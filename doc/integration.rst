@@ -16,7 +16,9 @@ routed database and signed it off under the grade's limits at 9 ns
 unless a section names another run. Timing figures are at 9 ns unless the
 text gives 10 ns. The memories' Liberty views are the kit's own at every
 corner, so none of the figures rests on an abstract or a typical-only
-model.
+model. The one-lane product ``hussar_feq_2k``, a macro of its own built from
+the same RTL, is described in section One-lane product with the figures of
+run 24.
 
 Speed grade
 -----------
@@ -386,12 +388,256 @@ at the fast corner (+0.063 ns without). The views leave the fill out, so by
 this estimate a path of the models may be up to 0.1 ns optimistic at the
 slow corner (the shift mode loses 0.094 ns, the functional mode 0.032 ns).
 
+One-lane product
+----------------
+
+``hussar_feq_2k`` is the block at one lane for modems that use only the
+2,048-carrier band plans. It is a flat hard macro of its own on IHP SG13G2,
+1,998.24 by 1,262.52 um, with its origin at the lower left corner. It
+contains three SRAM macros (two state banks and one table SRAM) and 25,250
+standard cells, the clock tree and repair included and no fill cells
+counted (run 24, ``placed_cells``). Its RTL and outline are frozen.
+Layers, pin shapes, port buffers, keep-outs and resets follow the two-lane
+block, so the sections above apply to the product except where this section
+says otherwise.
+
+Its figures come from run 24, ``make DESIGN=hussar_feq_2k signoff-design``
+from a clean checkout of commit bbe1d88 into an empty build folder, which
+signed the product off at 10 ns (record *One-lane product, first full
+pass*). The product's release run will renew them. The memories' Liberty
+views are the kit's own at every corner, as for the two-lane block.
+
+Function and ports
+~~~~~~~~~~~~~~~~~~
+
+The product takes one carrier per beat and carries carriers 0 to 2,047 of
+every symbol in 2,048 beats. *Hussar-FEQ specification*, section One-lane
+product, defines its function, and *Hussar-FEQ interface*, section One-lane
+product, gives its ports, budgets and pin order. A chip sees these
+differences:
+
+=========================  ==============================  ================================
+Item                       Two-lane block                  One-lane product
+=========================  ==============================  ================================
+``ID``                     0x46455101                      0x46455102
+``CTRL.PLAN_4096``         read-write, reset 1             reads 0, writes ignored
+carriers per symbol        4,096 or 2,048                  2,048
+carriers per beat          2                               1
+``bin_i``, ``bin_q``       24 bits each                    12 bits each, ``[11:0]``
+``bin_pilot``              2 bits, one per lane            1 bit
+``bin_index``              12 bits, first carrier of the   11 bits, ``[10:0]``, the beat's
+                           beat                            carrier
+``scan_in``, ``scan_out``  8 bits each                     5 bits each
+latency at 12 bits         13 cycles                       13 cycles for odd carriers, 14
+                                                           for even carriers
+workload throughput        100 words per 100 cycles        50 words per 100 cycles
+``clk`` and ``cfg_clk``    9 and 18 ns, or 10 and 20 ns    10 and 20 ns
+sign-off levels            ``hussar_feq_111`` and          ``hussar_feq_2k``
+                           ``hussar_feq``
+=========================  ==============================  ================================
+
+Every other port keeps its name, meaning and budget. Software tells the two
+products apart by ``ID``. An even carrier at 12 bits waits in the packer for
+the odd carrier that completes its word. The two leave in one word, so the
+even carrier's latency is a cycle longer, and longer still after a gap in
+the bins (interface, section One-lane product). Run 24's loaded workload
+measured 50 words per 100 cycles and a latency of 14 cycles for even and 13
+for odd carriers (``bench_words_per_100_cycles``,
+``bench_llr_latency_even_max``, ``bench_llr_latency_odd_max``).
+
+The product has no speed grade. It signs off at 10 ns alone, as the single
+level ``hussar_feq_2k``, with +1.278 ns of setup slack at the slow corner
+and +0.055 ns of hold slack at the fast corner (run 24, ``setup_slack_ns``
+and ``hold_slack_ns``). A chip whose receive spine runs at 111 MHz must
+take the two-lane block.
+
+Views
+~~~~~
+
+``make DESIGN=hussar_feq_2k views`` writes the product's views into
+``build/hussar_feq_2k/views/``, the files of the two-lane block's Views
+table named after the product: ``hussar_feq_2k.gds``,
+``hussar_feq_2k.lef``, ``hussar_feq_2k_slow.lib``,
+``hussar_feq_2k_typ.lib``, ``hussar_feq_2k_fast.lib``,
+``hussar_feq_2k.v``, ``hussar_feq_2k_slow.spef`` (with ``_typ`` and
+``_fast``), ``hussar_feq_2k.sdc`` and ``hussar_feq_2k_pins.csv``, with the
+checksum list ``SHA256SUMS``. Each holds what that table describes and is
+written in the same way, from the product's final database and the
+parasitics of its sign-off. Run 24 wrote no views. The product's release record will give
+the checksums and the results of the views' checks.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 1,998.24 by 1,262.52 um and the core 1,978.08 by 1,239.84 um.
+No pins are placed on the north and east edges. Pin shapes, layers and the
+pitch of 6.72 um are those of the two-lane block, and so is the rule for
+port buffers. In run 24 each of 301 ports reaches its one cell within
+40 um, the farthest at 36.3 um (``make port-stubs``). The clock pins,
+``test_mode`` and the constant bits ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]`` are left out of that count. The pins below are read
+from run 24's routed DEF, and the same pin script places both products
+from their port lists.
+
+=====  =======  =====  =============  ================================================
+Edge   Layer    Pins   Span (um)      Order
+=====  =======  =====  =============  ================================================
+south  Metal2   40     x 710.40 to    ``bin_i[11:0]``, ``bin_q[11:0]``,
+                       972.48         ``bin_index[10:0]``, ``bin_sym_start``,
+                                      ``bin_header``, ``bin_pilot``, ``bin_valid``,
+                                      ``bin_ready``
+south  Metal2   123    x 1,026.24 to  ``llr_data[4:0]`` (LLR 0), ``llr_data[9:5]``
+                       1,846.08       (LLR 1) and so on to ``llr_data[119:115]``
+                                      (LLR 23), then ``llr_last``, ``llr_valid``,
+                                      ``llr_ready``
+west   Metal3   143    y 67.20 to     ``hdr_valid``, ``hdr_table[1:0]``,
+                       1,021.44       ``hdr_symbols[9:0]``, the AXI write address,
+                                      write data, write response, read address and
+                                      read data channels, ``rst_n``, ``cfg_rst_n``,
+                                      ``test_mode``, ``scan_en``, ``clk``,
+                                      ``cfg_clk``, then ``scan_in[n]`` and
+                                      ``scan_out[n]`` in pairs from chain 0 to 4
+=====  =======  =====  =============  ================================================
+
+The orders are those of the two-lane block without lane 1. The two south
+groups leave a gap of 53.76 um at the middle of the edge
+(x = 999.36 um). The LLR word keeps all 24 LLRs, so the decoder's side of
+the edge has the two-lane block's 123 pins at a new position.
+
+Keep-outs
+~~~~~~~~~
+
+The two-lane block's Keep-outs section applies over the product's whole
+outline of 1,998.24 by 1,262.52 um. The product's fill also stops 3 um
+inside the outline.
+
+Power
+~~~~~
+
+The supply pins are TopMetal1 straps of ``VDD`` and ``VSS`` over the full
+height of the product (y = 0 to 1,262.52 um), 2.2 um wide, alternating
+between the nets every 18.9 um, so each net has 52 straps at a pitch of
+37.8 um. The ``VSS`` straps are centred at x = 30.08 to 1,957.88 um and the
+``VDD`` straps at x = 48.98 to 1,976.78 um (run 24, routed DEF).
+
+The chip's TopMetal2 straps must cross them at the pitch of the power
+sources of the product's sign-off configuration, 200 um per net, with
+``VDD`` straps centred at y = 50, 250 and so on to 1,250 um and ``VSS``
+straps at y = 150, 350 and so on to 1,150 um. That gives 364 ``VDD`` and
+312 ``VSS`` points, which ``make DESIGN=hussar_feq_2k power-sources``
+writes from the final DEF with the two-lane block's pitch and offsets. The
+offsets count from the product's own origin.
+
+Of the budget of 36 mV per rail, the product takes 0.040% (0.485 mV) on
+``VDD`` and on ``VSS``, measured by sign-off with the workload's power at
+10 ns (43.4 mW at the typical corner, run 24, ``ir_drop_pct``,
+``ir_drop_mv`` and ``power_mw``). The worst points are a cell at
+(588.2, 733.7) um on ``VDD`` and one at (852.5, 722.3) um on ``VSS``. The
+chip's add, from its pads to the crossings, may therefore take up to
+2.95% (35.5 mV) on either rail.
+
+Clocks
+~~~~~~
+
+``clk`` runs at 10 ns and ``cfg_clk`` at 20 ns, divided from ``clk`` at the
+chip top in phase. The two-lane block's Clocks section applies, with its
+limit on the skew between the clock pins. ``make DESIGN=hussar_feq_2k
+clock-report`` measures the insertion delay in the same way. Run 24, times
+in ns:
+
+======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
+Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
+======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
+slow    ``clk``      registers  2,657  1.670  1.724  1.783  0.114  1.586  1.873
+slow    ``clk``      memories   3      0.419  0.573  0.758  0.340  0.398  0.796
+slow    ``cfg_clk``  registers  180    1.715  1.723  1.730  0.015  1.629  1.816
+typ     ``clk``      registers  2,657  1.068  1.098  1.136  0.067  1.015  1.192
+typ     ``clk``      memories   3      0.274  0.376  0.495  0.221  0.261  0.520
+typ     ``cfg_clk``  registers  180    1.085  1.093  1.098  0.013  1.031  1.153
+fast    ``clk``      registers  2,657  0.725  0.749  0.777  0.052  0.689  0.816
+fast    ``clk``      memories   3      0.193  0.266  0.349  0.156  0.184  0.366
+fast    ``cfg_clk``  registers  180    0.753  0.762  0.768  0.015  0.715  0.806
+======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
+
+The ``cfg_clk`` tree starts with the same chain of ten buffers at its root
+as the two-lane block's (``CFG_CLK_DELAY_STAGES`` in the product's flow
+settings). ``cfg_clk`` minus ``clk`` reads -0.001 ns at the slow,
+-0.005 ns at the typical and +0.013 ns at the fast corner, against the
+bound of 0.1 ns, so the chip can balance both clocks against the same
+registers of its own.
+
+The port budgets count from the mean arrival at the registers, as in the
+two-lane block's Port budgets section. At the slow corner a bin may reach
+its pin up to 4.0 + 1.724 = 5.724 ns after the edge at the ``clk`` pin.
+
+Scan
+~~~~
+
+Every register is a scan flop, stitched into five chains. Chains 0 to 3 are
+on ``clk`` and chain 4 is on ``cfg_clk``. The flop counts are run 24's.
+
+=====  ===========  ===============  ================  =====
+Chain  Clock        Input            Output            Flops
+=====  ===========  ===============  ================  =====
+0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   664
+1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   664
+2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   664
+3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   665
+4      ``cfg_clk``  ``scan_in[4]``   ``scan_out[4]``   180
+=====  ===========  ===============  ================  =====
+
+Shift, the chain rules and the scan budgets are those of the two-lane
+block's Scan section. ``make DESIGN=hussar_feq_2k scan-shift`` passed in
+run 24 through all five chains in 3,329 shift cycles at 40 ns, and
+sign-off gave +26.20 ns of setup slack in shift at the slow corner
+(``setup_slack_shift_slow_1p08V_125C_ns``). A chip that joins chain 4 with
+a chain on ``clk`` must time that link itself, as for chain 7 of the
+two-lane block.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The product's GDS carries its own fill, inserted as in the two-lane block
+(run 24's fill check passed with 982,750 fill shapes). The kit's density
+rules run in the product's density configuration
+(``make DESIGN=hussar_feq_2k density``). On run 24 they read as follows,
+with the area that each short layer lacks over the product's outline:
+
+=========  =========  =======  =======  ==================
+Layer      Density    Minimum  Maximum  Short (um2)
+=========  =========  =======  =======  ==================
+Activ      31.82%     35%      55%      80,180
+GatPoly    27.03%     15%      --       --
+Metal1     34.97%     35%      60%      885
+Metal2     32.41%     35%      60%      65,374
+Metal3     32.50%     35%      60%      63,044
+Metal4     34.63%     35%      60%      9,357
+Metal5     35.27%     35%      60%      --
+TopMetal1  31.41%     25%      70%      --
+TopMetal2  0.00%      25%      70%      630,704
+=========  =========  =======  =======  ==================
+
+Every window of 800 um inside the product meets the kit's minimums and
+maximums on every layer up to TopMetal1. The chip must bring Activ and
+Metal1 to Metal4 to their 35% global minimums, and TopMetal2 to 25%, over
+its whole area. Note that Metal1 is short here, while the two-lane block
+meets it (35.06% in run 22), and that Metal5 meets its minimum here. These
+six rules stand in ``signoff/pending`` under the product's density
+configuration with run 24's figures.
+
+``make DESIGN=hussar_feq_2k fill-timing`` on run 24's database keeps
+positive slack in both modes at every corner with the fill's estimate.
+Functional setup at the slow corner falls from +1.279 ns to +1.229 ns, and
+hold at the fast corner rises from +0.055 ns to +0.077 ns. A path of the
+product's models may thus be up to 0.05 ns optimistic at the slow corner.
+The shift mode, which has no model, loses up to 0.111 ns there.
+
 Open items
 ----------
 
-Each is listed in ``signoff/pending`` under the density configuration, in
-*Hussar-FEQ verification* or in this section; the block's sign-off has none
-open.
+Each is listed in ``signoff/pending`` under a density configuration, in
+*Hussar-FEQ verification* or in this section. Neither product's sign-off has
+one open.
 
 ===================================  ===========================================================
 Item                                 Reason
@@ -412,4 +658,8 @@ clock balance                        -0.092 ns at the slow corner against the bo
                                      Views)
 the typical model                    written, not compared with the block
 the shift mode                       no timing model; its budgets are in section Scan
+one-lane product's global densities  ``AFil.g``, ``M1.j`` to ``M4.j`` and ``TM2.c``, pending under
+                                     its density configuration (section One-lane product)
+one-lane product's views             not yet written; their checksums and checks come with the
+                                     product's release record
 ===================================  ===========================================================
