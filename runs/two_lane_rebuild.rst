@@ -103,6 +103,81 @@ Metal4 33.98%, Metal5 34.57%, TopMetal2 0%). The window is listed in
 ``signoff/pending``; the fill stage's tiles are to reach it before the
 two-lane block's next release.
 
+Setup at 9 ns against release 2.0
+---------------------------------
+
+The worst setup path at 9 ns in the slow corner is the entry decision of
+the header select in both builds, but it ends at a different register. In
+run 22 (release 2.0) it runs from ``hdr_symbols[9]`` to
+``u_ingress.s1_table_held[1]`` at +0.333 ns. In run 25 (the new build) it
+runs from ``hdr_symbols[2]`` to ``u_ingress.skid_table_held[1]`` at +0.196
+ns. The same endpoints read +0.489 ns (``skid_table_held[1]``) in run 22
+and +0.267 ns (``s1_table_held[1]``) in run 25. Every figure in the table
+comes from the sign-off report of the speed grade in each build, functional
+mode, slow corner (``signoff/hussar_feq_111/timing/func/slow_1p08V_125C``,
+files ``setup.rpt`` and ``sta.tsv``). The clock arrivals are the late
+arrival at the reference register of the input delay and the early arrival
+at the capturing register.
+
+==========================================  ==========================  ============================
+Figure                                      Run 22 (release 2.0)        Run 25
+==========================================  ==========================  ============================
+startpoint                                  ``hdr_symbols[9]``          ``hdr_symbols[2]``
+endpoint                                    ``s1_table_held[1]``        ``skid_table_held[1]``
+slack                                       +0.333 ns                   +0.196 ns
+data arrival                                9.834 ns                    9.902 ns
+clock at launch (input delay reference)     2.023 ns                    1.952 ns
+clock at capture                            1.812 ns                    1.730 ns
+setup time of the register                  0.345 ns                    0.332 ns
+port to D, placed cells                     2.312 ns, 17 cells          2.450 ns, 18 cells
+delay cell on the path                      none                        0.333 ns (``hold9889``)
+routed wire on the path                     1,455 um                    1,520 um
+slack of the other build's worst endpoint   +0.489 ns                   +0.267 ns
+same endpoint, synthesized netlist          +1.216 ns, 12 gates         +1.333 ns, 12 gates
+==========================================  ==========================  ============================
+
+The netlist did not move the path. In the synthesized netlists the two
+endpoints have the same entry logic, 12 gates from the port to D, and run
+25 is faster at both (+1.333 against +1.177 ns at ``skid_table_held[1]``,
++1.247 against +1.216 ns at ``s1_table_held[1]``, with ideal clocks and no
+wires). The clocks moved little. The launch reference is 0.071 ns earlier
+in run 25 and the capture 0.083 ns earlier, a net loss of 0.012 ns, which
+the 0.013 ns shorter setup time returns. Both builds take the same route
+across the die: from the west pins to the decision gates near x = 650 um
+and on to the ingress registers near x = 1,000 um, with about 1.5 mm of
+wire. The loss of 0.138 ns lies in the data path, which is less than the
+delay cell that the hold repair of the layout placed right in front of D
+(``hold9889``, ``sg13g2_dlygate4sd2_1``, 0.333 ns). The second endpoint in
+run 25 has one as well (``hold9882``, ``sg13g2_dlygate4sd1_1``, 0.288 ns,
+one gate before D). Run 22 has none on these paths. The repair after the
+clock tree placed both cells and found more hold endpoints in run 25 than
+in run 22 (383 against 245, with 353 cells inserted against 258, from the
+log of the clock tree stage). In run 22 the hold cell of
+``skid_table_held[1]`` sits on the side input from
+``u_regs.hdr_table_reg[1]`` (``hold9880``), where it does not delay the
+header select. Run 25 has a cell on that input too (``hold9976``), in
+addition to the one at D.
+
+The cells are not needed on the routed database of run 25. At the fast
+corner the hold slack at the two D pins is +0.405 and +0.413 ns, and the
+cells add only 0.114 and 0.085 ns there. Without them the two endpoints
+would have about +0.53 and +0.55 ns of setup slack. The next path in run 25
+would then be ``hdr_symbols[2]`` to ``u_ingress.segment_left_held[9]`` at
++0.291 ns (run 22: +0.440 ns). That loss comes from synthesis: the path has
+one more level in run 25 (11 gates against 10, with an ``and3`` after the
+decision), and its synthesized slack is +0.994 against +1.137 ns.
+
+Both sign-off figures were reproduced by timing each build's database with
+its sign-off parasitics and the constraints that sign-off wrote out (setup
++0.3326 and +0.1959 ns, hold +0.0634 and +0.0489 ns). The synthesized
+netlists were timed in the slow corner with the header select's 5.5 ns
+input delay, ideal clocks and no wire load. The following were not
+measured. The database before the repair after the clock tree was not kept,
+so it is not known which hold path the repair was fixing when it placed the
+two cells. No layout without the cells was built, so +0.53 ns is the
+signed-off slack plus the cell delay and not a timed figure. The typical
+corner and shift mode were not examined.
+
 What follows
 ------------
 
