@@ -1,6 +1,6 @@
-lassign $argv sdc_path pins_path netlist_path interface_path integration_path specification_path limits_path
-if {[llength $argv] != 7} {
-    puts "usage: check_sdc.tcl SDC PINS NETLIST INTERFACE INTEGRATION SPECIFICATION LIMITS"
+lassign $argv sdc_path pins_path netlist_path interface_path integration_path specification_path limits_path product
+if {[llength $argv] ni {7 8}} {
+    puts "usage: check_sdc.tcl SDC PINS NETLIST INTERFACE INTEGRATION SPECIFICATION LIMITS \[SECTION\]"
     puts "SDC FAIL: wrong arguments"
     exit 2
 }
@@ -19,75 +19,126 @@ proc read_file {path} {
     return $text
 }
 
-# The rows of the first simple table in a section of a reStructuredText
-# document, as lists of cells. A row whose first cell is empty continues the
-# row above it.
-proc section_table {path title} {
+# Where a section of the document is given, a subsection of that title
+# inside it is read first, and the document's first section of the title
+# otherwise. Returns the lines, the body's first and last line, and whether
+# the subsection was found.
+proc section_body {path title {under ""}} {
     set lines [split [read_file $path] \n]
-    set start -1
+    set headings {}
+    set styles {}
     for {set i 0} {$i < [llength $lines] - 1} {incr i} {
-        if {[lindex $lines $i] eq $title && [regexp {^[-=~]+$} [lindex $lines $i+1]]} {
-            set start [expr {$i + 2}]
+        set line [lindex $lines $i]
+        set next [lindex $lines $i+1]
+        if {$line ne "" && [regexp {^[-=~]+$} $next]} {
+            set style [string index $next 0]
+            if {$style ni $styles} { lappend styles $style }
+            lappend headings [list $i $line [lsearch $styles $style]]
+        }
+    }
+    set found -1
+    set own 0
+    if {$under ne ""} {
+        set level -1
+        foreach heading $headings {
+            lassign $heading index text rank
+            if {$level < 0} {
+                if {$text eq $under} { set level $rank }
+            } elseif {$rank <= $level} {
+                break
+            } elseif {$text eq $title} {
+                set found $index
+                set own 1
+                break
+            }
+        }
+    }
+    if {$found < 0} {
+        foreach heading $headings {
+            if {[lindex $heading 1] eq $title} {
+                set found [lindex $heading 0]
+                break
+            }
+        }
+    }
+    if {$found < 0} { error "no section $title in $path" }
+    set last [llength $lines]
+    foreach heading $headings {
+        if {[lindex $heading 0] > $found} {
+            set last [lindex $heading 0]
             break
         }
     }
-    if {$start < 0} { error "no section $title in $path" }
+    return [list $lines [expr {$found + 2}] $last $own]
+}
+
+# The simple tables of a section of a reStructuredText document, each as its
+# header and its rows, as lists of cells. A row whose first cell is empty
+# continues the row above it.
+proc section_tables {path title {under ""}} {
+    lassign [section_body $path $title $under] lines start last
     set borders {}
-    for {set i $start} {$i < [llength $lines]} {incr i} {
-        set line [lindex $lines $i]
-        if {[regexp {^[-=~]+$} $line] && $i > $start && [lindex $lines $i-1] ne ""} break
-        if {[regexp {^=+( +=+)*$} $line]} {
-            lappend borders $i
-            if {[llength $borders] == 3} break
-        }
+    for {set i $start} {$i < $last} {incr i} {
+        if {[regexp {^=+( +=+)*$} [lindex $lines $i]]} { lappend borders $i }
     }
-    if {[llength $borders] != 3} { error "no table in section $title of $path" }
-    set spans {}
-    foreach match [regexp -all -indices -inline {=+} [lindex $lines [lindex $borders 0]]] {
-        lappend spans $match
-    }
-    set rows {}
-    for {set i [expr {[lindex $borders 1] + 1}]} {$i < [lindex $borders 2]} {incr i} {
-        set line [lindex $lines $i]
-        if {[string trim $line] eq ""} continue
-        set cells {}
-        foreach span $spans next [concat [lrange $spans 1 end] [list {}]] {
-            set last [expr {$next eq "" ? "end" : [lindex $next 0] - 1}]
-            lappend cells [string trim [string range $line [lindex $span 0] $last]]
+    set tables {}
+    foreach {top middle bottom} $borders {
+        if {$bottom eq ""} break
+        set spans {}
+        foreach match [regexp -all -indices -inline {=+} [lindex $lines $top]] {
+            lappend spans $match
         }
-        if {[lindex $cells 0] eq "" && [llength $rows]} {
-            set previous [lindex $rows end]
-            set joined [lmap old $previous new $cells { string trim "$old $new" }]
-            lset rows end $joined
-        } else {
-            lappend rows $cells
+        set header {}
+        set rows {}
+        for {set i [expr {$top + 1}]} {$i < $bottom} {incr i} {
+            if {$i == $middle} continue
+            set line [lindex $lines $i]
+            if {[string trim $line] eq ""} continue
+            set cells {}
+            foreach span $spans next [concat [lrange $spans 1 end] [list {}]] {
+                set end [expr {$next eq "" ? "end" : [lindex $next 0] - 1}]
+                lappend cells [string trim [string range $line [lindex $span 0] $end]]
+            }
+            if {$i < $middle} {
+                set header [expr {[llength $header] ? [lmap old $header new $cells { string trim "$old $new" }] : $cells}]
+            } elseif {[lindex $cells 0] eq "" && [llength $rows]} {
+                lset rows end [lmap old [lindex $rows end] new $cells { string trim "$old $new" }]
+            } else {
+                lappend rows $cells
+            }
         }
+        lappend tables [list $header $rows]
     }
-    return $rows
+    if {![llength $tables]} { error "no table in section $title of $path" }
+    return $tables
+}
+
+# the rows of the first table of a section
+proc section_table {path title {under ""}} {
+    return [lindex [section_tables $path $title $under] 0 1]
 }
 
 # the text of a section, on one line
-proc section_text {path title} {
-    set lines [split [read_file $path] \n]
+proc section_text {path title {under ""}} {
+    lassign [section_body $path $title $under] lines start last
     set text ""
-    set inside 0
-    for {set i 0} {$i < [llength $lines]} {incr i} {
-        set line [lindex $lines $i]
-        set next [lindex $lines $i+1]
-        if {[regexp {^[-=~]+$} $next] && $line ne ""} {
-            if {$inside} break
-            set inside [expr {$line eq $title}]
-            incr i
-            continue
-        }
-        if {$inside} { append text " " [string trim $line] }
+    foreach line [lrange $lines $start $last-1] {
+        append text " " [string trim $line]
     }
-    if {!$inside} { error "no section $title in $path" }
     return [regsub -all { +} $text " "]
 }
 
 proc literals {cell} {
     regexp -all -inline {``([^`]+)``} $cell
+}
+
+if {$product ne ""} {
+    set sources {}
+    foreach {path title} [list $interface_path Ports $integration_path Scan $specification_path Modes $specification_path Clocks] {
+        set owner [expr {[lindex [section_body $path $title $product] 3] ? $product : "block"}]
+        lappend sources "[file tail $path] $title ($owner)"
+    }
+    puts "sdc sections: [join $sources {, }]"
 }
 
 # ports of the pin order, supplies aside
@@ -115,16 +166,60 @@ proc match_ports {pattern} {
 
 # budgets of the interface document
 set clock_of_chain {}
-foreach row [section_table $integration_path Scan] {
+foreach row [section_table $integration_path Scan $product] {
     lassign $row chain clock input output
     foreach port [concat [literals $input] [literals $output]] {
         dict set clock_of_chain [lindex $port end] [lindex [literals $clock] end]
     }
 }
 
+# A product's own Ports tables amend the block's. A row without a budget
+# replaces the block's row of the same port and keeps its budget, a row with
+# one is read after the block's rows, and a clock row gives the period.
+set port_rows [section_table $interface_path Ports]
+set product_periods {}
+if {$product ne "" && [lindex [section_body $interface_path Ports $product] 3]} {
+    foreach table [section_tables $interface_path Ports $product] {
+        lassign $table header rows
+        set port_column [lsearch -regexp $header {^Ports?$}]
+        set clock_column [lsearch -exact $header Clock]
+        set budget_column [lsearch -regexp $header {^(Budget|Period or budget)}]
+        if {$port_column < 0 || $clock_column < 0} {
+            finding "a Ports table of $product has no Port and Clock columns"
+            continue
+        }
+        foreach row $rows {
+            set port_cell [lindex $row $port_column]
+            set clock_cell [lindex $row $clock_column]
+            set name [lindex [literals $port_cell] end]
+            regexp {^([^\[]+)} $name -> base
+            if {$budget_column >= 0} {
+                set budget [lindex $row $budget_column]
+                if {$clock_cell eq "--" && [regexp {^([0-9.]+) ns(,|$)} $budget -> period]} {
+                    dict set product_periods $name $period
+                } else {
+                    lappend port_rows [list $port_cell "" "" $clock_cell $budget ""]
+                }
+                continue
+            }
+            set replaced 0
+            for {set i 0} {$i < [llength $port_rows]} {incr i} {
+                set block_name [lindex [literals [lindex $port_rows $i 0]] end]
+                regexp {^([^\[]+)} $block_name -> block_base
+                if {$block_name ne "" && $block_base eq $base} {
+                    lset port_rows $i 0 $port_cell
+                    lset port_rows $i 3 $clock_cell
+                    set replaced 1
+                }
+            }
+            if {!$replaced} { finding "$name of $product has no row in the block's Ports table" }
+        }
+    }
+}
+
 set budgets {}
 set static {}
-foreach row [section_table $interface_path Ports] {
+foreach row $port_rows {
     lassign $row port_cell direction width clock_cell budget meaning
     set name [lindex [literals $port_cell] end]
     if {$name eq "" || ($clock_cell eq "--" && [regexp {^[0-9.]+ ns(,|$)} $budget])} continue
@@ -136,6 +231,9 @@ foreach row [section_table $interface_path Ports] {
     } else {
         set members [match_ports $name]
         if {![llength $members]} { finding "$name of the interface document matches no pin" }
+    }
+    if {[regexp { (input|output)s$} $port_cell -> only]} {
+        set members [lmap member $members { expr {[dict get $ports $member] eq $only ? $member : [continue]} }]
     }
     foreach member $members {
         if {![dict exists $ports $member]} {
@@ -172,7 +270,7 @@ foreach row [section_table $interface_path Ports] {
 # the clocks
 set periods {}
 set cases {}
-foreach row [section_table $specification_path Modes] {
+foreach row [section_table $specification_path Modes $product] {
     lassign $row mode name analysis clocks
     if {$mode ne "functional"} continue
     foreach {- clock period} [regexp -all -inline {``(\S+)`` ([0-9.]+) ns} $clocks] {
@@ -183,13 +281,19 @@ foreach row [section_table $specification_path Modes] {
     }
 }
 if {![dict size $periods]} { finding "no functional clocks in the specification's Modes table" }
+dict for {clock period} $product_periods {
+    if {![dict exists $periods $clock]} {
+        finding "clock $clock of $product is not a functional clock of the specification"
+    }
+    dict set periods $clock $period
+}
 dict for {port direction} $ports {
     if {![dict exists $budgets $port] && $port ni $static && ![dict exists $periods $port]} {
         finding "$port has no budget in the interface document"
     }
 }
 if {![regexp {add ([0-9.]+) ns to the setup and hold uncertainty of every path between the clocks} \
-        [section_text $specification_path Clocks] -> pin_skew]} {
+        [section_text $specification_path Clocks $product] -> pin_skew]} {
     finding "the specification's Clocks section gives no uncertainty between the clocks"
     set pin_skew 0
 }

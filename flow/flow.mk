@@ -225,14 +225,13 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 	$(call run_script,utilization,6_utilization)
 	cat $(REPORTS)/6_utilization.txt
 
-# Both products add the four-state check of their top. The two-lane block
-# adds the proof of its RTL against release 2.0's and its hand-off views with
-# their checks. The one-lane product's views and their checks come with its
-# release.
+# Both products add the four-state check of their top and hand off their
+# views with their checks. The two-lane block adds the proof of its RTL
+# against release 2.0's.
 DESIGN_CHECKS := xcheck
+DESIGN_VIEWS := 1
 ifeq ($(DESIGN),hussar_feq)
 DESIGN_CHECKS += rtl-equivalence
-DESIGN_VIEWS := 1
 endif
 
 signoff-design: signoff-layout $(DESIGN_CHECKS) check-floorplan utilization port-stubs

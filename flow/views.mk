@@ -12,6 +12,14 @@ SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 LIBERTY_TOLERANCE ?= 0.01
 
+# Each product is held to its own frozen footprint and read in its own
+# sections of the documents where they have one.
+FOOTPRINT_REFERENCE_hussar_feq = flow/footprint_1_3.lef
+FOOTPRINT_REFERENCE_hussar_feq_2k = flow/footprint_2k.lef
+FOOTPRINT_REFERENCE ?= $(FOOTPRINT_REFERENCE_$(DESIGN))
+DOCUMENT_SECTION_hussar_feq_2k = One-lane product
+SDC_DOCUMENTS ?= doc/interface.rst doc/integration.rst doc/specification.rst
+
 # Each check stops make at its first failure, so make -k runs them all.
 check-views: check-sums check-sdc check-lef check-footprint check-liberty
 
@@ -24,19 +32,21 @@ check-sums:
 
 check-sdc:
 	tclsh flow/check_sdc.tcl $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_pins.csv $(VIEWS_DIR)/$(TOP).v \
-	    doc/interface.rst doc/integration.rst doc/specification.rst signoff/$(GRADE).limits.toml
+	    $(SDC_DOCUMENTS) signoff/$(GRADE).limits.toml $(if $(DOCUMENT_SECTION_$(DESIGN)),"$(DOCUMENT_SECTION_$(DESIGN))")
 
 check-lef:
 	$(PYTHON_EXE) flow/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP).gds \
 	    $(VIEWS_DIR)/$(TOP)_pins.csv $(PLATFORM_DIR)/sg13g2.map $(TOP)
 
-# Outline, pins, pin shapes and pin order must be release 1.3's, so that the
-# chip takes the speed grade in the same place. Antenna figures and
-# obstructions may differ, and the report lists each difference.
+# Outline, pins, pin shapes and pin order must be those of the product's
+# frozen footprint: release 1.3's for the two-lane block, so that the chip
+# takes the speed grade in the same place, and run 24's for the one-lane
+# product. Antenna figures and obstructions may differ, and the report lists
+# each difference.
 check-footprint:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(PYTHON_EXE) flow/footprint.py check $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_pins.csv \
-	    flow/footprint_1_3.lef $(VIEWS_CHECK_DIR)/footprint.txt
+	    $(FOOTPRINT_REFERENCE) $(VIEWS_CHECK_DIR)/footprint.txt
 
 # $(call timing_session,LOG,SETTINGS)
 define timing_session

@@ -282,3 +282,129 @@ The typical model was written but not compared, although sign-off has
 typical figures. The SDC names the reference registers of the slow session,
 and their distance from the mean arrival at the fast corner was not
 measured. The shift mode has no view.
+
+One-lane product
+----------------
+
+``make DESIGN=hussar_feq_2k views`` writes the one-lane product's views by
+the two-lane block's recipe and views script, each file named after the
+product's top (``hussar_feq_2k.gds`` and so on), into
+``build/hussar_feq_2k/views``. Neither needed a change, because the recipe
+takes the top, the level's parasitics and ``CORE_PERIOD`` from the
+product's settings and the script reads ports, straps and chains from the
+database. ``make signoff-design`` now builds and checks the views of both
+products.
+
+Two of the checks were written for the two-lane block alone, and both
+failed on the product's views:
+
+* ``check-footprint`` compared them with release 1.3's LEF (167 findings).
+  The reference is now ``FOOTPRINT_REFERENCE`` in ``flow/views.mk``, which
+  stays ``flow/footprint_1_3.lef`` for the two-lane block and is
+  ``flow/footprint_2k.lef`` for the product. That file was written by
+  ``flow/footprint.py extract`` from the LEF and pin order of the views of
+  run 24's final database, whose outline is the frozen one, and its first
+  line names that source. It must not be edited by hand.
+* ``check-sdc`` read the two-lane block's budgets, chains and periods
+  (41 findings, among them ``scan_in[5] of the interface document is not a
+  pin of the block``, ``clock clk has a period of 10.0 ns, not 9`` and
+  ``scan_in[4] counts from cfg_clk, not clk``). ``flow/check_sdc.tcl`` now
+  takes a section title as an optional last argument and reads a
+  subsection of each title under that section first. For the product,
+  ``flow/views.mk`` passes *One-lane product*, so the check reads
+  *Hussar-FEQ interface*, section One-lane product, subsection Ports, and
+  *Hussar-FEQ integration*, section One-lane product, subsection Scan. A
+  row of the product's Ports tables without a budget replaces the block's
+  row of that port and keeps its budget, a row with a budget is read after
+  the block's rows, and the rows of ``clk`` and ``cfg_clk`` replace the
+  periods of the specification's Modes table. The case analysis and the
+  uncertainty between the clocks come from the specification's Modes and
+  Clocks sections, which the product shares. Without the argument the
+  check reads what it read before.
+
+The views were built and checked on a copy of run 24's build folder, with
+the scripts of this change on top of commit 6a35e04 and four threads. The
+views take 5 s and their checks 30 s, and four builds gave the same
+checksums::
+
+    d784b0b94ca762b28da1c5fdeae48cc03c97258ce762b8e08b17b3cfee665996  hussar_feq_2k.gds
+    52eb6237592e055bc3f7611cb29bedc4d90ac40bc1049f3e8874e8e7238ef27b  hussar_feq_2k.lef
+    8baf0f17e91b8e9a7c5753fd2bd8092731b2f56fac133d00bc73348f16bc231b  hussar_feq_2k.v
+    51391927ef6be8cd50fb78ebdf3925d147a63d6af6f96698e7d041fdbf9a8b69  hussar_feq_2k.sdc
+    1029dec5aec415b225fa51395187396d7289c663f245cf5de4e4f840845bbbfb  hussar_feq_2k_pins.csv
+    00e5c1b69454cac6da5f26198f03cd1d3dcbb04a88697ec678df2f2cabce6610  hussar_feq_2k_slow.lib
+    ae36372db50a19ba1ebeb222dfe33bb0ae7578f6c4ff8394c64166e707b50ae1  hussar_feq_2k_slow.spef
+    1ce80493f26ec20806ffb048a30bc0f307e14f2a92d0c31d5d9cb950d10d47ef  hussar_feq_2k_typ.lib
+    10329b9293c1fb4478bb8eaf2e810ee953367bf7499493ae0075560ac0b92844  hussar_feq_2k_typ.spef
+    d0b04d10016fc0f65714a4a2a767a56bbac2370bd33475a45ee45d122ea7bfe8  hussar_feq_2k_fast.lib
+    3dad5be3fa7ec38372760cea6a3fea8544e76384f54d4c42e07e318a46982182  hussar_feq_2k_fast.spef
+
+Every check passed::
+
+    SDC PASS .../hussar_feq_2k.sdc: 2 clocks, 606 port delays on 303 ports as budgeted
+    LEF PASS .../hussar_feq_2k.lef: outline 1998.24 x 1262.52 um, 306 signal pins on Metal2, Metal3,
+    104 straps of VDD, VSS on TopMetal1, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5,
+    TopMetal1, TopMetal2 free
+    FOOTPRINT PASS: outline, pins, pin shapes and pin order equal the reference
+    liberty slow: setup on 302 ports, model minus block from -0.0033 (hdr_symbols[0]) to +0.0048 (scan_in[1]) ns
+    liberty slow: hold on 302 ports, model minus block from -0.0384 (s_axi_awaddr[13]) to +0.0044 (llr_last) ns
+    LIBERTY PASS slow
+    liberty fast: setup on 302 ports, model minus block from -0.0028 (s_axi_awaddr[4]) to +0.0027 (scan_in[1]) ns
+    liberty fast: hold on 302 ports, model minus block from -0.0159 (s_axi_awaddr[15]) to +0.0023 (llr_data[21]) ns
+    LIBERTY PASS fast
+
+The SDC's budgets count from ``u_feq.u_packer.word_llr[57]`` on ``clk``
+and ``u_feq.u_regs.var_floor[9]`` on ``cfg_clk``. Beside the two-lane
+block's views of run 25:
+
+=================================  ====================  ====================
+Figure                             two-lane, run 25      one-lane, run 24
+=================================  ====================  ====================
+signal pins                        338                   306
+``VDD`` and ``VSS`` straps         144                   104
+ports budgeted in the SDC          335                   303
+ports compared with the models     334                   302
+clock-to-output tables scaled      680                   668
+largest optimism, slow, setup      +0.0037 ns            +0.0048 ns
+largest optimism, slow, hold       +0.0036 ns            +0.0044 ns
+=================================  ====================  ====================
+
+Each changed check failed on a bad input and passed on the good one. The
+copies of the documents were given through ``SDC_DOCUMENTS``:
+
+==============================================  ===============================================
+Bad input                                       Result
+==============================================  ===============================================
+reference with ``bin_header`` one pin pitch     ``FOOTPRINT FAIL: 1 findings``
+east (x 958.94 um)                              (``pin bin_header: direction, use or shapes
+                                                differ``)
+the two-lane block's reference                  ``FOOTPRINT FAIL: 167 findings``
+no reference file                               the script stops and the target fails
+SDC with the header select at 5.0 ns            13 findings, ``hdr_valid has a max input delay
+                                                of 5.0 ns, not 5.5``
+product's ``hdr_*`` row at 5.0 ns               13 findings, ``hdr_valid has a max input delay
+                                                of 5.5 ns, not 5.0``
+product's ``clk`` row at 9 ns                   ``clock clk has a period of 10.0 ns, not 9``
+product's ``bin_i[13:0]``                       2 findings, ``bin_i[12] of the interface
+                                                document is not a pin of the block``
+product's Scan table with chain 4 on ``clk``    4 findings, ``scan_in[4] counts from cfg_clk,
+                                                not clk``
+integration notes without the product's         the block's Scan table is read, with the same
+section                                         4 findings
+==============================================  ===============================================
+
+The two-lane block's checks were run again on a copy of run 25's views as
+run 25 wrote them, and gave run 25's results: the SDC check failed with
+the same 29 findings (the scan constraints' loop), and the LEF, footprint
+and Liberty checks passed, with footprint and comparison reports byte for
+byte run 25's. The SDC check before and after this change printed the same
+lines on run 25's views, on release 2.0's views and on a copy of the
+interface document with the block's ``hdr_valid`` budget changed. Views
+rebuilt from that copy with the present constraints equal run 25's byte
+for byte except the SDC, which now passes (670 port delays on 335 ports).
+
+The footprint reference came from these same views, so its check holds
+later builds of the product to run 24 and could not fail here. The LEF
+check, which compares the LEF with run 24's DEF and GDS, is the check of
+that first abstract. As for the two-lane block, the typical model was not
+compared and the shift mode has no view.
