@@ -40,13 +40,17 @@ MACRO_HALO = 1.5
 # Tiles of the stage's own, after the kit's fill, on Metal1 to Metal5: the
 # kit's smallest fill shape is 1 x 1 um on a fixed grid 2.5 to 3 um apart,
 # which misses the narrow gaps that routing leaves. Tiles of 4, 2 and 1 um,
-# largest first, fill the rest on the 5 nm grid, each 0.42 um from drawn
-# metal (MFil.c) and 0.6 um from any other fill, none over 5 um wide
-# (MFil.a2). The 1 um tiles are tried at four grid phases.
+# largest first, fill the rest, each 0.42 um from drawn metal (MFil.c) and
+# 0.6 um from any other fill, none over 5 um wide (MFil.a2).
 TILE_CLEAR = 0.42
 TILE_SPACE = 0.6
-TILE_PASSES = [(4.0, [(0.0, 0.0)]), (2.0, [(0.0, 0.0)]),
-               (1.0, [(0.0, 0.0), (0.8, 0.0), (0.0, 0.8), (0.8, 0.8)])]
+
+# Each pass lets the filler align the tile grid to every free polygon on its
+# own, because a gap between two wires takes a column of tiles only where a
+# fixed grid happens to fall. The edges of the free area are on the 5 nm
+# grid, so the tiles are too. The second pass of each size fills the parts
+# that the first one split off.
+TILE_PASSES = [(4.0, 2), (2.0, 2), (1.0, 2)]
 TRANS, NOMETFILLER = 26, 160
 TRANS_CLEAR = 1.0
 TILE_STRIPE = 120.0
@@ -177,17 +181,16 @@ def tile_stripe(task):
     holder = scratch.create_cell("stripe")
     index = scratch.layer(layer, FILL)
     half = int(round(TILE_SPACE / 2 / dbu))
-    for size, origins in TILE_PASSES:
+    for size, passes in TILE_PASSES:
         side = int(round(size / dbu))
         pitch = side + 2 * half
         tile = scratch.create_cell(f"tile_{size}")
         tile.shapes(index).insert(db.Box(half, half, half + side, half + side))
-        for x, y in origins:
+        for _ in range(passes):
             # the parts left around placed tiles, and the polygons that took none
             rest, untouched = db.Region(), db.Region()
             holder.fill_region(free, tile.cell_index(), db.Box(0, 0, pitch, pitch),
-                               db.Point(int(round(x / dbu)), int(round(y / dbu))), rest, db.Vector(0, 0),
-                               untouched)
+                               None, rest, db.Vector(0, 0), untouched)
             free = rest + untouched
     return [(box.left, box.bottom, box.right, box.top)
             for box in (polygon.bbox() for polygon in db.Region(holder.begin_shapes_rec(index)).each())]

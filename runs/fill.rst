@@ -211,6 +211,146 @@ filled GDS, and so does LVS. The cells in the rows did not change, so the
 cell counts, the power and the drop are those of run 15
 (record *Sign-off of the routed layout*, section Run 16).
 
+Tiles aligned to each gap (run 25's Metal2 window)
+--------------------------------------------------
+
+Run 25's density configuration failed one window::
+
+    fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage
+         ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 400.00)
+
+The deck places its marker at the centre of the window, so the short window
+runs from x 1,200 to 2,000 um and y 0 to 800 um, over the lower logic area.
+It is also the lowest Metal2 window of release 2.0. The window was measured
+with KLayout in the filled GDS of both builds, with the kit's fill read from
+the stage's ``metal_2_fill.gds`` and the tiles as the rest of the fill. This
+reading gives the deck's 24.98% for run 25. The free area is the area where
+a fill shape keeps 0.42 um from drawn metal and pins and stays out of the
+SRAMs' halo. What is still free after the fill also keeps 0.6 um from every
+fill shape.
+
+==============================================  ====================  ========
+Metal2 in the window, % of its area             Release 2.0 (run 22)  Run 25
+==============================================  ====================  ========
+drawn metal                                     9.18                  9.30
+kit's fill                                      9.79                  8.97
+stage's tiles                                   6.64                  6.71
+total                                           25.61                 24.98
+free area                                       59.48                 58.61
+still free after the fill                       16.39                 16.65
+of that, room for a whole 1 um tile             3.47                  3.61
+==============================================  ====================  ========
+
+The kit's fill covers 25 to 36% of the few 100 um tiles that carry almost no
+Metal2 wire, and 1 to 4% where the cells and their routing stand. Run 25's
+routing crosses more of the open patches in this window (9 of its 64 tiles
+of 100 um are over 85% free, against 12 in release 2.0), so the kit's fill
+lost 0.82 points while the drawn metal gained 0.12. The tiles could not make
+up the loss because their grid was fixed at the die's origin: 1 um tiles at a
+pitch of 1.6 um, tried at four phases 0.8 um apart. A gap between two Metal2
+wires that is wide enough for a tile took one only where a grid point fell
+into it, and after the fill 3.6% of the window still had room for whole 1 um
+tiles at the kit's distances. Release 2.0 met the bar only by the places of
+its open patches, with 0.61 points to spare, and run 24 left the one-lane
+product's lowest Metal2 window at 25.19%.
+
+Every tile pass now lets the filler set the grid's origin for each free
+polygon on its own (``fill_region`` without a global origin), so a column of
+tiles starts at the edge of each gap. The edges of the free area lie on the
+5 nm grid, so the tiles do too, and the stage's check still fails on any
+tile off the grid. Each size is tried twice, because the parts left by the
+first pass form new polygons with their own origins. Sizes, distances and
+keep-outs did not change. On the window above, cut out with a border of
+20 um, the old passes gave 6.72% of tiles, one aligned pass per size gave
+9.62% and two passes gave 11.19%, 29.46% in all.
+
+The changed stage ran on copies of run 25's and run 24's routed GDS in a
+build folder of its own, with four workers and both products at the same
+time. The density configuration of each product then ran on its result in
+an output folder of its own. Tiles by area, in mm2:
+
+=========  ==========  ===========  ==========  ===========
+Layer      Two-lane,   Two-lane,    One-lane,   One-lane,
+           run 25      aligned      run 24      aligned
+=========  ==========  ===========  ==========  ===========
+Metal1     0.503       0.934        0.270       0.507
+Metal2     0.205       0.351        0.108       0.187
+Metal3     0.288       0.466        0.155       0.249
+Metal4     0.336       0.561        0.171       0.285
+Metal5     0.496       0.808        0.262       0.426
+=========  ==========  ===========  ==========  ===========
+
+The lowest window of each layer, in %, over all 24 windows of the two-lane
+block and all 12 of the one-lane product. The windows follow the deck's
+steps (800 um, every 400 um, and a last row and column at the top and right
+edges), and the figures come from the same KLayout reading:
+
+=========  ==========  ===========  ==========  ===========
+Layer      Two-lane,   Two-lane,    One-lane,   One-lane,
+           run 25      aligned      run 24      aligned
+=========  ==========  ===========  ==========  ===========
+Activ      30.24       30.24        31.36       31.36
+Metal1     33.39       41.79        33.92       40.73
+Metal2     24.98       29.45        25.19       30.01
+Metal3     26.40       31.15        26.55       31.95
+Metal4     26.96       33.79        27.57       34.63
+Metal5     28.36       35.13        29.81       36.36
+TopMetal1  31.36       31.36        31.30       31.30
+=========  ==========  ===========  ==========  ===========
+
+The highest window is 48.04% (Metal1 of the one-lane product), against the
+kit's maximum of 75%. Activ and TopMetal1 did not change. The stage's check
+passed on both results (1,832,411 and 958,074 fill shapes, against 1,863,027
+and 982,750 before, since more of the area now takes 4 um tiles). The stage
+took 632 s on the two-lane block and 289 s on the one-lane product, against
+664 s and 223 s with eight workers before.
+
+The density configurations found no window under its minimum or over its
+maximum on either result, and no other broken rule of the kit's main deck. The only rules that
+fail are ``AFil.g`` and ``TM2.c``, which are pending, and every other
+pending row of the density configurations now has nothing under it::
+
+    fail pending/rule/M2Fil.h: nothing fails under the pending row hussar_feq_density:drc:rule/M2Fil.h: remove the row
+    fail pending/rule/M2.j: nothing fails under the pending row hussar_feq_2k_density:drc:rule/M2.j: remove the row
+
+The deck's global figures, in %, against the 35% minimum and the 60%
+maximum:
+
+=========  ==========  ===========  ==========  ===========
+Layer      Two-lane,   Two-lane,    One-lane,   One-lane,
+           run 25      aligned      run 24      aligned
+=========  ==========  ===========  ==========  ===========
+Metal1     35.08       44.09        34.96       44.38
+Metal2     32.41       35.46        32.41       35.52
+Metal3     32.43       36.15        32.50       36.22
+Metal4     33.98       38.67        34.63       39.15
+Metal5     34.57       41.10        35.27       41.77
+=========  ==========  ===========  ==========  ===========
+
+The deck took 1,090 s on the two-lane block and 656 s on the one-lane
+product.
+
+The denser fill adds more capacitance to the estimate of ``make
+fill-timing``, which was run again on each result with the sign-off layout
+and parasitics of run 25 and run 24. Both pass:
+
+==================================  ==============  ==============  ==============  ==============
+Func mode                           Two-lane,       Two-lane,       One-lane,       One-lane,
+                                    run 25          aligned         run 24          aligned
+==================================  ==============  ==============  ==============  ==============
+fill capacitance, slow corner       24.40 pF        36.25 pF        11.66 pF        17.44 pF
+setup slack with the fill, slow     +0.165 ns       +0.148 ns       +1.229 ns       +1.217 ns
+hold slack with the fill, fast      +0.061 ns       +0.067 ns       +0.077 ns       +0.089 ns
+==================================  ==============  ==============  ==============  ==============
+
+The two-lane block is timed at 9 ns and the one-lane product at 10 ns. The
+largest loss is in the one-lane product's shift mode at the slow corner,
+-0.177 ns, which leaves +26.026 ns.
+
+The block's sign-off was not run on these results, so LVS and the kit's
+extra rules on the denser fill are left to the next full ``make signoff``
+of each product.
+
 The fill's effect on timing
 ---------------------------
 
