@@ -588,3 +588,14 @@ legal input shows:
 Coverage of the one-lane RTL is 100% of lines and 99.7% of branches; the
 missed branch is the ``test_mode`` arm of the reset synchronizer, which the
 bench holds at 0.
+
+``make DESIGN=hussar_feq_2k xcheck`` runs the four-state reset check on the
+product's top, as ``make xcheck`` does on the two-lane top
+(``tests/xcheck/hussar_feq_2k_xcheck_tb.sv``): both resets are held for 12
+cycles with every input at 0, and from the sixth cycle no control output
+(``bin_ready``, ``llr_valid``, ``llr_last``, the AXI ready and valid
+outputs and ``scan_out``) may be unknown. CI and ``make signoff-design`` run
+it for both products. It fails on a copy whose output word valid in the
+packer has lost its reset (``tests/faults/packer_valid_no_reset.patch``,
+a fault of the product's sign-off configuration): ``llr_valid`` is unknown
+in 9 cycles.
