@@ -3,22 +3,29 @@ Hussar-FEQ integration
 
 ``hussar_feq`` is a flat hard macro on IHP SG13G2, 2,759.04 by 1,735.02 um,
 with its origin at the lower left corner. It contains six SRAM macros and
-48,407 standard cells, the clock tree and repair included, and no fill
+48,295 standard cells, the clock tree and repair included, and no fill
 cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
 in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
 to the chip.
 
-This is release 2.0, the speed grade (section Speed grade below). Its
-figures come from run 22 of the run table, ``make signoff`` from a clean
-checkout of commit e76943c into an empty build folder, which built one
-routed database and signed it off under the grade's limits at 9 ns
-(``hussar_feq_111``) and under the block's own at 10 ns (``hussar_feq``),
-unless a section names another run. Timing figures are at 9 ns unless the
-text gives 10 ns. The memories' Liberty views are the kit's own at every
-corner, so none of the figures rests on an abstract or a typical-only
-model. The one-lane product ``hussar_feq_2k``, a macro of its own built from
-the same RTL, is described in section One-lane product with the figures of
-run 24.
+This is release 2.1 of both products. Its figures come from run 26 of the
+run table, ``make -j2 signoff`` from a clean checkout of commit 0cb04c0 into an
+empty build folder, unless a section names another run. That run built the
+two-lane block's routed database and signed it off under the speed grade's
+limits at 9 ns (``hussar_feq_111``) and under the block's own at 10 ns
+(``hussar_feq``), and it built and signed off the one-lane product
+``hussar_feq_2k``, a macro of its own built from the same RTL and described
+in section One-lane product. Timing figures of the two-lane block are at
+9 ns unless the text gives 10 ns. The memories' Liberty views are the kit's
+own at every corner, so none of the figures rests on an abstract or a
+typical-only model.
+
+Release 2.1 keeps release 2.0's function and footprint. The two-lane block
+is built from the RTL in which the carrier count is a parameter (record
+*Two-lane block, new build*), and the fill stage now aligns its tiles to
+each free gap, which changes the fill, the densities and the fill's timing
+estimate of both products. The record *Fill of the block* gives the reason
+in section *Tiles aligned to each gap (run 25's Metal2 window)*.
 
 Speed grade
 -----------
@@ -26,34 +33,41 @@ Speed grade
 The speed grade serves a chip whose receive spine, the FFT and the LDPC
 decoder included, runs at 111 MHz: ``clk`` at 9 ns and ``cfg_clk``, divided
 by two, at 18 ns. The same macro also serves a chip at 100 MHz (``clk``
-10 ns, ``cfg_clk`` 20 ns): both sign-off runs of release 2.0 read one
+10 ns, ``cfg_clk`` 20 ns): both sign-off runs of release 2.1 read one
 database, netlist, DEF and GDS, and the views serve both, since a Liberty
 model holds no period. The port budgets are release 1.3's in absolute time
 at both clocks (section Port budgets).
 
-Its outline, pins, pin shapes and pin order are release 1.3's, which ``make
-check-views`` holds byte for byte for the pin order and shape for shape for
-the pins, so the chip takes release 2.0 in release 1.3's place. The LEF
-differs from release 1.3's only in the antenna figures of 314 of its 340
-pins, and no obstruction changed; the record *Release 2.0* gives each
-difference. The largest is on ``test_mode``, which has no port buffer:
-inside the block its net now reaches a partial area ratio of 155.8 on
-Metal5 and 94.7 on Metal4 (release 1.3: 47.0 on Metal5), so the chip's
-router must allow for those figures when it routes ``test_mode`` to the pin.
+Its outline, pins, pin shapes and pin order are release 1.3's, which
+release 2.0 kept. ``make check-views`` holds the pin order byte for byte and
+the pins shape for shape against release 1.3's, and found them equal in run
+26, so the chip takes release 2.1 in the place of release 1.3 or 2.0. The
+LEF differs from release 1.3's only in the antenna figures of 318 of its 340
+pins, and no obstruction shape was added or removed. The check lists each
+difference in ``build/views/checks/footprint.txt``. The largest is on
+``test_mode``, which has no port buffer: inside the block its net now
+reaches a partial area ratio of 180.2 on Metal4 and 86.7 on Metal3 (release
+1.3: 47.0 on Metal5, release 2.0: 155.8 on Metal5), so the chip's router
+must allow for those figures when it routes ``test_mode`` to the pin.
 
-====================================  ===========  ==============  ==============
-Figure (run 17 for release 1.3,       Release 1.3  Release 2.0     Release 2.0
-run 22 for release 2.0)               at 10 ns     at 9 ns         at 10 ns
-====================================  ===========  ==============  ==============
-standard cells, tree and repair       48,073       48,407          48,407
-setup slack, slow corner              +0.034 ns    +0.333 ns       +1.333 ns
-hold slack, fast corner               +0.068 ns    +0.063 ns       +0.063 ns
-setup slack, shift mode, slow corner  +24.74 ns    +26.09 ns       +26.09 ns
-power, workload at the period         84.3 mW      94.6 mW         85.2 mW
-static drop, VDD                      0.069%       0.045%          0.041%
-cfg_clk minus clk, mean arrival,      -0.015 ns    -0.089 ns       (same trees)
+====================================  ============  ============  ============  ============
+Figure (run 22 for release 2.0,       Release 2.0   Release 2.0   Release 2.1   Release 2.1
+run 26 for release 2.1)               at 9 ns       at 10 ns      at 9 ns       at 10 ns
+====================================  ============  ============  ============  ============
+standard cells, tree and repair       48,407        48,407        48,295        48,295
+setup slack, slow corner              +0.333 ns     +1.333 ns     +0.196 ns     +1.196 ns
+hold slack, fast corner               +0.063 ns     +0.063 ns     +0.049 ns     +0.049 ns
+setup slack, shift mode, slow corner  +26.09 ns     +26.09 ns     +26.32 ns     +26.32 ns
+power, workload at the period         94.6 mW       85.2 mW       93.5 mW       84.1 mW
+static drop, VDD                      0.045%        0.041%        0.056%        0.050%
+cfg_clk minus clk, mean arrival,      -0.089 ns     (same trees)  +0.038 ns     (same trees)
 typical corner
-====================================  ===========  ==============  ==============
+====================================  ============  ============  ============  ============
+
+Setup at 9 ns is 0.137 ns lower in release 2.1 than in release 2.0. The
+worst path is the header select's entry decision in both, and in the new
+build the hold repair placed a delay cell in front of its register (record
+*Two-lane block, new build*, section Setup at 9 ns against release 2.0).
 
 Views
 -----
@@ -66,8 +80,14 @@ again from an existing sign-off output. Each timing corner is written in a
 session of its own, with only that corner's Liberty loaded, so that the fast
 model does not take the slow corner's clock latency, and from a copy of the
 functional constraints without ``set_driving_cell``. ``make check-views``
-holds the views to the layout, the documents and sign-off; ``make signoff``
-runs it last (record *Hand-off views*).
+holds the views to the layout, the documents and sign-off, and ``make
+signoff`` runs it once the views are written (record *Hand-off views*). In
+run 26 every check passed. All 11 files match ``SHA256SUMS``, the SDC holds
+2 clocks and 670 port delays on 335 ports as budgeted, and the LEF has the
+outline of 2,759.04 by 1,735.02 um, 338 signal pins and 144 supply straps.
+Section Speed grade gives the footprint's result, and the paragraph below
+the table the models' comparison. The record *Release 2.1* gives the
+checksums.
 
 =============================  =========================================  ===================================
 File                           Contents                                   Checked against
@@ -104,16 +124,17 @@ The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
 0.88). The models are of the functional mode, with ``scan_en`` and
 ``test_mode`` held low; the shift mode has no model, and its port budgets
 are in section Scan. The SDC sources nothing and names no path outside the
-view set. On the models of run 22, at 9 ns, the largest difference from
-sign-off's own slack at any port, model minus block, is +0.0046 ns of setup
-(slow, ``scan_in[5]``) and +0.0045 ns of hold (slow, ``bin_ready``);
-``check-liberty`` fails at 0.01 ns. Every other difference is on the safe
-side, down to -0.0364 ns of hold (slow, ``s_axi_wstrb[2]``). Every signal
-input's pin capacitance in the slow model is at most 0.0113 pF
-(``scan_en``), since each port reaches a port buffer beside its pin;
-``clk`` has 0.0240 pF, and ``test_mode``, which has no port buffer and
-reaches its loads over the die, 0.1209 pF (0.0307 pF in release 1.3). It
-is a static input, so only its driver's load changes.
+view set. On the models of run 26, at 9 ns, the largest difference from
+sign-off's own slack at any port, model minus block, is +0.0037 ns of setup
+(slow, ``hdr_table[1]``) and +0.0036 ns of hold (slow, ``scan_out[4]``).
+``check-liberty`` fails at 0.01 ns. On the other side the differences reach
+-0.0451 ns of hold (slow, ``bin_sym_start``), where the model is
+pessimistic. Every signal input's pin capacitance in the slow model is at
+most 0.0095 pF (``hdr_symbols[7]``), since each port reaches a port buffer
+beside its pin. ``clk`` has 0.0226 pF, and ``test_mode``, which has no port
+buffer and reaches its loads over the die, 0.1192 pF (0.0307 pF in release
+1.3 and 0.1209 pF in release 2.0). It is a static input, so only its
+driver's load changes.
 
 Outline and pins
 ----------------
@@ -193,11 +214,12 @@ centred at y = 50, 250 and so on to 1,650 um, and ``VSS`` straps at y = 150,
 
 The budget is 3% of 1.2 V per rail, 36 mV. The block's share is its drop
 from those crossings to its cells, measured by sign-off with the workload's
-power at 9 ns (94.6 mW at the typical corner): 0.045% (0.54 mV) on ``VDD``
-and 0.046% (0.55 mV) on ``VSS``; at 10 ns (85.2 mW) 0.041% (0.49 mV) on
-each. The worst points are a cell at (1,848.5, 1,095.8) um on ``VDD`` and
-one at (1,894.6, 707.1) um on ``VSS``. The chip's add, from its pads to the
-crossings, may therefore take up to 2.95% (35.4 mV) on either rail at
+power at 9 ns (93.5 mW at the typical corner). It is 0.056% (0.667 mV) on
+``VDD`` and 0.056% (0.674 mV) on ``VSS``. At 10 ns (84.1 mW) it is
+0.050% (0.601 mV) on ``VDD`` and 0.051% (0.606 mV) on ``VSS``. The worst
+points at either clock are a cell at (1,751.6, 915.2) um on ``VDD`` and one
+at (1,751.3, 918.1) um on ``VSS``. The chip's add, from its pads to the
+crossings, may therefore take up to 2.94% (35.3 mV) on either rail at
 either clock.
 
 Clocks
@@ -223,28 +245,30 @@ from the earliest to the latest sink. All times are in ns.
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  4,626  1.846  1.943  2.042  0.196  1.754  2.144
-slow    ``clk``      memories   6      0.605  0.656  0.803  0.198  0.575  0.844
-slow    ``cfg_clk``  registers  182    1.845  1.851  1.861  0.017  1.752  1.954
-typ     ``clk``      registers  4,626  1.214  1.263  1.339  0.125  1.153  1.406
-typ     ``clk``      memories   6      0.406  0.445  0.539  0.133  0.386  0.566
-typ     ``cfg_clk``  registers  182    1.171  1.174  1.180  0.009  1.112  1.239
-fast    ``clk``      registers  4,626  0.842  0.879  0.944  0.102  0.800  0.991
-fast    ``clk``      memories   6      0.292  0.325  0.391  0.099  0.278  0.411
-fast    ``cfg_clk``  registers  182    0.812  0.815  0.818  0.006  0.771  0.859
+slow    ``clk``      registers  4,626  1.773  1.872  1.964  0.191  1.684  2.062
+slow    ``clk``      memories   6      0.551  0.801  1.129  0.579  0.523  1.186
+slow    ``cfg_clk``  registers  182    1.942  1.949  1.962  0.020  1.845  2.060
+typ     ``clk``      registers  4,626  1.139  1.192  1.232  0.093  1.082  1.294
+typ     ``clk``      memories   6      0.361  0.514  0.722  0.360  0.343  0.758
+typ     ``cfg_clk``  registers  182    1.217  1.230  1.234  0.017  1.156  1.296
+fast    ``clk``      registers  4,626  0.784  0.813  0.843  0.060  0.745  0.886
+fast    ``clk``      memories   6      0.259  0.358  0.499  0.240  0.246  0.524
+fast    ``cfg_clk``  registers  182    0.833  0.847  0.853  0.019  0.791  0.895
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
 The chip balances its own registers against the block's at the block's
 pins, so a clock pin leads the chip's registers of that clock by the block's
 mean insertion delay. The ``cfg_clk`` tree starts with a chain of ten
-buffers at its root, which delays it to meet the ``clk`` tree: ``cfg_clk``
-minus ``clk`` reads -0.092 ns at the slow, -0.089 ns at the typical and
--0.064 ns at the fast corner (run 22), inside the bound but with little to
-spare: the chip should take the two trees' insertion delays from this
-table rather than assume them equal. The clock report fails when either gap passes
-0.1 ns, the share of the 0.3 ns that the specification gives the block. With
-both pins held within 0.3 ns, the chip can balance both clocks against the
-same registers of its own.
+buffers at its root, which delays it to meet the ``clk`` tree. In run 26
+``cfg_clk`` minus ``clk`` reads +0.077 ns at the slow, +0.038 ns at the
+typical and +0.035 ns at the fast corner, so the ``cfg_clk`` registers are
+clocked slightly later than the ``clk`` registers (release 2.0 read
+-0.092 ns at the slow corner). The slow corner is inside the bound with
+little to spare, and the chip should take the two trees' insertion delays
+from this table rather than assume them equal. The clock report fails when
+either gap passes 0.1 ns, the share of the 0.3 ns that the specification
+gives the block. With both pins held within 0.3 ns, the chip can balance
+both clocks against the same registers of its own.
 
 Resets
 ------
@@ -320,7 +344,7 @@ The budgets are those of *Hussar-FEQ interface*, section Ports. Each counts
 from the mean arrival of the clock at the block's registers, not from the
 clock pin, so the insertion delay above lies between the pin and the
 reference. At the slow corner, for example, a bin may reach its pin up to
-4.0 + 1.943 = 5.943 ns after the edge at the ``clk`` pin. Every
+4.0 + 1.872 = 5.872 ns after the edge at the ``clk`` pin. Every
 minimum delay is 0, so an input must hold until the edge has reached the
 registers.
 
@@ -346,47 +370,53 @@ Fill and density
 The block's GDS carries its own fill, inserted in the finishing stage
 (record *Fill of the block*): the kit's fill generators put Activ and
 GatPoly outside the cells and the SRAMs, and Metal1 to Metal5 and TopMetal1
-outside the SRAMs and only Metal5 and TopMetal1 over them; the stage's own
+outside the SRAMs and only Metal5 and TopMetal1 over them. The stage's own
 tiles of 1 to 4 um then fill the narrow gaps on Metal1 to Metal5 that the
-kit's fixed grid misses, 0.42 um from drawn metal. TopMetal2 is not filled.
+kit's fixed grid misses, 0.42 um from drawn metal, each pass with its grid
+aligned to the edge of each free gap. TopMetal2 is not filled. Run 26's fill
+check passed with 1,832,411 fill shapes.
 
 The kit's density rules are not part of the block's sign-off: their global
 minimums hold over the whole chip, and ``TM2.c`` asks for TopMetal2, which
 the block leaves to the chip. ``make signoff`` runs them in a configuration
-of their own (``make density``). On run 22 they read:
+of their own (``make density``). On run 26 they read:
 
 =========  =========  =======  =======  ===============================
 Layer      Density    Minimum  Maximum  Windows of 800 um
 =========  =========  =======  =======  ===============================
-Activ      31.90%     35%      55%      none under 25% or over 65%
+Activ      31.89%     35%      55%      none under 25% or over 65%
 GatPoly    26.99%     15%      --       --
-Metal1     35.06%     35%      60%      none under 25% or over 75%
-Metal2     32.52%     35%      60%      none under 25% or over 75%
-Metal3     32.45%     35%      60%      none under 25% or over 75%
-Metal4     34.11%     35%      60%      none under 25% or over 75%
-Metal5     34.44%     35%      60%      none under 25% or over 75%
+Metal1     44.09%     35%      60%      none under 25% or over 75%
+Metal2     35.46%     35%      60%      none under 25% or over 75%
+Metal3     36.15%     35%      60%      none under 25% or over 75%
+Metal4     38.67%     35%      60%      none under 25% or over 75%
+Metal5     41.10%     35%      60%      none under 25% or over 75%
 TopMetal1  31.65%     25%      70%      --
 TopMetal2  0.00%      25%      70%      --
 =========  =========  =======  =======  ===============================
 
 Every window of 800 um inside the block meets the kit's minimums and
 maximums on every layer up to TopMetal1, so the chip's fill, which leaves
-the macro alone, has nothing to mend inside it. The chip must bring Activ
-and Metal2 to Metal5 to their 35% global minimums, and TopMetal2 to 25%,
-over its whole area: the block gives Activ 31.90%, Metal2 to Metal5 32.45
-to 34.44%, and TopMetal2 nothing. The chip's fill step must leave the
-block's outline alone on every layer up to TopMetal1, and the chip's own
-TopMetal2 straps and fill count towards TopMetal2 over the block.
+the macro alone, has nothing to mend inside it. Metal1 to Metal5 also meet
+their global minimums on the block alone. Only ``AFil.g`` and ``TM2.c``
+fail, and both stand in ``signoff/pending`` under the density
+configuration. The chip must bring Activ to its 35% global minimum, and
+TopMetal2 to 25%, over its whole area. The block gives Activ 31.89%, short
+by 148,916 um2 over its outline, and TopMetal2 nothing. The chip's fill
+step must leave the block's outline alone on every layer up to TopMetal1,
+and the chip's own TopMetal2 straps and fill count towards TopMetal2 over
+the block.
 
 Sign-off's extraction, and so every figure and view here, reads the routed
-DEF, which holds no fill shapes: the SPEF and Liberty views leave the fill's
-capacitance out. ``make fill-timing`` estimates it (record *Fill of the
-block*, section The fill's effect on timing) and keeps positive slack in
-both modes at every corner on run 22 at 9 ns: setup +0.302 ns at the slow
-corner (+0.334 ns without the fill, in the same script) and hold +0.077 ns
-at the fast corner (+0.063 ns without). The views leave the fill out, so by
-this estimate a path of the models may be up to 0.1 ns optimistic at the
-slow corner (the shift mode loses 0.094 ns, the functional mode 0.032 ns).
+DEF, which holds no fill shapes, so the SPEF and Liberty views leave the
+fill's capacitance out. ``make fill-timing`` estimates it (record *Fill of
+the block*, section The fill's effect on timing) and keeps positive slack in
+both modes at every corner on run 26 at 9 ns. Setup at the slow corner is
++0.148 ns with the fill and +0.197 ns without it, in the same script, and
+hold at the fast corner is +0.067 ns with the fill and +0.048 ns without.
+By this estimate a path of the models may be up to 0.049 ns optimistic at
+the slow corner. The shift mode, which has no model, loses up to 0.089 ns
+there.
 
 One-lane product
 ----------------
@@ -396,16 +426,18 @@ One-lane product
 1,998.24 by 1,262.52 um, with its origin at the lower left corner. It
 contains three SRAM macros (two state banks and one table SRAM) and 25,250
 standard cells, the clock tree and repair included and no fill cells
-counted (run 24, ``placed_cells``). Its RTL and outline are frozen.
+counted (run 26, ``placed_cells``). Its RTL and outline are frozen.
 Layers, pin shapes, port buffers, keep-outs and resets follow the two-lane
 block, so the sections above apply to the product except where this section
 says otherwise.
 
-Its figures come from run 24, ``make DESIGN=hussar_feq_2k signoff-design``
-from a clean checkout of commit bbe1d88 into an empty build folder, which
-signed the product off at 10 ns (record *One-lane product, first full
-pass*). The product's release run will renew them. The memories' Liberty
-views are the kit's own at every corner, as for the two-lane block.
+Its figures come from run 26, which signed the product off at 10 ns with
+``SIGNOFF PASS hussar_feq_2k: 30 passed``. Its routed layout is that of
+run 24, the product's first full pass (record *One-lane product, first full
+pass*), byte for byte in the final DEF, and its sign-off figures equal run
+24's. Its fill, densities and fill timing differ, because the fill stage
+changed. The memories' Liberty views are the kit's own at every corner, as
+for the two-lane block.
 
 Function and ports
 ~~~~~~~~~~~~~~~~~~
@@ -440,14 +472,14 @@ Every other port keeps its name, meaning and budget. Software tells the two
 products apart by ``ID``. An even carrier at 12 bits waits in the packer for
 the odd carrier that completes its word. The two leave in one word, so the
 even carrier's latency is a cycle longer, and longer still after a gap in
-the bins (interface, section One-lane product). Run 24's loaded workload
+the bins (interface, section One-lane product). Run 26's loaded workload
 measured 50 words per 100 cycles and a latency of 14 cycles for even and 13
 for odd carriers (``bench_words_per_100_cycles``,
 ``bench_llr_latency_even_max``, ``bench_llr_latency_odd_max``).
 
 The product has no speed grade. It signs off at 10 ns alone, as the single
 level ``hussar_feq_2k``, with +1.278 ns of setup slack at the slow corner
-and +0.055 ns of hold slack at the fast corner (run 24, ``setup_slack_ns``
+and +0.055 ns of hold slack at the fast corner (run 26, ``setup_slack_ns``
 and ``hold_slack_ns``). A chip whose receive spine runs at 111 MHz must
 take the two-lane block.
 
@@ -463,8 +495,37 @@ table named after the product: ``hussar_feq_2k.gds``,
 ``_fast``), ``hussar_feq_2k.sdc`` and ``hussar_feq_2k_pins.csv``, with the
 checksum list ``SHA256SUMS``. Each holds what that table describes and is
 written in the same way, from the product's final database and the
-parasitics of its sign-off. Run 24 wrote no views. The product's release record will give
-the checksums and the results of the views' checks.
+parasitics of its sign-off. Run 26 wrote them, and the record *Release
+2.1* gives their checksums. ``make DESIGN=hussar_feq_2k check-views`` holds
+them to the product's layout, its own sections of the documents and its
+sign-off. The footprint's reference is the product's frozen footprint, that
+of run 24. In run 26 every check passed:
+
+===================  ==============================================================
+Check                Result in run 26
+===================  ==============================================================
+``check-sums``       all 11 files listed in ``SHA256SUMS`` match
+``check-sdc``        2 clocks and 606 port delays on 303 ports, as budgeted in
+                     *Hussar-FEQ interface*, section One-lane product, and in
+                     section Scan below
+``check-lef``        outline 1,998.24 by 1,262.52 um, 306 signal pins on Metal2
+                     and Metal3, 104 straps of ``VDD`` and ``VSS`` on TopMetal1,
+                     obstructions on Metal1 to Metal5 and TopMetal1, TopMetal2
+                     free
+``check-footprint``  outline, pins, pin shapes and pin order equal the reference,
+                     with no pin of other antenna figures and no obstruction
+                     shape added or removed
+``check-liberty``    model minus block on 302 ports: setup -0.0033 to +0.0048 ns
+                     and hold -0.0384 to +0.0044 ns at the slow corner, setup
+                     -0.0028 to +0.0027 ns and hold -0.0159 to +0.0023 ns at the
+                     fast corner
+===================  ==============================================================
+
+The largest differences on the unsafe side are +0.0048 ns of setup at the
+slow corner (``scan_in[1]``) and +0.0044 ns of hold there (``llr_last``),
+against the check's bound of 0.01 ns. In the slow model every signal
+input's pin capacitance is at most 0.0111 pF (``scan_en``), ``clk`` has
+0.0282 pF and ``test_mode`` 0.0356 pF.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -472,11 +533,11 @@ Outline and pins
 The die is 1,998.24 by 1,262.52 um and the core 1,978.08 by 1,239.84 um.
 No pins are placed on the north and east edges. Pin shapes, layers and the
 pitch of 6.72 um are those of the two-lane block, and so is the rule for
-port buffers. In run 24 each of 301 ports reaches its one cell within
+port buffers. In run 26 each of 301 ports reaches its one cell within
 40 um, the farthest at 36.3 um (``make port-stubs``). The clock pins,
 ``test_mode`` and the constant bits ``s_axi_bresp[0]`` and
 ``s_axi_rresp[0]`` are left out of that count. The pins below are read
-from run 24's routed DEF, and the same pin script places both products
+from run 26's pin order file, and the same pin script places both products
 from their port lists.
 
 =====  =======  =====  =============  ================================================
@@ -518,7 +579,7 @@ The supply pins are TopMetal1 straps of ``VDD`` and ``VSS`` over the full
 height of the product (y = 0 to 1,262.52 um), 2.2 um wide, alternating
 between the nets every 18.9 um, so each net has 52 straps at a pitch of
 37.8 um. The ``VSS`` straps are centred at x = 30.08 to 1,957.88 um and the
-``VDD`` straps at x = 48.98 to 1,976.78 um (run 24, routed DEF).
+``VDD`` straps at x = 48.98 to 1,976.78 um (run 26, pin order file).
 
 The chip's TopMetal2 straps must cross them at the pitch of the power
 sources of the product's sign-off configuration, 200 um per net, with
@@ -530,7 +591,7 @@ offsets count from the product's own origin.
 
 Of the budget of 36 mV per rail, the product takes 0.040% (0.485 mV) on
 ``VDD`` and on ``VSS``, measured by sign-off with the workload's power at
-10 ns (43.4 mW at the typical corner, run 24, ``ir_drop_pct``,
+10 ns (43.4 mW at the typical corner, run 26, ``ir_drop_pct``,
 ``ir_drop_mv`` and ``power_mw``). The worst points are a cell at
 (588.2, 733.7) um on ``VDD`` and one at (852.5, 722.3) um on ``VSS``. The
 chip's add, from its pads to the crossings, may therefore take up to
@@ -542,7 +603,7 @@ Clocks
 ``clk`` runs at 10 ns and ``cfg_clk`` at 20 ns, divided from ``clk`` at the
 chip top in phase. The two-lane block's Clocks section applies, with its
 limit on the skew between the clock pins. ``make DESIGN=hussar_feq_2k
-clock-report`` measures the insertion delay in the same way. Run 24, times
+clock-report`` measures the insertion delay in the same way. Run 26, times
 in ns:
 
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
@@ -574,7 +635,7 @@ Scan
 ~~~~
 
 Every register is a scan flop, stitched into five chains. Chains 0 to 3 are
-on ``clk`` and chain 4 is on ``cfg_clk``. The flop counts are run 24's.
+on ``clk`` and chain 4 is on ``cfg_clk``. The flop counts are run 26's.
 
 =====  ===========  ===============  ================  =====
 Chain  Clock        Input            Output            Flops
@@ -588,7 +649,7 @@ Chain  Clock        Input            Output            Flops
 
 Shift, the chain rules and the scan budgets are those of the two-lane
 block's Scan section. ``make DESIGN=hussar_feq_2k scan-shift`` passed in
-run 24 through all five chains in 3,329 shift cycles at 40 ns, and
+run 26 through all five chains in 3,329 shift cycles at 40 ns, and
 sign-off gave +26.20 ns of setup slack in shift at the slow corner
 (``setup_slack_shift_slow_1p08V_125C_ns``). A chip that joins chain 4 with
 a chain on ``clk`` must time that link itself, as for chain 7 of the
@@ -598,9 +659,9 @@ Fill and density
 ~~~~~~~~~~~~~~~~
 
 The product's GDS carries its own fill, inserted as in the two-lane block
-(run 24's fill check passed with 982,750 fill shapes). The kit's density
+(run 26's fill check passed with 958,074 fill shapes). The kit's density
 rules run in the product's density configuration
-(``make DESIGN=hussar_feq_2k density``). On run 24 they read as follows,
+(``make DESIGN=hussar_feq_2k density``). On run 26 they read as follows,
 with the area that each short layer lacks over the product's outline:
 
 =========  =========  =======  =======  ==================
@@ -608,29 +669,28 @@ Layer      Density    Minimum  Maximum  Short (um2)
 =========  =========  =======  =======  ==================
 Activ      31.82%     35%      55%      80,180
 GatPoly    27.03%     15%      --       --
-Metal1     34.97%     35%      60%      885
-Metal2     32.41%     35%      60%      65,374
-Metal3     32.50%     35%      60%      63,044
-Metal4     34.63%     35%      60%      9,357
-Metal5     35.27%     35%      60%      --
+Metal1     44.38%     35%      60%      --
+Metal2     35.52%     35%      60%      --
+Metal3     36.22%     35%      60%      --
+Metal4     39.15%     35%      60%      --
+Metal5     41.77%     35%      60%      --
 TopMetal1  31.41%     25%      70%      --
 TopMetal2  0.00%      25%      70%      630,704
 =========  =========  =======  =======  ==================
 
 Every window of 800 um inside the product meets the kit's minimums and
-maximums on every layer up to TopMetal1. The chip must bring Activ and
-Metal1 to Metal4 to their 35% global minimums, and TopMetal2 to 25%, over
-its whole area. Note that Metal1 is short here, while the two-lane block
-meets it (35.06% in run 22), and that Metal5 meets its minimum here. These
-six rules stand in ``signoff/pending`` under the product's density
-configuration with run 24's figures.
+maximums on every layer up to TopMetal1, and Metal1 to Metal5 meet their
+global minimums on the product alone. The chip must bring Activ to its 35%
+global minimum, and TopMetal2 to 25%, over its whole area. These two rules
+(``AFil.g`` and ``TM2.c``) are the only ones that fail in the density
+configuration, and they stand in ``signoff/pending`` under it.
 
-``make DESIGN=hussar_feq_2k fill-timing`` on run 24's database keeps
+``make DESIGN=hussar_feq_2k fill-timing`` on run 26's database keeps
 positive slack in both modes at every corner with the fill's estimate.
-Functional setup at the slow corner falls from +1.279 ns to +1.229 ns, and
-hold at the fast corner rises from +0.055 ns to +0.077 ns. A path of the
-product's models may thus be up to 0.05 ns optimistic at the slow corner.
-The shift mode, which has no model, loses up to 0.111 ns there.
+Functional setup at the slow corner falls from +1.279 ns to +1.217 ns, and
+hold at the fast corner rises from +0.055 ns to +0.089 ns. A path of the
+product's models may thus be up to 0.062 ns optimistic at the slow corner.
+The shift mode, which has no model, loses up to 0.177 ns there.
 
 Open items
 ----------
@@ -639,27 +699,27 @@ Each is listed in ``signoff/pending`` under a density configuration, in
 *Hussar-FEQ verification* or in this section. Neither product's sign-off has
 one open.
 
-===================================  ===========================================================
-Item                                 Reason
-===================================  ===========================================================
-global densities (``AFil.g``,        the chip's rules over its whole area; the block's figures
-``M2.j`` to ``M5.j``, ``TM2.c``)     are in section Fill and density, and the density
-                                     configuration lists them as pending
-fill in the timing                   the extraction and the views read no fill; an estimate
-                                     keeps positive slack (section Fill and density)
-sign-off's RTL comparison            532 of its compare points rest on random cycles; the
-                                     project's equivalence check of the same netlist is a full
-                                     proof
-three surviving mutants              listed in *Hussar-FEQ verification*, limits of the checks
-clock balance                        -0.092 ns at the slow corner against the bound of 0.1 ns
-                                     (section Clocks)
-``test_mode`` antenna and load       a partial area ratio of 155.8 on Metal5 inside the block
-                                     and 0.1209 pF at the pin (section Speed grade, section
-                                     Views)
-the typical model                    written, not compared with the block
-the shift mode                       no timing model; its budgets are in section Scan
-one-lane product's global densities  ``AFil.g``, ``M1.j`` to ``M4.j`` and ``TM2.c``, pending under
-                                     its density configuration (section One-lane product)
-one-lane product's views             not yet written; their checksums and checks come with the
-                                     product's release record
-===================================  ===========================================================
+=============================  =================================================================
+Item                           Reason
+=============================  =================================================================
+global densities (``AFil.g``,  the chip's rules over its whole area, for both products; the
+``TM2.c``)                     figures are in the two sections Fill and density, and each
+                               density configuration lists them as pending
+fill in the timing             the extraction and the views read no fill; an estimate keeps
+                               positive slack (the two sections Fill and density)
+sign-off's RTL comparison      533 of its compare points in the two-lane block, at both
+                               levels, and 265 in the one-lane product rest on random cycles;
+                               the project's equivalence check of each routed netlist is a
+                               full proof
+surviving mutants              two of the two-lane block and three of the one-lane product,
+                               none of which a legal input shows; listed in *Hussar-FEQ
+                               verification*, section Limits of the checks and section
+                               One-lane product
+clock balance                  +0.077 ns at the slow corner against the bound of 0.1 ns
+                               (section Clocks)
+``test_mode`` antenna and      in the two-lane block, a partial area ratio of 180.2 on Metal4
+load                           inside the block and 0.1192 pF at the pin (section Speed grade,
+                               section Views)
+the typical model              written, not compared with the block
+the shift mode                 no timing model; its budgets are in section Scan
+=============================  =================================================================
