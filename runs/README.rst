@@ -91,6 +91,12 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 25                               global route  +0.160    0         +0.100     1         --     --
 25                               routed 9 ns   +0.196 s  0         +0.049 s   --        0      43.7%
 25                               routed 10 ns  +1.196 s  0         +0.049 s   --        0      43.7%
+26   release 2.1: both           routed 9 ns   +0.196 s  0         +0.049 s   --        0      43.7%
+     products, tiles aligned to
+     each gap
+26                               routed 10 ns  +1.196 s  0         +0.049 s   --        0      43.7%
+26                               routed,       +1.278 s  0         +0.055 s   --        0      43.1%
+                                 one lane
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -128,7 +134,12 @@ commit bbe1d88 into an empty build folder, with the same figures at every
 stage. Run 25 is the two-lane block built from the parameterized RTL by
 ``make DESIGN=hussar_feq signoff-design`` from a clean checkout of commit
 af4191a (record *Two-lane block, new build*); its sign-off
-failed only on the recorded wire length at both levels. Hold after the tree and
+failed only on the recorded wire length at both levels. Run 26 was built
+by ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 0cb04c0 into an empty build folder; it signed off both products at
+all three levels, with final DEFs byte for byte those of runs 25 and 24 and
+the fill stage's tiles aligned to each gap, and it is release 2.1 (record
+*Release 2.1*). Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -201,4 +212,7 @@ Record                                      Decision
                                             off at 9 ns and at 10 ns on one database, summary,
                                             views and the footprint against release 1.3's, slack
                                             by class, steps
+*Release 2.1*                               run 26 from a clean checkout: both products at all
+                                            three levels, views of both, the comparison with
+                                            release 2.0 and run 24, steps
 ==========================================  =========================================================

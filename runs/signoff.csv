@@ -4,35 +4,35 @@ hussar_feq,bench_llr_latency_max,13
 hussar_feq,bench_traffic_end_ns,156040
 hussar_feq,bench_traffic_start_ns,74000
 hussar_feq,bench_words_per_100_cycles,100
-hussar_feq,cell_area_um2,712548
+hussar_feq,cell_area_um2,711132
 hussar_feq,core_area_um2,4.68989e+06
 hussar_feq,die_area_um2,4.78699e+06
 hussar_feq,excepted_endpoints,0
 hussar_feq,exceptions,4
-hussar_feq,hold_slack_ns,0.063401
+hussar_feq,hold_slack_ns,0.048933
 hussar_feq,period_ns,10
-hussar_feq,power_mw,85.1746
-hussar_feq,setup_slack_ns,1.33264
-hussar_feq,synth_cells,41676
+hussar_feq,power_mw,84.1144
+hussar_feq,setup_slack_ns,1.19589
+hussar_feq,synth_cells,41809
 hussar_feq,timed_endpoints,30118
-hussar_feq,wire_length_um,2.56173e+06
+hussar_feq,wire_length_um,2.50967e+06
 hussar_feq_111,bench_cycles,15699
 hussar_feq_111,bench_llr_latency_max,13
 hussar_feq_111,bench_traffic_end_ns,156040
 hussar_feq_111,bench_traffic_start_ns,74000
 hussar_feq_111,bench_words_per_100_cycles,100
-hussar_feq_111,cell_area_um2,712548
+hussar_feq_111,cell_area_um2,711132
 hussar_feq_111,core_area_um2,4.68989e+06
 hussar_feq_111,die_area_um2,4.78699e+06
 hussar_feq_111,excepted_endpoints,0
 hussar_feq_111,exceptions,4
-hussar_feq_111,hold_slack_ns,0.063401
+hussar_feq_111,hold_slack_ns,0.048933
 hussar_feq_111,period_ns,9
-hussar_feq_111,power_mw,94.637
-hussar_feq_111,setup_slack_ns,0.332643
-hussar_feq_111,synth_cells,41676
+hussar_feq_111,power_mw,93.459
+hussar_feq_111,setup_slack_ns,0.195888
+hussar_feq_111,synth_cells,41809
 hussar_feq_111,timed_endpoints,30118
-hussar_feq_111,wire_length_um,2.56173e+06
+hussar_feq_111,wire_length_um,2.50967e+06
 hussar_feq_2k,bench_cycles,12523
 hussar_feq_2k,bench_llr_latency_even_max,14
 hussar_feq_2k,bench_llr_latency_max,14
