@@ -331,3 +331,14 @@ Open, and not bars of sign-off:
   of the checks and section One-lane product);
 * the typical models are written and not compared with the blocks; the
   shift mode has no model.
+
+What sign-off left out, by its own notes at every level: the SRAMs are
+black boxes, checked at their pins; the kit's extra DRC rules were not run
+(``decks.extra_rules`` is false for a design of over 10,000 cells, and the
+density rules run in the density configurations); the static drop is taken
+with ideal supplies at the TopMetal2 crossings; the activity for power comes
+from a run without cell delays, so glitch power is left out; the extraction
+rules are nominal, with the maximum and minimum taken as 1.12 and 0.88 times
+the capacitance; the shift mode, which only shifts the chains, was not
+searched.
+Nothing in run 26 failed.
