@@ -30,6 +30,10 @@ read_rtl -top $top {*}$sources
 # A gate whose enable is constant would otherwise be dropped.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The metal revision's tie cells, both of each pair, and their nets: the read
+# multiplexer keeps a gate input for every bit.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $folder/stages
