@@ -2,6 +2,7 @@
   "top": "hussar_feq",
   "files": [
     "rtl/feq_clock_gate.v",
+    "rtl/feq_metal_const.v",
     "rtl/feq_reset_sync.v",
     "rtl/feq_sram_1024x64.v",
     "rtl/feq_sram_1024x32.v",

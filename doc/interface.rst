@@ -116,6 +116,7 @@ Address   Name            Type  Fields                                          
                                 [3] ``SEL_PENDING``, [5:4] ``CUR_TABLE``, [6]
                                 ``CUR_VALID``, [15:8] ``INDEX_ERRORS``
 0x0028    ``VAR_FLOOR``   RW    [17:0] floor on the variance of the LLR scale                0x00000001
+0x002C    ``REVISION``    RO    [7:0] ``METAL_REV``, metal revision of the layout            0x00000000
 0x2000    ``TABLE``       WO    table ``t = addr[12:11]``, word ``addr[10:2]`` holds         --
 to                              carriers ``8w`` to ``8w+7``, carrier ``8w+n`` at bits
 0x3FFF                          ``[4n+3:4n]``
@@ -133,6 +134,13 @@ bounds only the scales that the noise tracker computes. The sweeps write
 so a new floor then changes no scale. For the bound to hold after a sweep,
 software must write ``INIT_SCALE`` no larger than the specification's scale
 of ``z = VAR_FLOOR``.
+
+``REVISION`` was added in release 2.2 and reads the same in both products.
+``METAL_REV`` reads 0 in release 2.2 and is raised by each later metal-only
+change. Its bits are not set by a reset. Each comes from a constant that
+metal alone can change, a tie-high and a tie-low cell placed side by side
+with the bit's net on one of them. A write to ``REVISION`` answers SLVERR
+and changes nothing.
 
 ``STATUS`` reads the core domain directly. ``READY`` is high once the core is
 out of reset and its initialization sweep has ended. ``SWEEP_ACTIVE`` is high
@@ -152,7 +160,7 @@ Responses
 Access                                                 Response
 =====================================================  ============================================
 read or write of a listed register                     OKAY
-write to ``ID`` or ``STATUS``                          SLVERR, nothing changes
+write to ``ID``, ``STATUS`` or ``REVISION``            SLVERR, nothing changes
 read of the ``TABLE`` window                           SLVERR, data 0
 table write with ``s_axi_wstrb`` not 0xF               SLVERR, nothing written
 table write to a table in use                          SLVERR, nothing written

@@ -16,6 +16,7 @@ REG_INIT_SCALE = 0x0018
 REG_CMD = 0x001C
 REG_STATUS = 0x0020
 REG_VAR_FLOOR = 0x0028
+REG_REVISION = 0x002C
 TABLE_BASE = 0x2000
 TABLE_END = 0x3FFF
 
@@ -41,6 +42,9 @@ WRITE_MASKS = {
 
 OKAY = 0
 SLVERR = 2
+
+# raised by each metal-only change
+METAL_REV = 0
 
 PLAN_4096 = 1 << 3
 
@@ -488,6 +492,8 @@ class Model:
             return 0, OKAY
         if addr == REG_STATUS:
             return self.status(), OKAY
+        if addr == REG_REVISION:
+            return METAL_REV, OKAY
         return 0, SLVERR
 
     def axi_write(self, addr, data, strb):
@@ -729,6 +735,27 @@ def selftest():
           (core.complete, model.output[-1].last, len(model.output)), (True, True, 1024))
     model.beat(((0, 0), (0, 0)), 0)
     check("one-lane beat after the last beat", core.index_errors, 1)
+
+    # REVISION in both products, read-only
+    for product in (HUSSAR_FEQ, HUSSAR_FEQ_2K):
+        model = Model(product)
+        for register, value in ((REG_PILOT, 0x05A30123), (REG_VAR_FLOOR, 0x2468A), (REG_CTRL, 0x5)):
+            model.axi_write(register, value, 0xF)
+        before = model.copy()
+        check(f"{product.name} revision", model.axi_read(REG_REVISION), (0, OKAY))
+        for value, strb in ((0xFFFFFFFF, 0xF), (0x00000000, 0xF), (0x000000A5, 0x1)):
+            check(f"{product.name} revision write {value:#x}",
+                  model.axi_write(REG_REVISION, value, strb), SLVERR)
+        check(f"{product.name} revision after writes", model.axi_read(REG_REVISION), (0, OKAY))
+        check(f"{product.name} revision writes keep the registers", model.regs, before.regs)
+        check(f"{product.name} revision writes keep tables and states",
+              (model.core.tables == before.core.tables, model.core.states == before.core.states),
+              (True, True))
+        for addr in (0x0024, 0x0030, 0x003C, REG_REVISION | 1, REG_REVISION | 2):
+            check(f"{product.name} read {addr:#06x}", model.axi_read(addr), (0, SLVERR))
+            check(f"{product.name} write {addr:#06x}", model.axi_write(addr, 0xFFFFFFFF, 0xF),
+                  SLVERR)
+        check(f"{product.name} id beside revision", model.axi_read(REG_ID), (product.ident, OKAY))
 
     for failure in failures:
         print("FAIL", failure)

@@ -115,6 +115,19 @@ fails = "bench"
 patch = "tests/faults/floor_copy_held.patch"
 fails = "bench"
 
+# faults in the REVISION register, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/revision_reads_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_write_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_write_to_floor.patch"
+fails = "bench"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]

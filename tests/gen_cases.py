@@ -1174,8 +1174,47 @@ def case_axi_tables():
         case.symbol(True, 0, explicit=4, select=(table, 1), select_at=2)
         case.symbol(False, table, explicit=8)
         case.idle()
+    revision(case, 2)
     case.finish()
     return case
+
+
+REGISTERS = (fm.REG_ID, fm.REG_CTRL, fm.REG_STEP, fm.REG_PILOT, fm.REG_FRAME, fm.REG_INIT_VAR,
+             fm.REG_INIT_SCALE, fm.REG_CMD, fm.REG_VAR_FLOOR, fm.REG_REVISION)
+
+
+def read_registers(case):
+    for register in REGISTERS:
+        case.read(register)
+    case.read_status()
+    case.barrier()
+
+
+def revision(case, table):
+    """REVISION reads 0, refuses every write, and the writes change nothing."""
+    rng = case.rng
+    read_registers(case)
+    for value, strb in ((0xFFFFFFFF, 0xF), (0x00000000, 0xF), (rng.getrandbits(32), 0x1),
+                        (rng.getrandbits(32), 0x6), (0x000000FF, 0x0)):
+        assert case.write(fm.REG_REVISION, value, strb) == fm.SLVERR, case.name
+        case.barrier()
+        case.read(fm.REG_REVISION)
+        case.barrier()
+    read_registers(case)
+
+    # its neighbours stay unmapped
+    for addr in (0x0024, 0x0030, 0x003C, 0x002D, 0x002E):
+        case.read(addr)
+        case.write(addr, 0xFFFFFFFF)
+        case.barrier()
+    read_registers(case)
+
+    # a stray sweep would show in the states that the next symbols read
+    case.symbol(True, 0, explicit=4, select=(table, 1), select_at=2)
+    case.symbol(False, table, explicit=8)
+    case.idle()
+    case.read(fm.REG_REVISION)
+    case.barrier()
 
 
 def case_arith():
@@ -2378,6 +2417,7 @@ def one_lane_axi_tables():
         case.symbol(True, 0, explicit=4, select=(table, 1), select_at=2)
         case.symbol(False, table, explicit=8)
         case.idle()
+    revision(case, 2)
     case.finish()
     return case
 
