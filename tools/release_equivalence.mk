@@ -1,23 +1,14 @@
-# The two-lane RTL proved equal to release 2.0's RTL. The checker reads
-# word-level cells only in its golden design, so the current RTL is
+# The two-lane RTL proved equal to release 2.1's RTL. The checker reads
+# word-level cells only in its golden design, so a copy of the current RTL is
 # synthesized once and its netlist is proved against two references: the
-# current RTL and release 2.0's. Both proofs must pass.
-RELEASE_COMMIT := f32e707
+# copy's RTL and release 2.1's. Both proofs must pass.
+RELEASE_COMMIT := ae87007
 RTL_EQUIV_DIR = $(BUILD_DIR)/rtl_equivalence
+
+# REVISION is the one change of function since release 2.1, so its read
+# decode is taken out of the copy. RTL_EQUIV_PATCH adds a patch after it.
+RTL_EQUIV_BASE_PATCH := tests/equivalence/revision_decode.patch
 RTL_EQUIV_PATCH ?=
-
-# Macros that now sit in generate blocks, release name first. The checker
-# pairs macros by instance name, so these are renamed in release 2.0's
-# reference.
-RELEASE_MACRO_NAMES = \
-    u_store.u_bank2:u_store.gen_upper_banks.u_bank2 \
-    u_store.u_bank3:u_store.gen_upper_banks.u_bank3 \
-    u_tonemap.u_table1:u_tonemap.gen_upper_tables.u_table1
-
-release_old_name = $(subst .,\.,$(word 1,$(subst :, ,$(1))))
-release_new_name = $(word 2,$(subst :, ,$(1)))
-RELEASE_RENAMES = $(foreach pair,$(RELEASE_MACRO_NAMES), \
-    -e 's|\\$(call release_old_name,$(pair))\.u_macro |\\$(call release_new_name,$(pair)).u_macro |')
 
 # $(call rtl_reference,OUTPUT,FOLDER): the two-lane top of the RTL in FOLDER
 # as a word-level reference without its scan outputs
@@ -56,18 +47,17 @@ rtl-equivalence:
 	git archive --format=tar -o $(RTL_EQUIV_DIR)/release.tar $(RELEASE_COMMIT) rtl
 	tar -xf $(RTL_EQUIV_DIR)/release.tar -C $(RTL_EQUIV_DIR)/release
 	cp -r rtl $(RTL_EQUIV_DIR)/current/rtl
+	patch -p1 -d $(RTL_EQUIV_DIR)/current < $(abspath $(RTL_EQUIV_BASE_PATCH))
 	$(if $(RTL_EQUIV_PATCH),patch -p1 -d $(RTL_EQUIV_DIR)/current < $(abspath $(RTL_EQUIV_PATCH)))
 
-	$(call rtl_reference,$(RTL_EQUIV_DIR)/release_raw.v,$(RTL_EQUIV_DIR)/release/rtl)
-	sed $(RELEASE_RENAMES) $(RTL_EQUIV_DIR)/release_raw.v > $(RTL_EQUIV_DIR)/release.v
-	cp $(RTL_EQUIV_DIR)/release_raw.v.boxes $(RTL_EQUIV_DIR)/release.v.boxes
+	$(call rtl_reference,$(RTL_EQUIV_DIR)/release.v,$(RTL_EQUIV_DIR)/release/rtl)
 	$(call rtl_reference,$(RTL_EQUIV_DIR)/current.v,$(RTL_EQUIV_DIR)/current/rtl)
 
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) THREADS=$(TOOL_THREADS) \
 	    $(SYNTH_EXE) tools/release_equivalence.tcl $(RTL_EQUIV_DIR)/synth $(RTL_EQUIV_DIR)/current/rtl/*.v \
 	    > $(RTL_EQUIV_DIR)/synth/synth.log 2>&1 || { tail -20 $(RTL_EQUIV_DIR)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(RTL_EQUIV_DIR)/synth/synth.log
 
 	$(call rtl_equivalence_job,$(RTL_EQUIV_DIR)/against_current,$(RTL_EQUIV_DIR)/current.v)
 	$(call rtl_equivalence_job,$(RTL_EQUIV_DIR)/against_release,$(RTL_EQUIV_DIR)/release.v)
-	@echo "rtl-equivalence: the two-lane RTL equals release $(RELEASE_COMMIT)'s"
+	@echo "rtl-equivalence: the two-lane RTL without REVISION equals release $(RELEASE_COMMIT)'s"

@@ -3,7 +3,7 @@ set sources [lrange $argv 1 end]
 set platform $::env(PLATFORM_DIR)
 set memories $::env(SRAM_DIR)
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $memories/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
