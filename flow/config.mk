@@ -25,7 +25,7 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_core.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export CORE_TARGET_UTILIZATION = 45
 export CORE_GROWTH_PERCENT = 20
 export CORE_WIDTH_PER_HEIGHT = 1.6
@@ -35,7 +35,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 # 14 vertical and 16 horizontal tracks, so every pin sits on a track
 export PIN_PITCH = 6.72
@@ -48,12 +48,24 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
+# spare cells
+# The placement stage clears MACRO_PLACE_HALO, so the spare cells keep a copy.
+# A point in the middle of a grid square is a pitch from its four clusters,
+# and a cluster's cells lie up to about 22 um from its middle, so the pitch
+# is at most 225 um for a reach of 250 um.
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
+export SPARE_GRID_PITCH = 225
+export SPARE_REACH = 250
+export SPARE_MIN_FLOPS = 8
+export SPARE_MIN_GATES = 24
+
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
 
 # clock tree and repair

@@ -43,8 +43,9 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc flow/con
 	$(ORFS) do-1_synth
 
 # floorplan: outline and scan flops, macros, rows, power grid
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/size_core.tcl flow/scan_cells.tcl \
-        flow/scan_swap.tcl flow/pins.tcl flow/tracks.tcl flow/routing_layers.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/pre_floorplan.tcl flow/size_core.tcl flow/scan_cells.tcl \
+        flow/post_floorplan.tcl flow/scan_swap.tcl flow/revision_pairs.tcl flow/pins.tcl flow/tracks.tcl \
+        flow/routing_layers.tcl
 	$(ORFS) do-2_1_floorplan
 
 $(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
@@ -62,7 +63,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl flow/placed_checks.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/port_buffers.tcl flow/pre_detail_place.tcl \
+        flow/free_sites.tcl flow/revision_pairs.tcl flow/spares.tcl flow/placed_checks.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb

@@ -15,6 +15,17 @@ proc register_arrival {clock} {
     list [expr {$late / $count}] [expr {$early / $count}]
 }
 
+# Spare flops are kept from here on. The tree builder had to reconnect their
+# clock pins, which a kept cell would refuse.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "spares: $spare_flops flops kept after the clock tree"
+
 # cfg_clk delay chain
 # The chip top holds the clk and cfg_clk pins together and both clocks are
 # timed as one, so the far shorter cfg_clk tree is delayed at its root by a

@@ -21,10 +21,11 @@ export FLOORPLAN_MACROS = \
 # seven chains on clk and one on cfg_clk
 export SCAN_CHAINS_CORE = 7
 
-# Placement estimates read the clk tree about 0.15 ns longer than extraction
-# does after routing, so the stage count is set from the routed clock report,
-# which extracts as sign-off does. On the layout with the port buffers at
-# their pins, eleven stages left cfg_clk 0.087 ns (slow), 0.027 ns (typical)
-# and 0.012 ns (fast) after clk, and ten left it 0.035, 0.047 and 0.037 ns
-# before; ten keep the larger gap smaller.
-export CFG_CLK_DELAY_STAGES = 10
+# The stage count follows the clk tree. Run 26's routed clock report, which
+# extracts as sign-off does, read cfg_clk 0.052 ns (slow) and 0.061 ns (fast)
+# later against clk than the tree step's placement estimate. The spare flops
+# spread the clk tree over the whole core and lengthen it by about 0.32 ns, and
+# a trial tree with them estimated cfg_clk 0.093 / 0.127 ns early with twelve
+# stages and 0.035 ns late / 0.078 ns early with thirteen; with the offset,
+# twelve leave the smaller gap after routing.
+export CFG_CLK_DELAY_STAGES = 12
