@@ -36,6 +36,7 @@ include flow/fill.mk
 include tools/scan.mk
 include tools/release_equivalence.mk
 include flow/views.mk
+include flow/spare_checks.mk
 
 .PHONY: ci function rst model-check
 
@@ -50,8 +51,8 @@ function:
 rst:
 	python3 tests/rst_check.py
 
-CI_STEPS := rst model-check function xcheck place check-floorplan early equivalence scan-shift
-CI_STEPS_2K := function xcheck place check-floorplan early equivalence scan-shift
+CI_STEPS := rst model-check function xcheck place check-floorplan spare-checks early equivalence scan-shift
+CI_STEPS_2K := function xcheck place check-floorplan spare-checks early equivalence scan-shift
 
 # the steps run in this order, the two-lane block's first, and make stops at
 # the first that fails

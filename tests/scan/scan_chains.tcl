@@ -36,10 +36,18 @@ foreach chain $chains {
 }
 
 # Every scan flop of the netlist must be on exactly one chain of the report.
+# Spare flops (spare_*) are outside the chains and are left out by name.
 set flops {}
+set spares 0
 set netlist [open $netlist_file]
 while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*sg13g2_sdf\S+\s+\\?(\S+)\s+\(} $line -> name]} { dict set flops $name 1 }
+    if {[regexp {^\s*sg13g2_sdf\S+\s+\\?(\S+)\s+\(} $line -> name]} {
+        if {[string match spare_* $name]} {
+            incr spares
+        } else {
+            dict set flops $name 1
+        }
+    }
 }
 close $netlist
 
@@ -60,4 +68,4 @@ puts $header "localparam integer CHAIN_LENGTH \[0:$last\] = '{[join $ordered {, 
 set names [lmap chain $chains { string cat \" [dict get $clocks $chain] \" }]
 puts $header "localparam string CHAIN_CLOCK \[0:$last\] = '{[join $names {, }]};"
 close $header
-puts "scan chains: $ordered flops, [dict size $flops] scan flops in the netlist"
+puts "scan chains: $ordered flops, [dict size $flops] scan flops in the netlist, $spares spare flops (spare_*) left out"
