@@ -20,6 +20,23 @@ FOOTPRINT_REFERENCE ?= $(FOOTPRINT_REFERENCE_$(DESIGN))
 DOCUMENT_SECTION_hussar_feq_2k = One-lane product
 SDC_DOCUMENTS ?= doc/interface.rst doc/integration.rst doc/specification.rst
 
+# The spare cells and the revision pairs are listed from the same database
+# as the other views, and checksummed with them.
+VIEWS_FILES += $(TOP)_spares.csv $(TOP)_revision.csv
+
+# The lists alone from any placed or routed database, into a folder of
+# their own
+LISTS_DB ?= $(VIEWS_DB)
+LISTS_DIR ?= $(BUILD_DIR)/spare_lists
+
+.PHONY: spare-lists
+spare-lists:
+	test -f $(LISTS_DB) || { echo "spare lists: no database $(LISTS_DB)"; exit 1; }
+	mkdir -p $(LISTS_DIR)
+	rm -f $(LISTS_DIR)/$(TOP)_spares.csv $(LISTS_DIR)/$(TOP)_revision.csv
+	$(call layout_session,spare_lists,slow,$(LISTS_DB),$(LISTS_DIR)/spare_lists.log,VIEW_DIR=$(LISTS_DIR))
+	grep '^spare lists' $(LISTS_DIR)/spare_lists.log
+
 # Each check stops make at its first failure, so make -k runs them all.
 check-views: check-sums check-sdc check-lef check-footprint check-liberty
 
@@ -76,3 +93,23 @@ check-liberty: check-liberty-slow check-liberty-fast
 check-liberty-slow check-liberty-fast: check-liberty-%:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(call liberty_check,$*)
+
+# Size case of the next metal-only fix: for each unit, its registers and the
+# share whose worst setup slack at the slow corner is below one and two hops
+# of spare wiring, from the routed database and sign-off's parasitics at the
+# product's core period.
+SIZE_CASE_DB ?= $(VIEWS_DB)
+SIZE_CASE_SPEF ?= $(VIEWS_SPEF_slow)
+SIZE_CASE_DIR ?= $(BUILD_DIR)/size_case
+SIZE_CASE_HOP ?= 0.4
+
+.PHONY: size-case
+size-case:
+	test -f $(SIZE_CASE_DB) || { echo "size case: no database $(SIZE_CASE_DB)"; exit 1; }
+	test -s $(SIZE_CASE_SPEF) || { echo "size case: no parasitics $(SIZE_CASE_SPEF)"; exit 1; }
+	mkdir -p $(SIZE_CASE_DIR)
+	rm -f $(SIZE_CASE_DIR)/$(GRADE).txt
+	$(call layout_session,size_case,slow,$(SIZE_CASE_DB),$(SIZE_CASE_DIR)/$(GRADE).log,\
+	    SIZE_CASE_SPEF=$(SIZE_CASE_SPEF) CONSTRAINTS=$(CURDIR)/constraints/func.sdc \
+	    SIZE_CASE_HOP=$(SIZE_CASE_HOP) SIZE_CASE_TABLE=$(SIZE_CASE_DIR)/$(GRADE).txt)
+	cat $(SIZE_CASE_DIR)/$(GRADE).txt

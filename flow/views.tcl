@@ -271,3 +271,5 @@ foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
 }
 close $order
 puts "views: LEF, netlist, SDC and [llength $rows] pins"
+
+source [file join [file dirname [info script]] spare_lists.tcl]
