@@ -541,3 +541,102 @@ Review of the one-lane product
        ``hussar_feq_2k``.
      - the product's flow reports at 10 ns (run 24) and CI's placement and
        early sign-off of the product at that period
+
+Review of the spare cells and metal revision
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ``feq_metal_const`` wrapper is a boundary in synthesis only. On
+       the flat netlist the floorplan stage's dead-logic removal deletes
+       bit 0's unloaded tie-high, and its tie-fanout repair replaces the
+       loaded tie-low under a new name at the read gate's pin. No partner
+       is left to move the net to, so the pair check fails and the
+       structure allowance for the unused cell matches nothing.
+     - serious
+     - The flow creates the 16 tie cells after the floorplan stage's
+       repair, as ``revision_<b>_low`` and ``revision_<b>_high`` on net
+       ``revision_<b>``, side by side in one row, FIRM and kept from every
+       later repair. The placed check fails if a cell of a pair is missing
+       or apart.
+     - ``make check-floorplan`` in CI, seen to fail by ``make
+       spare-checks`` on placed copies with one cell of a pair removed and
+       with a pair pulled apart; the
+       views' revision list, which fails on a missing cell (seen on run
+       26's database); release 2.2 record. Sign-off's ``structure``
+       check judges constant outputs at the ports only, so it finds
+       neither the unused tie-high of a pair nor a spare cell's open
+       output, and an allowance naming them fails as matching no finding
+       (seen with ``revision_*_high`` and ``spare_*`` on the trial
+       database of run 27); no allowance is listed.
+   * - S2
+     - A scan flop with its clock pin on a tie cell is an unclocked register
+       pin in ``check_setup``, about 160 of them in the two-lane block. The
+       flow's placed and constraint checks stop on that warning, sign-off's
+       ``constrained`` check fails at all three levels, and the floorplan
+       check flags every scan flop whose scan enable is not ``scan_en`` and
+       the chain count.
+     - serious
+     - Spare flops are sinks of the ungated core clock tree, with reset on
+       the core reset and D, SCD and SCE tied low. The chain checks and the
+       scan documents leave out ``spare_*``. A flop taken into use on
+       ``cfg_clk`` moves to that tree in metal.
+     - clean ``check_setup`` in the early sign-off of CI (``make early``);
+       ``make check-floorplan``, seen to fail by ``make spare-checks`` on
+       copies with a spare flop on a gated clock, off the core reset or
+       with its scan enable not tied;
+       sign-off's ``constrained`` and ``clocks`` checks under
+       ``hussar_feq_111``, ``hussar_feq`` and ``hussar_feq_2k``; release 2.2
+       record
+   * - S3
+     - With routed (x plus y) distance, a point midway between two grid
+       points 200 um apart has two clusters at 100 um and the next four at
+       300 um, so clusters of 2 flops give it 4, not 8. A cell in a 148 um
+       channel between north-row halos sees 0 to 2 clusters, and a buffer at
+       the south-west corner 1 to 3.
+     - serious
+     - Distance is routed length. A cluster holds 4 flops and 12 gates, the
+       grid's rows and columns lie on every edge of the standard-cell area,
+       and clusters are added in the channels and corners until the rule
+       holds at every logic cell. Utilization stays at or below the
+       specification's 45%.
+     - the pitch rule of ``make check-floorplan`` in CI, measured at every
+       logic cell, seen to fail by ``make spare-checks`` on a placed copy
+       with one cluster removed; sign-off's
+       ``utilisation_pct``; release 2.2 record
+   * - S4
+     - The two-lane database also signs off at 9 ns, where every core path
+       has 1.0 ns less slack than at 10 ns (+0.196 against +1.196 ns in run
+       26). A 250 um hop of about 43 fF from an X1 NAND2 at the slow corner
+       costs 0.29 to 0.39 ns, so a path with 1 ns of slack at 10 ns fails
+       ``hussar_feq_111`` with one hop.
+     - serious
+     - The size case is timed at 9 ns for the two-lane block and at 10 ns
+       for the one-lane product, at about 0.4 ns a hop. The specification
+       lists for each unit the share of registers below one and two hops.
+       Each cluster has a strong buffer for long wires.
+     - the specification's size-case table (``make size-case`` and
+       ``make DESIGN=hussar_feq_2k size-case`` on run 26, to be read again
+       on release 2.2's database); the next fix's sign-off at 9 ns
+   * - S5
+     - A cluster of 2 flops and 10 gates has 29 tied inputs. With one
+       tie-high and one tie-low, one of them drives at least 15, past the
+       floorplan check's fanout of 8 and the kit's fanout limit in
+       sign-off's electrical check.
+     - moderate
+     - A tie cell drives at most 8 inputs, and every input of a gate or
+       flop is on one tie cell, so one cut frees one gate. A cluster needs
+       at least five tie cells for its 35 tied inputs, counted in its area.
+     - the tie fanout rule of ``make check-floorplan`` in CI, seen to fail
+       by ``make spare-checks`` on copies with a tie cell over 8 inputs and
+       with a gate input off its tie cell; sign-off's ``electrical``
+       check; the views' spare list, which fails on a spare input off its
+       cluster's tie nets; release 2.2 record

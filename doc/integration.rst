@@ -692,6 +692,119 @@ hold at the fast corner rises from +0.055 ns to +0.089 ns. A path of the
 product's models may thus be up to 0.062 ns optimistic at the slow corner.
 The shift mode, which has no model, loses up to 0.177 ns there.
 
+Metal-only fixes
+----------------
+
+From release 2.2 both products carry spare cells and a metal revision
+register, so that a fault found after the base layers are made can be
+repaired by changing metal and vias alone. *Hussar-FEQ specification*,
+section Spare cells and metal revision, gives the cluster mix, the tie
+grouping and the pitch rule that places a spare cluster near every logic
+cell.
+
+Spare and revision lists
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes two lists with the other views of each product,
+from the same final database, and enters them in ``SHA256SUMS``:
+``hussar_feq_spares.csv`` and ``hussar_feq_revision.csv`` for the two-lane
+block, ``hussar_feq_2k_spares.csv`` and ``hussar_feq_2k_revision.csv`` for
+the one-lane product. Both are CSV with a header line. Places are the lower
+left corner of the placed cell, in um from the die origin.
+
+==================  ===========================================================
+Spare list column   Contents
+==================  ===========================================================
+``instance``        ``spare_<cluster>_<kind><index>``
+``cluster``         three-digit cluster number
+``master``          library cell
+``x_um``, ``y_um``  place of the cell
+``orientation``     orientation of the cell (``R0`` or ``MX``)
+``tie_net``         the tie net on every tied input of the cell, or for a tie
+                    cell the net that it drives
+``clock_net``       net on a flop's ``CLK``, the ungated core clock
+``reset_net``       net on a flop's ``RESET_B``, the core reset
+==================  ===========================================================
+
+=====================  ========================================================
+Revision list column   Contents
+=====================  ========================================================
+``bit``                bit of ``METAL_REV``, 0 to 7
+``low_cell``           ``revision_<b>_low``, followed by its place and
+                       orientation (``low_x_um``, ``low_y_um``,
+                       ``low_orientation``)
+``high_cell``          ``revision_<b>_high``, followed by its place and
+                       orientation (``high_x_um``, ``high_y_um``,
+                       ``high_orientation``)
+``net``                ``revision_<b>``
+``driven_by``          the cell that drives the net, which is the low cell
+                       while the bit reads 0
+``loads``              the read multiplexer's gate pin on the net
+=====================  ========================================================
+
+The script that writes the lists fails, and with it ``make views``, when a
+cell of a revision pair or a member of a cluster is missing, or when a
+spare input is not on a tie net of its own cluster. ``make spare-lists
+LISTS_DB=<database> LISTS_DIR=<folder>`` writes the two lists alone from
+any placed or routed database.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix takes the nearest cluster with free cells of the kind it needs. A
+gate is freed by cutting the branch of its tie net that reaches its input
+pins. Every input of a gate, and the D, SCD and SCE inputs of a flop, are
+on one tie cell, so the cut frees that gate alone and leaves every other
+input on the tie net tied. The freed inputs and the open output are then
+wired to the fix's nets in Metal2 to Metal5. The ``sg13g2_buf_8`` of each
+cluster drives a long wire of the fix.
+
+A spare flop runs on ``clk`` and is reset by the core reset. A register of
+the core domain takes its D input and leaves SCD and SCE tied low. A flop
+taken into use for a register on ``cfg_clk`` must have its ``CLK`` moved in
+metal from the ``clk`` tree to a leaf net of the ``cfg_clk`` tree, and its
+``RESET_B`` to the configuration reset, and its paths are timed in the
+fix. Spare flops are outside the scan chains, so a register built on one
+is not covered by scan.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``REVISION.METAL_REV`` (0x002C) reads 0 in release 2.2, and each metal-only
+fix raises it by one. A bit is set to 1 by moving its net ``revision_<b>``
+from the ``L_LO`` pin of ``revision_<b>_low`` to the ``L_HI`` pin of the
+abutting ``revision_<b>_high``, and cleared by the reverse move. The
+revision list gives the place of both cells and the cell that holds the
+net now. The read multiplexer's gate pin stays on the net, so no other
+wire of the register changes.
+
+Layers
+~~~~~~
+
+A fix may change Metal1 to Metal5 and the vias Via1 to Via4 only. Every
+base layer, up to and including the contacts, stays as it is, and so does
+every cell's place. TopMetal1 and its vias carry the power grid and are not
+changed, and TopMetal2 is left to the chip. Pins, pin shapes and the
+outline stay those of the release, so the footprint check against the
+release's views must pass.
+
+Timing of a fix
+~~~~~~~~~~~~~~~
+
+A 250 um hop of spare wiring costs about 0.4 ns at the slow corner, so a
+path can take a spare only with about that much setup slack for each hop.
+The two-lane block's fix is timed at 9 ns for the speed grade
+(``hussar_feq_111``) as well as at 10 ns, and the one-lane product's at
+10 ns. *Hussar-FEQ specification*, section Size case, lists for each unit
+the share of registers below one and two hops. In release 2.1 no unit
+lacks one hop on most of its registers. The tightest are 10 registers of
+the ingress at 9 ns, each on a path from ``hdr_symbols`` with less than
+0.4 ns. ``make size-case`` and ``make
+DESIGN=hussar_feq_2k size-case`` read the table again from the database of
+the release that the fix starts from. Hold at the fast corner, the
+electrical checks and the sign-off of every level must pass again on the
+fixed database, under the same limits.
+
 Open items
 ----------
 

@@ -747,10 +747,230 @@ Clock gates are the
 kit's integrated clock gate with test enable (``sg13g2_slgcp_1``) behind
 ``feq_clock_gate``; ``scan_en`` drives their test enable.
 
+Spare cells and metal revision
+------------------------------
+
+From release 2.2 both products carry spare cells and a metal revision, so
+that a fault found after the base layers are made can be repaired by a
+change of metal and vias alone, and software can tell such a change from
+the base. Neither adds a function. The integration notes, section
+Metal-only fixes, say how a fix uses them.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``REVISION`` at 0x002C (read index 11) is read-only. Its field
+``METAL_REV[7:0]`` reads 0 in release 2.2 and is raised by each metal-only
+change. A write answers SLVERR and changes nothing, as for ``ID`` and
+``STATUS``. Both products read the same ``REVISION``.
+
+Each bit comes from a metal-programmable constant ``feq_metal_const``
+(``u_regs.g_revision[b].u_bit``), a tie-high and a tie-low cell with the
+bit's net on one of them. The RTL model selects the cell from its
+parameter, which is bit ``b`` of the localparam ``METAL_REV``. Synthesis
+keeps both tie cells of every pair, so the constant is not propagated and
+the read multiplexer keeps a real gate input for every bit.
+
+The floorplan stage of the layout flow removes dead logic and repairs tie
+fanout on the flat netlist, which would delete the unloaded cell of each
+pair and rename the loaded one. The flow therefore creates the pairs after
+that stage, one per bit:
+
+=========================  ================  ==========================================
+Instance                   Master            Connection
+=========================  ================  ==========================================
+``revision_<b>_low``       ``sg13g2_tielo``  drives net ``revision_<b>`` to the read
+                                             multiplexer's gate input
+``revision_<b>_high``      ``sg13g2_tiehi``  output open
+=========================  ================  ==========================================
+
+The two cells of a pair stand side by side in one row, abutting, the low
+cell west of the high cell, both in the orientation of their row, next to
+the gate that reads the net. They are placed with status FIRM and kept
+from every later repair (``dont_touch``).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Spare cells are ordinary library cells in clusters. A cluster holds:
+
+=====================  =====  ======
+Master                 Count  Kind
+=====================  =====  ======
+``sg13g2_sdfrbpq_1``   4      flop
+``sg13g2_inv_1``       2      gate
+``sg13g2_nand2_1``     3      gate
+``sg13g2_nor2_1``      3      gate
+``sg13g2_a21oi_1``     1      gate
+``sg13g2_xor2_1``      1      gate
+``sg13g2_mux2_1``      1      gate
+``sg13g2_buf_8``       1      gate
+``sg13g2_tielo``       5      tie
+=====================  =====  ======
+
+The flop is the scan flop of the chains. The strong buffer drives long
+wires of a fix. Every spare instance is named
+``spare_<cluster>_<kind><index>`` with a three-digit cluster number from
+000 (``spare_017_flop2``, ``spare_017_nand1``, ``spare_017_tie3``), and
+the net of each tie cell is ``spare_<cluster>_tied<index>``. A net never
+takes the name of a cell, because a netlist reader refuses a wire and a
+cell of one name.
+
+Every gate input is tied low through a tie cell of its own cluster. A tie
+cell drives at most 8 inputs, all inputs of a gate are on one tie cell, and
+so are the D, SCD and SCE inputs of a flop, so that one cut frees one gate
+or flop. The 12 gates have 23 inputs and the 4 flops 12, which at 8 to a
+tie cell needs at least five tie cells. Gate outputs and flop outputs are
+left open.
+
+Spare flops are never left unclocked, because an unclocked register pin
+fails the timing checks. Each flop's ``CLK`` is on the ungated core clock
+net, the net of the ``clk`` port, so the clock tree takes it as a sink. Its
+``RESET_B`` is on the core reset from ``u_core_reset_sync``. D, SCD and SCE
+are tied low. Spare flops are the only flops outside the scan chains of
+section Modes, and the chain checks and the scan documents leave out every
+instance that matches ``spare_*``.
+
+Spare cells are placed after the design's cells, once placement has
+resized them and before detailed placement. Each cluster is placed with
+status FIRM, and its gates and tie cells are kept from later repair
+(``dont_touch``) at once. The flops get ``dont_touch`` after the clock tree
+is built, because the tree builder must first reconnect their clock pins.
+
+Pitch
+~~~~~
+
+Distance is the routed length between cell centres, the sum of the x and y
+offsets. Every logic cell must have at least 8 spare flops and 24 spare
+gates within 250 um, tie cells not counted. A logic cell is every instance
+that is not a macro, fill, tap, spare or revision cell.
+
+The grid's rows and columns are spaced evenly at no more than 225 um, and
+its outer rows and columns lie on the edges of the standard-cell area
+(210.7 by 214.0 um in the two-lane block, 219.8 by 206.6 um in the
+one-lane product). The centre of a grid square is one pitch from each of
+its four clusters, and the midpoint of a side half a pitch from two of
+them. A cluster's cells lie up to about 22 um from its centre, so a pitch
+of 225 um keeps at least two clusters, 8 flops and 24 gates, within
+250 um of every point, and two clusters must carry the rule alone, which
+sets the cluster at 4 flops and 12 gates. A grid point on a macro or its
+20 um halo moves to the nearest free row space, or holds no cluster when
+that lies more than half a pitch away. The rule is then measured at every
+logic cell, and a cluster is added at the worst cell until every logic
+cell meets it. The added clusters fall in the channels between the
+north-row macros (148 um between halos in the two-lane block, 96.4 um in
+the one-lane product), beside the second-row macros and at the corners of
+the core.
+
+Cell budget of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cluster is 21 cells over 108.48 um of row, 410.1 um2, and the 16
+revision tie cells add 116.1 um2. Spare and revision cells are counted
+apart from the design's cells in every figure. They serve metal repair and
+not the function, so neither the planned size of section Cell budget nor
+the cell ceiling of the limits grows into them. The core reset reaches the
+spare flops through the reset buffer tree, which the placement repair
+extends by about one buffer for each cluster. Those buffers are design
+cells.
+
+Utilization, cells and macros over the core, includes the spare and
+revision cells and stays at or below the 45% of section Floorplan. Each
+product's clusters, spare cells and final utilization are given in the
+release 2.2 record. Run 27, a trial placement of the release 2.2 flow, gave:
+
+==========================  ========  ===========  ==========  ======================
+Product                     Clusters  Spare cells  Spare area  Utilization, placed
+==========================  ========  ===========  ==========  ======================
+two-lane block              121       2,541        49,617 um2  44.3% (1.06% spares)
+one-lane product            66        1,386        27,064 um2  43.8% (1.11% spares)
+==========================  ========  ===========  ==========  ======================
+
+The spares take more of the core than the 0.8% first estimated, because
+each cluster carries five tie cells and the pitch rule needs clusters
+beside every macro. In run 26 the clock tree, the repair after it and
+routing added 0.13% and 0.09% of the core after placement.
+
+Size case
+~~~~~~~~~
+
+The next metal-only fix is sized at up to 8 flops and 24 two-input gates
+inside one unit, wired in Metal2 to Metal5. A hop of 250 um is about 43 fF
+of wire, which costs about 0.3 to 0.4 ns from an X1 gate at the slow
+corner. A path can therefore take a spare only with about 0.4 ns of setup
+slack for each hop. The two-lane block is timed at 9 ns, the speed grade's
+period, where its core paths have 1 ns less slack than at 10 ns, and the
+one-lane product at 10 ns.
+
+The tables give, for each unit as the flat names show it, its registers
+and the share whose worst setup slack at the D pin is below one hop
+(0.4 ns) and below two hops (0.8 ns), at the slow corner. They are read
+from run 26, the release 2.1 database, with the parasitics of its
+sign-off, by ``make size-case`` and ``make DESIGN=hussar_feq_2k
+size-case``, and will be read again on release 2.2's database, leaving the
+spare flops out.
+
+==================================  =========  ============  ============  ==========
+Two-lane block at 9 ns              Registers  Below 0.4 ns  Below 0.8 ns  Worst (ns)
+==================================  =========  ============  ============  ==========
+``gen_lane[0].u_lane``              776        0             0             +0.839
+``gen_lane[0].u_lane.u_demapper``   358        0             0             +0.806
+``gen_lane[0].u_lane.u_equalizer``  74         0             2 (3%)        +0.725
+``gen_lane[0].u_lane.u_lms``        176        0             5 (3%)        +0.520
+``gen_lane[0].u_lane.u_noise``      165        0             0             +1.130
+``gen_lane[1].u_lane``              776        0             7 (1%)        +0.606
+``gen_lane[1].u_lane.u_demapper``   358        0             3 (1%)        +0.651
+``gen_lane[1].u_lane.u_equalizer``  74         0             6 (8%)        +0.500
+``gen_lane[1].u_lane.u_lms``        176        0             3 (2%)        +0.611
+``gen_lane[1].u_lane.u_noise``      165        0             0             +1.227
+top level                           133        0             0             +6.307
+``u_cfg_reset_sync``                2          0             0             +7.635
+``u_core_reset_sync``               2          0             0             +3.542
+``u_ingress``                       199        10 (5%)       30 (15%)      +0.198
+``u_packer``                        646        0             0             +1.187
+``u_regs``                          180        0             0             +3.363
+``u_store``                         428        0             0             +1.459
+``u_tonemap``                       120        0             0             +1.352
+total                               4,808      10            56            +0.198
+==================================  =========  ============  ============  ==========
+
+========================================  =========  ============  ============  ==========
+One-lane product at 10 ns                 Registers  Below 0.4 ns  Below 0.8 ns  Worst (ns)
+========================================  =========  ============  ============  ==========
+``u_feq``, its top level                  83         0             0             +7.893
+``u_feq.gen_lane[0].u_lane``              776        0             0             +1.384
+``u_feq.gen_lane[0].u_lane.u_demapper``   358        0             0             +1.369
+``u_feq.gen_lane[0].u_lane.u_equalizer``  74         0             0             +1.375
+``u_feq.gen_lane[0].u_lane.u_lms``        176        0             0             +1.448
+``u_feq.gen_lane[0].u_lane.u_noise``      165        0             0             +1.379
+``u_feq.u_cfg_reset_sync``                2          0             0             +9.809
+``u_feq.u_core_reset_sync``               2          0             0             +4.669
+``u_feq.u_ingress``                       149        0             0             +1.279
+``u_feq.u_packer``                        567        0             0             +3.252
+``u_feq.u_regs``                          178        0             0             +4.618
+``u_feq.u_store``                         221        0             0             +2.231
+``u_feq.u_tonemap``                       86         0             0             +2.608
+total                                     2,837      0             0             +1.279
+========================================  =========  ============  ============  ==========
+
+No unit of either product lacks one hop on most of its paths. At 9 ns the
+ingress is the tightest unit: 10 of its 199 registers (5%) have less than
+0.4 ns and 30 (15%) less than 0.8 ns, and each of them is on the header
+select's path from ``hdr_symbols``, which must decide in the flag's cycle
+(worst +0.198 ns into ``u_ingress.skid_table_held[1]``). A fix in the
+ingress must therefore leave that path as it is or stay within one cluster
+of the ingress. Outside the ingress no register is below one hop, and at
+most 8% of a unit's registers are below two (lane 1's equalizer, 6 of 74,
+from the carrier store's slot select). In the one-lane product
+every register keeps more than 1.2 ns.
+
 Registers
 ---------
 
 The register map is in the Hussar-FEQ interface, section Registers.
+Release 2.2 added ``REVISION`` at 0x002C, whose bits come from the
+constants of section Metal revision. Every other address keeps the function
+and response that it had in release 2.1, in both products.
 
 One-lane product
 ----------------

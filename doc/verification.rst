@@ -50,6 +50,9 @@ For ``VAR_FLOOR`` it covers floors above, at and below the variance, floors 0
 and 0x3FFFF, the reset value, a strobed write, 0x0024 still unmapped, a scale
 kept with ``NOISE_EN`` low, a floored scale beside its unfloored variance and
 a sweep that writes ``INIT_SCALE`` under a floor.
+For ``REVISION`` it covers, in both products, a read of 0 with OKAY, writes
+answered SLVERR that change no register, table or carrier state, the
+addresses beside it still unmapped, and ``ID`` unchanged.
 
 Testbench
 ---------
@@ -334,7 +337,14 @@ Run                Covers
                    from an index that differs from the count in bit 0 alone,
                    beats before the first symbol and beats after the last beat
                    up to saturation, ``HDR_SYMBOLS`` 0; the tables are then
-                   used to show what was and was not written
+                   used to show what was and was not written. Last comes
+                   ``REVISION``: read, then written five times (all ones,
+                   zeros, two random words on strobes 0x1 and 0x6, and a zero
+                   strobe), each write answered SLVERR and followed by a read
+                   of 0, with every register read before and after; 0x0024,
+                   0x0030, 0x003C, 0x002D and 0x002E read and written
+                   (SLVERR); then a header and a payload symbol whose LLRs
+                   depend on the carrier states learned before the writes
 ``arith``          eight settings of ``CTRL``, ``STEP``, ``PILOT``,
                    ``INIT_VAR`` and ``INIT_SCALE`` (LMS on pilots only, no
                    updates, step shifts 0 and 15, pilot values at full scale,
@@ -429,10 +439,9 @@ Variance floor
 --------------
 
 ``VAR_FLOOR`` came with release 1.3, and its cases are part of the
-``arith`` run. The testbench is release 1.3's and stays unchanged. The
-files of the eleven other runs are those of release 1.2, so no other run
-reaches the register, and the ``axi_tables`` run still finds 0x0024
-unmapped. With the floor's cases, ``arith`` takes 95,001 cycles (85,209
+``arith`` run. The testbench is release 1.3's and stays unchanged. No
+other run writes the register. ``axi_tables`` reads it only in its
+``REVISION`` checks (release 2.2), and still finds 0x0024 unmapped. With the floor's cases, ``arith`` takes 95,001 cycles (85,209
 before the floors that test each bit of the normalized floor, 58,453
 without any floor case), and the twelve runs take 4.4 s together, one after another (sign-off's ``rtl_simulation_s``). In
 ``arith`` the first marked write is accepted after 416 beats of its symbol
@@ -445,9 +454,9 @@ and sign-off's bench fails on every one:
 Fault                                          Runs that fail
 =============================================  ==============================
 comparison reversed (the smaller value taken)  all twelve
-``VAR_FLOOR`` reset to 0                       ``arith``
+``VAR_FLOOR`` reset to 0                       ``axi_tables``, ``arith``
 bits 15:8 written on strobe 0                  ``arith``
-no read-back (reads 0 with OKAY)               ``arith``
+no read-back (reads 0 with OKAY)               ``axi_tables``, ``arith``
 decoded at 0x0024                              ``axi_tables``, ``arith``
 the floor's divisor with the variance's        ``arith``
 exponent
@@ -465,6 +474,47 @@ others of the same kind. The speed grade compares the lane's copy with
 ``v'`` and selects the normalized divisor and exponent instead; the same
 argument holds for ``>=``, and neither the proof nor the trial was repeated
 on this form.
+
+Metal revision
+--------------
+
+``REVISION`` is checked at the end of ``axi_tables`` in both products
+(section Runs). Its writes come after symbols that have moved the carrier
+states away from the sweep's values, and a header and a payload symbol
+follow them, so a write that also started a sweep would change their LLRs.
+A flush at that point changes nothing at the ports, because no segment is
+open.
+
+Each ``REVISION`` patch in ``tests/faults`` was applied to a copy of the
+project, and sign-off's bench run on the copy failed in ``axi_tables`` alone,
+under ``hussar_feq_111`` and under ``hussar_feq_2k``:
+
+==========================================  ==========================================
+Fault                                       First failure in ``axi_tables``
+==========================================  ==========================================
+``METAL_REV`` at 1                          the first read of 0x002C returns 1
+(``revision_reads_1.patch``)
+a write answers OKAY                        response of the first write to 0x002C
+(``revision_write_okay.patch``)
+a write also loads ``VAR_FLOOR``            the read of 0x0028 after the writes
+(``revision_write_to_floor.patch``)
+==========================================  ==========================================
+
+Release comparison
+------------------
+
+``make rtl-equivalence`` proves the two-lane RTL equal to release 2.1's RTL
+(commit ae87007), which it takes from the repository's history.
+``REVISION`` is the one change of function since then, so the proof runs on
+a copy of ``rtl/`` from which ``tests/equivalence/revision_decode.patch``
+takes the read decode of 0x002C. The copy keeps the eight constants, which
+then drive nothing. The copy is synthesized once, and its netlist is proved
+equal both to the copy's RTL and to release 2.1's RTL. ``RTL_EQUIV_PATCH``
+names one more patch for the copy. With
+``tests/equivalence/noise_shift_strobe.patch``, which loads
+``STEP.NOISE_SHIFT`` on strobe 0, the proof against release 2.1 ends
+NOT-EQUIVALENT, and so does the proof of a copy that keeps the ``REVISION``
+decode.
 
 Limits of the checks
 --------------------
@@ -546,7 +596,8 @@ Run               What it covers at one lane
 ``gap``           gaps after even carriers, each word checked against its
                   stated latency of ``14 + g``
 ``axi_tables``    table writes, tables in use, SLVERR above word 255 with
-                  nothing written, the ignored ``PLAN_4096`` and ``ID``
+                  nothing written, the ignored ``PLAN_4096`` and ``ID``, and
+                  last the ``REVISION`` checks of the two-lane run
 ``arith``         the arithmetic cases and the floors of the two-lane ``arith``
 ================  ============================================================
 
@@ -599,3 +650,101 @@ it for both products. It fails on a copy whose output word valid in the
 packer has lost its reset (``tests/faults/packer_valid_no_reset.patch``,
 a fault of the product's sign-off configuration): ``llr_valid`` is unknown
 in 9 cycles.
+
+Spare cells and revision pairs
+------------------------------
+
+The floorplan check (``flow/check_floorplan.tcl``, ``make check-floorplan``
+in CI for both products) holds the placed database to the rules of the
+spare cells and the metal revision pairs. It finds spare cells by the name
+pattern ``spare_*`` and revision cells by ``revision_<b>_low`` and
+``revision_<b>_high``, and reports both apart from the design's cells, each
+with its count and area, and their share of the utilization. The chain
+checks leave spare flops out by name and print how many they left out, and
+so does the chain list of the scan shift simulation
+(``tests/scan/scan_chains.tcl``).
+
+A logic cell is any cell that is not a macro, fill, tap, spare or revision
+cell. Distance is routed length, the sum of the x and y distances between
+cell centres. A rule that fails prints one line that starts with
+``FAULT:`` and the rule's name and names the cell, and the check fails with
+the number of faults.
+
+=================  ============================================================
+Rule               Holds when
+=================  ============================================================
+``spare count``    Every cluster ``spare_<nnn>_*`` holds 4
+                   ``sg13g2_sdfrbpq_1``, 2 ``sg13g2_inv_1``, 3
+                   ``sg13g2_nand2_1``, 3 ``sg13g2_nor2_1``, one each of
+                   ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+                   and ``sg13g2_buf_8``, and its own ``sg13g2_tielo`` cells.
+                   Clusters are numbered from 000 without a gap. Every spare
+                   cell is FIRM, and every spare gate and tie cell is
+                   dont_touch.
+``spare tie``      Every input of a spare gate, and D, SCD and SCE of a spare
+                   flop, is on a tie cell of its own cluster. All inputs of
+                   one cell are on one tie cell, and no tie cell drives more
+                   than 8 inputs.
+``spare output``   No output of a spare gate or flop drives a pin or a port.
+``spare chain``    No spare SCD comes from a flop through buffers, and no
+                   spare SCE comes from ``scan_en``.
+``spare clock``    Every spare CLK comes from the ``clk`` port through
+                   buffers and inverters alone, with no clock gate between.
+``spare reset``    Every spare RESET_B comes through buffers from the core
+                   reset, the gate that takes the output of
+                   ``u_core_reset_sync``.
+``spare pitch``    Every logic cell has at least 8 spare flops and 24 spare
+                   gates within 250 um. Tie cells are not counted.
+``revision pair``  For each bit b from 0 to 7, ``revision_<b>_low``
+                   (``sg13g2_tielo``) and ``revision_<b>_high``
+                   (``sg13g2_tiehi``) are present, FIRM and dont_touch, in
+                   one row with one orientation, and the low cell abuts the
+                   high cell on its west side. Net ``revision_<b>`` is
+                   driven by one of them and reaches the register
+                   ``u_regs.s_axi_rdata[b]`` through a gate, within 10
+                   levels of logic. The other cell's output is open.
+=================  ============================================================
+
+The report also gives the spare count by master, the largest load of a tie
+cell, the worst logic cell of the pitch rule with its place and counts, and
+the cell that drives each revision bit. Spare flops get dont_touch only
+after the clock tree is built, so the placed check does not look for it.
+
+``make spare-checks`` shows each rule failing, for the product that
+``DESIGN`` names (``flow/spare_checks.mk``). ``flow/spare_faults.tcl``
+copies the placed database (``SPARE_CHECK_DB``, by default the flow's
+``3_place.odb``) into ``spare_checks/<case>`` of the build folder, breaks
+one rule in the copy, and the floorplan check runs on it. The whole copy
+must pass with 0 faults. A broken copy counts only if the check fails and
+prints the expected line, and that line must be absent from the whole
+copy's output. A copy that cannot be made or checked counts as wrong. The
+target prints one verdict for each case and fails unless all 12 are as
+expected.
+
+================  ===================================  ==========================================
+Case              Change                               Expected line
+================  ===================================  ==========================================
+``whole``         none                                 ``0 faults``, and the check passes
+``cluster``       the cluster with the most logic      ``spare pitch: ...``
+                  cells within 250 um removed
+``flop``          one spare flop removed               ``spare count: cluster <nnn> has 3
+                                                       sg13g2_sdfrbpq_1, expected 4``
+``pair-missing``  ``revision_3_high`` removed          ``revision pair: revision_3_high is
+                                                       missing``
+``pair-apart``    ``revision_3_high`` moved 10 um      ``revision pair: revision_3_low and
+                  east                                 revision_3_high are not side by side``
+``untied``        pin B of a spare NAND2 left open     ``spare tie: <cell> B is not on a tie
+                                                       cell of cluster <nnn>``
+``tie-load``      whole cells of a cluster moved onto  ``spare tie: <tie cell> drives <n>
+                  one tie cell until it drives 9 or    inputs``
+                  more inputs
+``scan-data``     a spare SCD moved onto the Q of a    ``spare chain: <flop> SCD comes from the
+                  chain flop                           flop <chain flop>``
+``scan-enable``   a spare SCE moved onto ``scan_en``   ``spare chain: <flop> SCE is on scan_en``
+``gated-clock``   a spare CLK moved onto the output    ``spare clock: <flop> CLK comes from
+                  of a clock gate                      <clock gate>, not the ungated clk``
+``reset``         a spare RESET_B moved onto the       ``spare reset: <flop> RESET_B is not on
+                  reset of a ``cfg_clk`` register      the core reset``
+``output``        a spare Q moved onto the input of a  ``spare output: <flop> Q drives
+                  spare inverter                       <inverter> A``
+================  ===================================  ==========================================

@@ -229,7 +229,7 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 
 # Both products add the four-state check of their top and hand off their
 # views with their checks. The two-lane block adds the proof of its RTL
-# against release 2.0's.
+# against release 2.1's, with the REVISION decode taken out.
 DESIGN_CHECKS := xcheck
 DESIGN_VIEWS := 1
 ifeq ($(DESIGN),hussar_feq)
