@@ -661,7 +661,10 @@ Because the paths between the clocks are timed as single-cycle paths, the
 two trees are built to the same insertion delay at the registers: the
 ``cfg_clk`` tree, with 182 sinks against 4,626 on ``clk`` (run 22), starts with a
 chain of buffers at its root, as many as bring its mean register arrival to
-that of ``clk``. The chip then balances both pins against the same registers
+that of ``clk``. The chain stands beside the ``cfg_clk`` pin, so that the
+pin drives a short stub (release 2.2: twelve stages in the two-lane block,
+whose spare flops lengthen the ``clk`` tree, and ten in the one-lane
+product). The chip then balances both pins against the same registers
 of its own, within the 0.3 ns pin skew that the integration notes allow.
 
 The gap between the two trees' mean register arrivals must stay within

@@ -30,10 +30,18 @@ puts "spares: $spare_flops flops kept after the clock tree"
 # The chip top holds the clk and cfg_clk pins together and both clocks are
 # timed as one, so the far shorter cfg_clk tree is delayed at its root by a
 # chain of buffers, as many as the settings give, to meet the clk tree.
+# The chain stands at the cfg_clk pin, so that the pin drives a short stub.
+# At the tree root's place, which the tree builder chooses, the pin once
+# drove 50 fF over 540 um of wire, and the timing model of the block read
+# every cfg_clk check 0.012 ns optimistic (run 28).
 set block [ord::get_db_block]
-set root_net [[$block findBTerm cfg_clk] getNet]
-set root_load [lindex [$root_net getITerms] 0]
-lassign [[$root_load getInst] getLocation] x y
+set root_port [$block findBTerm cfg_clk]
+set root_net [$root_port getNet]
+set pin [[lindex [$root_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set master [[ord::get_db] findMaster $::env(CFG_CLK_DELAY_CELL)]
+set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
 set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
