@@ -16,11 +16,12 @@ units = [
     ("packer", "packer", "u_packer", 0xd62728),
     ("regs", "registers", "u_regs", 0x9467bd),
     ("top", "top level", "stages 2 and 3, resets", 0xbcbd22),
+    ("spare", "spare and revision cells", None, 0x17becf),
     ("clock", "clock tree", None, 0x555555),
     ("repair", "buffers and repair", None, 0xb4b4b4),
 ]
 unit_colour = {key: colour for key, _, _, colour in units}
-neutral = {"clock", "repair"}
+neutral = {"spare", "clock", "repair"}
 
 # The parts of a lane are kept apart for the assignment and drawn in the
 # lane's colour.
@@ -121,7 +122,9 @@ for name, cell in cells.items():
     if plain.startswith("u_feq."):
         plain = plain[len("u_feq."):]
     unit = next((key for prefix, key in prefixes.items() if plain.startswith(prefix)), None)
-    if unit is None and ("$_DFF" in plain or plain.startswith("u_")):
+    if plain.startswith("spare_") or plain.startswith("revision_"):
+        unit = "spare"
+    elif unit is None and ("$_DFF" in plain or plain.startswith("u_")):
         unit = "top"
     cell_units[name] = unit
 named = sum(1 for unit in cell_units.values() if unit)
