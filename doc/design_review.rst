@@ -571,7 +571,7 @@ Review of the spare cells and metal revision
        spare-checks`` on placed copies with one cell of a pair removed and
        with a pair pulled apart; the
        views' revision list, which fails on a missing cell (seen on run
-       26's database); release 2.2 record. Sign-off's ``structure``
+       26's database); run 29 (record *Release 2.2*). Sign-off's ``structure``
        check judges constant outputs at the ports only, so it finds
        neither the unused tie-high of a pair nor a spare cell's open
        output, and an allowance naming them fails as matching no finding
@@ -594,8 +594,8 @@ Review of the spare cells and metal revision
        copies with a spare flop on a gated clock, off the core reset or
        with its scan enable not tied;
        sign-off's ``constrained`` and ``clocks`` checks under
-       ``hussar_feq_111``, ``hussar_feq`` and ``hussar_feq_2k``; release 2.2
-       record
+       ``hussar_feq_111``, ``hussar_feq`` and ``hussar_feq_2k``; run 29
+       (record *Release 2.2*)
    * - S3
      - With routed (x plus y) distance, a point midway between two grid
        points 200 um apart has two clusters at 100 um and the next four at
@@ -611,7 +611,7 @@ Review of the spare cells and metal revision
      - the pitch rule of ``make check-floorplan`` in CI, measured at every
        logic cell, seen to fail by ``make spare-checks`` on a placed copy
        with one cluster removed; sign-off's
-       ``utilisation_pct``; release 2.2 record
+       ``utilisation_pct``; run 29 (record *Release 2.2*)
    * - S4
      - The two-lane database also signs off at 9 ns, where every core path
        has 1.0 ns less slack than at 10 ns (+0.196 against +1.196 ns in run
@@ -624,8 +624,8 @@ Review of the spare cells and metal revision
        lists for each unit the share of registers below one and two hops.
        Each cluster has a strong buffer for long wires.
      - the specification's size-case table (``make size-case`` and
-       ``make DESIGN=hussar_feq_2k size-case`` on run 26, to be read again
-       on release 2.2's database); the next fix's sign-off at 9 ns
+       ``make DESIGN=hussar_feq_2k size-case`` on run 26 and again on run
+       29, release 2.2's database); the next fix's sign-off at 9 ns
    * - S5
      - A cluster of 2 flops and 10 gates has 29 tied inputs. With one
        tie-high and one tie-low, one of them drives at least 15, past the
@@ -639,4 +639,4 @@ Review of the spare cells and metal revision
        by ``make spare-checks`` on copies with a tie cell over 8 inputs and
        with a gate input off its tie cell; sign-off's ``electrical``
        check; the views' spare list, which fails on a spare input off its
-       cluster's tie nets; release 2.2 record
+       cluster's tie nets; run 29 (record *Release 2.2*)

@@ -907,65 +907,66 @@ one-lane product at 10 ns.
 
 The tables give, for each unit as the flat names show it, its registers
 and the share whose worst setup slack at the D pin is below one hop
-(0.4 ns) and below two hops (0.8 ns), at the slow corner. They are read
-from run 26, the release 2.1 database, with the parasitics of its
-sign-off, by ``make size-case`` and ``make DESIGN=hussar_feq_2k
-size-case``, and will be read again on release 2.2's database, leaving the
-spare flops out.
+(0.4 ns) and below two hops (0.8 ns), at the slow corner, spare flops left
+out. They are read from run 29, release 2.2's routed database, with the
+parasitics of its sign-off, by ``make size-case`` and ``make
+DESIGN=hussar_feq_2k size-case``, since a fix starts from that database.
 
 ==================================  =========  ============  ============  ==========
 Two-lane block at 9 ns              Registers  Below 0.4 ns  Below 0.8 ns  Worst (ns)
 ==================================  =========  ============  ============  ==========
-``gen_lane[0].u_lane``              776        0             0             +0.839
-``gen_lane[0].u_lane.u_demapper``   358        0             0             +0.806
-``gen_lane[0].u_lane.u_equalizer``  74         0             2 (3%)        +0.725
-``gen_lane[0].u_lane.u_lms``        176        0             5 (3%)        +0.520
-``gen_lane[0].u_lane.u_noise``      165        0             0             +1.130
-``gen_lane[1].u_lane``              776        0             7 (1%)        +0.606
-``gen_lane[1].u_lane.u_demapper``   358        0             3 (1%)        +0.651
-``gen_lane[1].u_lane.u_equalizer``  74         0             6 (8%)        +0.500
-``gen_lane[1].u_lane.u_lms``        176        0             3 (2%)        +0.611
-``gen_lane[1].u_lane.u_noise``      165        0             0             +1.227
-top level                           133        0             0             +6.307
-``u_cfg_reset_sync``                2          0             0             +7.635
-``u_core_reset_sync``               2          0             0             +3.542
-``u_ingress``                       199        10 (5%)       30 (15%)      +0.198
-``u_packer``                        646        0             0             +1.187
-``u_regs``                          180        0             0             +3.363
-``u_store``                         428        0             0             +1.459
-``u_tonemap``                       120        0             0             +1.352
-total                               4,808      10            56            +0.198
+``gen_lane[0].u_lane``              776        0             8 (1%)        +0.516
+``gen_lane[0].u_lane.u_demapper``   358        0             3 (1%)        +0.575
+``gen_lane[0].u_lane.u_equalizer``  74         0             2 (3%)        +0.737
+``gen_lane[0].u_lane.u_lms``        176        1 (1%)        8 (5%)        +0.395
+``gen_lane[0].u_lane.u_noise``      165        0             0             +0.830
+``gen_lane[1].u_lane``              776        0             1 (0%)        +0.761
+``gen_lane[1].u_lane.u_demapper``   358        0             4 (1%)        +0.724
+``gen_lane[1].u_lane.u_equalizer``  74         0             5 (7%)        +0.554
+``gen_lane[1].u_lane.u_lms``        176        0             5 (3%)        +0.569
+``gen_lane[1].u_lane.u_noise``      165        0             0             +0.856
+top level                           133        0             0             +6.703
+``u_cfg_reset_sync``                2          0             0             +7.629
+``u_core_reset_sync``               2          0             0             +3.184
+``u_ingress``                       199        2 (1%)        38 (19%)      +0.366
+``u_packer``                        646        0             0             +1.279
+``u_regs``                          180        0             0             +2.175
+``u_store``                         428        0             0             +1.817
+``u_tonemap``                       120        0             0             +1.683
+total                               4,808      3             74            +0.366
 ==================================  =========  ============  ============  ==========
 
 ========================================  =========  ============  ============  ==========
 One-lane product at 10 ns                 Registers  Below 0.4 ns  Below 0.8 ns  Worst (ns)
 ========================================  =========  ============  ============  ==========
-``u_feq``, its top level                  83         0             0             +7.893
-``u_feq.gen_lane[0].u_lane``              776        0             0             +1.384
-``u_feq.gen_lane[0].u_lane.u_demapper``   358        0             0             +1.369
-``u_feq.gen_lane[0].u_lane.u_equalizer``  74         0             0             +1.375
-``u_feq.gen_lane[0].u_lane.u_lms``        176        0             0             +1.448
-``u_feq.gen_lane[0].u_lane.u_noise``      165        0             0             +1.379
-``u_feq.u_cfg_reset_sync``                2          0             0             +9.809
-``u_feq.u_core_reset_sync``               2          0             0             +4.669
-``u_feq.u_ingress``                       149        0             0             +1.279
-``u_feq.u_packer``                        567        0             0             +3.252
-``u_feq.u_regs``                          178        0             0             +4.618
-``u_feq.u_store``                         221        0             0             +2.231
-``u_feq.u_tonemap``                       86         0             0             +2.608
-total                                     2,837      0             0             +1.279
+``u_feq``, its top level                  83         0             0             +8.079
+``u_feq.gen_lane[0].u_lane``              776        0             0             +1.113
+``u_feq.gen_lane[0].u_lane.u_demapper``   358        0             0             +1.177
+``u_feq.gen_lane[0].u_lane.u_equalizer``  74         0             0             +1.113
+``u_feq.gen_lane[0].u_lane.u_lms``        176        0             0             +1.085
+``u_feq.gen_lane[0].u_lane.u_noise``      165        0             0             +1.396
+``u_feq.u_cfg_reset_sync``                2          0             0             +9.805
+``u_feq.u_core_reset_sync``               2          0             0             +4.698
+``u_feq.u_ingress``                       149        0             0             +1.186
+``u_feq.u_packer``                        567        0             0             +3.587
+``u_feq.u_regs``                          178        0             0             +3.393
+``u_feq.u_store``                         221        0             0             +2.354
+``u_feq.u_tonemap``                       86         0             0             +2.361
+total                                     2,837      0             0             +1.085
 ========================================  =========  ============  ============  ==========
 
 No unit of either product lacks one hop on most of its paths. At 9 ns the
-ingress is the tightest unit: 10 of its 199 registers (5%) have less than
-0.4 ns and 30 (15%) less than 0.8 ns, and each of them is on the header
-select's path from ``hdr_symbols``, which must decide in the flag's cycle
-(worst +0.198 ns into ``u_ingress.skid_table_held[1]``). A fix in the
-ingress must therefore leave that path as it is or stay within one cluster
-of the ingress. Outside the ingress no register is below one hop, and at
-most 8% of a unit's registers are below two (lane 1's equalizer, 6 of 74,
-from the carrier store's slot select). In the one-lane product
-every register keeps more than 1.2 ns.
+ingress is the tightest unit: 2 of its 199 registers have less than 0.4 ns
+and 38 (19%) less than 0.8 ns, each on the header select's path from
+``hdr_symbols``, which must decide in the flag's cycle (worst +0.366 ns
+into ``u_ingress.segment_left_held[9]``). A fix in the ingress must
+therefore leave that path as it is or stay within one cluster of the
+ingress. Outside the ingress one register is below one hop (lane 0's LMS,
++0.395 ns into ``s7_gradient_i[17]``), and at most 7% of a unit's
+registers are below two (lane 1's equalizer, 5 of 74). In the one-lane
+product every register keeps more than 1.08 ns. Release 2.1's database
+(run 26) read the same: no unit short on most of its paths, and the
+ingress tightest with 10 registers below one hop.
 
 Registers
 ---------

@@ -97,6 +97,33 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
 26                               routed 10 ns  +1.196 s  0         +0.049 s   --        0      43.7%
 26                               routed,       +1.278 s  0         +0.055 s   --        0      43.1%
                                  one lane
+27   trial of release 2.2:       placement     +0.346    0         -0.504     --        --     44.3%
+     spares, REVISION, twelve
+     cfg_clk stages
+27                               placement,    +0.664    0         -0.522     --        --     43.8%
+                                 one lane
+28   release 2.2 candidate;      routed 9 ns   +0.381 s  0         +0.071 s   --        0      44.9%
+     the one-lane views check
+     failed
+28                               routed,       +1.156 s  0         +0.065 s   --        0      44.4%
+                                 one lane
+29   release 2.2: spares and     placement     +0.346    0         -0.504     --        --     44.3%
+     REVISION in both
+     products, cfg_clk chain at
+     its pin
+29                               tree          +0.295    0         +0.100     --        --     45.1%
+29                               global route  +0.413    0         +0.100     2         --     45.2%
+29                               routed 9 ns   +0.365 s  0         +0.065 s   --        0      44.9%
+29                               routed 10 ns  +1.365 s  0         +0.065 s   --        0      44.9%
+29                               placement,    +0.664    0         -0.522     --        --     43.8%
+                                 one lane
+29                               tree, one     +1.063    0         +0.100     --        --     44.6%
+                                 lane
+29                               global        +1.138    0         +0.101     1         --     44.7%
+                                 route, one
+                                 lane
+29                               routed,       +1.085 s  0         +0.065 s   --        0      44.3%
+                                 one lane
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -139,7 +166,18 @@ by ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit 0cb04c0 into an empty build folder; it signed off both products at
 all three levels, with final DEFs byte for byte those of runs 25 and 24 and
 the fill stage's tiles aligned to each gap, and it is release 2.1 (record
-*Release 2.1*). Hold after the tree and
+*Release 2.1*). Run 27 is the trial of release 2.2's flow from the
+working tree: both products placed with the spare cells and revision
+pairs, with CI's steps, and the two-lane clock tree built with ten, twelve
+and thirteen cfg_clk stages, which set the chain at twelve. Run 28 was
+built by ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 779d5a3 into an empty build folder; it signed off both products
+at all three levels, but the one-lane product's timing model failed its
+check, since the cfg_clk chain stood 540 um from its pin. Run 29 was built
+the same way from commit c268abe, which puts the chain at the pin; it
+signed off both products at all three levels with every project check
+passing, and it is release 2.2 (record *Release 2.2*). The utilization of
+runs 27 to 29 counts the spare and revision cells. Hold after the tree and
 at global routing is the repair's result against its margin of 0.1 ns. Runs 1
 to 3 had TopMetal1 straps of 6.0 um at a 75.6 um pitch, and later runs
 straps of 2.2 um at 37.8 um.
@@ -215,4 +253,9 @@ Record                                      Decision
 *Release 2.1*                               run 26 from a clean checkout: both products at all
                                             three levels, views of both, the comparison with
                                             release 2.0 and run 24, steps
+*Release 2.2*                               runs 27 to 29: spare cells and the metal revision in
+                                            both products, the trial, the cfg_clk chain and its
+                                            place, both products at all three levels, the
+                                            comparison with release 2.1, the worst paths traced,
+                                            views, steps
 ==========================================  =========================================================
