@@ -3,29 +3,47 @@ Hussar-FEQ integration
 
 ``hussar_feq`` is a flat hard macro on IHP SG13G2, 2,759.04 by 1,735.02 um,
 with its origin at the lower left corner. It contains six SRAM macros and
-48,295 standard cells, the clock tree and repair included, and no fill
-cells counted. Signals are routed on Metal1 to Metal5, the supply grid ends
-in TopMetal1 straps that are the block's supply pins, and TopMetal2 is left
-to the chip.
+51,895 standard cells, the clock tree and repair included, and no fill
+cells counted (run 29, ``placed_cells``). Of these, 2,541 are spare cells
+in 121 clusters and 16 are revision cells, which leaves 49,338 cells of
+the design. At placement, before the clock tree, the design had 46,784
+cells beside the same 2,557 spare and revision cells. Signals are routed
+on Metal1 to Metal5, the supply grid ends in TopMetal1 straps that are the
+block's supply pins, and TopMetal2 is left to the chip.
 
-This is release 2.1 of both products. Its figures come from run 26 of the
-run table, ``make -j2 signoff`` from a clean checkout of commit 0cb04c0 into an
-empty build folder, unless a section names another run. That run built the
-two-lane block's routed database and signed it off under the speed grade's
-limits at 9 ns (``hussar_feq_111``) and under the block's own at 10 ns
-(``hussar_feq``), and it built and signed off the one-lane product
-``hussar_feq_2k``, a macro of its own built from the same RTL and described
-in section One-lane product. Timing figures of the two-lane block are at
-9 ns unless the text gives 10 ns. The memories' Liberty views are the kit's
-own at every corner, so none of the figures rests on an abstract or a
-typical-only model.
+This is release 2.2 of both products. Its figures come from run 29 of the
+run table, ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit c268abe into an empty build folder, unless a section
+names another run. That run built the two-lane block's routed database and
+signed it off under the speed grade's limits at 9 ns (``hussar_feq_111``)
+and under the block's own at 10 ns (``hussar_feq``), and it built and
+signed off the one-lane product ``hussar_feq_2k``, a macro of its own built
+from the same RTL and described in section One-lane product. Timing
+figures of the two-lane block are at 9 ns unless the text gives 10 ns. The
+memories' Liberty views are the kit's own at every corner, so none of the
+figures rests on an abstract or a typical-only model.
 
-Release 2.1 keeps release 2.0's function and footprint. The two-lane block
-is built from the RTL in which the carrier count is a parameter (record
-*Two-lane block, new build*), and the fill stage now aligns its tiles to
-each free gap, which changes the fill, the densities and the fill's timing
-estimate of both products. The record *Fill of the block* gives the reason
-in section *Tiles aligned to each gap (run 25's Metal2 window)*.
+Release 2.2 keeps release 2.1's function, footprint and fill method, and
+adds to both products what a metal-only fix needs: the read-only register
+``REVISION`` at 0x002C, whose field ``METAL_REV`` reads 0 and whose bits
+come from pairs of tie cells (``revision_<b>_low`` and
+``revision_<b>_high``), and spare cells in clusters (``spare_<nnn>_*``) on
+a grid of at most 225 um, with clusters added until every logic cell has
+8 spare flops and 24 spare gates within 250 um. Section Metal-only fixes
+says how a fix uses them. The spare flops are sinks of the ungated ``clk``
+tree, which now reaches the whole core and has a longer insertion delay.
+The two-lane block's ``cfg_clk`` tree therefore starts with a chain of 12
+buffers in place of 10 to meet it, and in both products the chain now
+stands at the ``cfg_clk`` pin. The outline, pins, pin shapes and pin order
+of both products are release 2.1's, and the footprint check of each
+product passed against its reference in run 29. Every cell count of this
+document gives the spare and revision cells apart from the design's.
+
+Run 28, the first build of release 2.2 (commit 779d5a3), placed the
+one-lane product's chain at the tree root, 540 um from the ``cfg_clk``
+pin, and the product's timing model then read the ``cfg_clk`` checks up to
+0.0126 ns optimistic, past the views check's bound of 0.01 ns. Run 29 is
+the build with the chain at the pin. No figure of run 28 is used here.
 
 Speed grade
 -----------
@@ -33,41 +51,54 @@ Speed grade
 The speed grade serves a chip whose receive spine, the FFT and the LDPC
 decoder included, runs at 111 MHz: ``clk`` at 9 ns and ``cfg_clk``, divided
 by two, at 18 ns. The same macro also serves a chip at 100 MHz (``clk``
-10 ns, ``cfg_clk`` 20 ns): both sign-off runs of release 2.1 read one
+10 ns, ``cfg_clk`` 20 ns): both sign-off runs of release 2.2 read one
 database, netlist, DEF and GDS, and the views serve both, since a Liberty
 model holds no period. The port budgets are release 1.3's in absolute time
 at both clocks (section Port budgets).
 
 Its outline, pins, pin shapes and pin order are release 1.3's, which
-release 2.0 kept. ``make check-views`` holds the pin order byte for byte and
-the pins shape for shape against release 1.3's, and found them equal in run
-26, so the chip takes release 2.1 in the place of release 1.3 or 2.0. The
-LEF differs from release 1.3's only in the antenna figures of 318 of its 340
-pins, and no obstruction shape was added or removed. The check lists each
-difference in ``build/views/checks/footprint.txt``. The largest is on
-``test_mode``, which has no port buffer: inside the block its net now
-reaches a partial area ratio of 180.2 on Metal4 and 86.7 on Metal3 (release
-1.3: 47.0 on Metal5, release 2.0: 155.8 on Metal5), so the chip's router
-must allow for those figures when it routes ``test_mode`` to the pin.
+releases 2.0 and 2.1 kept, and release 2.2 places them with the same pin
+script on the same floorplan (run 29's floorplan check passed on all 338
+signal pins for edge and order). ``make check-views`` holds the pin order
+byte for byte and the pins shape for shape against release 1.3's. It
+passed on release 2.2's views in run 29, so the chip can take release 2.2
+in the place of release 1.3, 2.0 or 2.1. The LEF may differ from release
+1.3's only in the antenna figures of its pins, which change with every
+routing, and the check lists each difference in
+``build/views/checks/footprint.txt``. Run 29's check found other figures
+on 320 of the 340 pins, and no obstruction shape added or removed. The
+largest figure is again on ``test_mode``, which has no port buffer: inside
+the block its net reaches a partial area ratio of 53.4 on Metal5 (release
+1.3: 47.0 on Metal5, release 2.1: 180.2 on Metal4). The largest rise is on
+``bin_q[7]``, from 11.4 to 36.6 on Metal3. The chip's router must allow
+for the figures of the release's own LEF when it routes ``test_mode`` to
+the pin.
 
 ====================================  ============  ============  ============  ============
-Figure (run 22 for release 2.0,       Release 2.0   Release 2.0   Release 2.1   Release 2.1
-run 26 for release 2.1)               at 9 ns       at 10 ns      at 9 ns       at 10 ns
+Figure (run 26 for release 2.1,       Release 2.1   Release 2.1   Release 2.2   Release 2.2
+run 29 for release 2.2)               at 9 ns       at 10 ns      at 9 ns       at 10 ns
 ====================================  ============  ============  ============  ============
-standard cells, tree and repair       48,407        48,407        48,295        48,295
-setup slack, slow corner              +0.333 ns     +1.333 ns     +0.196 ns     +1.196 ns
-hold slack, fast corner               +0.063 ns     +0.063 ns     +0.049 ns     +0.049 ns
-setup slack, shift mode, slow corner  +26.09 ns     +26.09 ns     +26.32 ns     +26.32 ns
-power, workload at the period         94.6 mW       85.2 mW       93.5 mW       84.1 mW
-static drop, VDD                      0.045%        0.041%        0.056%        0.050%
-cfg_clk minus clk, mean arrival,      -0.089 ns     (same trees)  +0.038 ns     (same trees)
+standard cells of the design, tree    48,295        48,295        49,338        49,338
+and repair
+spare and revision cells              --            --            2,557         2,557
+setup slack, slow corner              +0.196 ns     +1.196 ns     +0.365 ns     +1.365 ns
+hold slack, fast corner               +0.049 ns     +0.049 ns     +0.065 ns     +0.065 ns
+setup slack, shift mode, slow corner  +26.32 ns     +26.32 ns     +26.15 ns     +26.15 ns
+power, workload at the period         93.5 mW       84.1 mW       97.8 mW       88.0 mW
+static drop, VDD                      0.056%        0.050%        0.060%        0.054%
+cfg_clk minus clk, mean arrival,      +0.038 ns     (same trees)  -0.028 ns     (same trees)
 typical corner
 ====================================  ============  ============  ============  ============
 
-Setup at 9 ns is 0.137 ns lower in release 2.1 than in release 2.0. The
-worst path is the header select's entry decision in both, and in the new
-build the hold repair placed a delay cell in front of its register (record
-*Two-lane block, new build*, section Setup at 9 ns against release 2.0).
+Setup at 9 ns is 0.169 ns higher in release 2.2 than in release 2.1. In
+release 2.1 the worst path ran from ``hdr_symbols[2]`` to
+``u_ingress.skid_table_held[1]``, through a delay cell that the hold repair
+had placed in front of its D (``hold9889``, record *Release 2.1*). In run
+29 no delay cell stands in front of that D, and the endpoint has +0.619 ns.
+The worst path is now another path of the header select,
+``hdr_symbols[2]`` to ``u_ingress.segment_left_held[9]``, at +0.365 ns
+(release 2.1: +0.291 ns). Both figures are from sign-off's setup report at
+the slow corner.
 
 Views
 -----
@@ -81,13 +112,30 @@ session of its own, with only that corner's Liberty loaded, so that the fast
 model does not take the slow corner's clock latency, and from a copy of the
 functional constraints without ``set_driving_cell``. ``make check-views``
 holds the views to the layout, the documents and sign-off, and ``make
-signoff`` runs it once the views are written (record *Hand-off views*). In
-run 26 every check passed. All 11 files match ``SHA256SUMS``, the SDC holds
-2 clocks and 670 port delays on 335 ports as budgeted, and the LEF has the
-outline of 2,759.04 by 1,735.02 um, 338 signal pins and 144 supply straps.
-Section Speed grade gives the footprint's result, and the paragraph below
-the table the models' comparison. The record *Release 2.1* gives the
-checksums.
+signoff`` runs it once the views are written (record *Hand-off views*).
+Release 2.2 adds the spare list and the revision list, so ``SHA256SUMS``
+lists 13 files. Run 29 wrote and checked the two-lane block's views after
+both of its sign-off runs, from the database and parasitics of
+``hussar_feq_111``, and the record *Release 2.2* gives their checksums.
+Every check passed:
+
+===================  ==============================================================
+Check                Result in run 29
+===================  ==============================================================
+``check-sums``       all 13 files listed in ``SHA256SUMS`` match
+``check-sdc``        2 clocks and 670 port delays on 335 ports, as budgeted
+``check-lef``        outline 2,759.04 by 1,735.02 um, 338 signal pins on Metal2
+                     and Metal3, 144 straps of ``VDD`` and ``VSS`` on TopMetal1,
+                     obstructions on Metal1 to Metal5 and TopMetal1, TopMetal2
+                     free
+``check-footprint``  outline, pins, pin shapes and pin order equal release 1.3's,
+                     with no obstruction shape added or removed; 320 of the 340
+                     pins have other antenna figures
+``check-liberty``    model minus block on 334 ports: setup -0.0059 to +0.0094 ns
+                     and hold -0.0654 to +0.0092 ns at the slow corner, setup
+                     -0.0036 to +0.0050 ns and hold -0.0275 to +0.0048 ns at the
+                     fast corner
+===================  ==============================================================
 
 =============================  =========================================  ===================================
 File                           Contents                                   Checked against
@@ -117,6 +165,12 @@ File                           Contents                                   Checke
 ``hussar_feq_pins.csv``        every pin with direction, edge, layer and  ``check-lef``
                                centre, sorted along each edge, then the
                                supply straps
+``hussar_feq_spares.csv``      every spare cell with its cluster,         the script that writes it, against
+                               master, place, orientation and tie,        the database (section Spare and
+                               clock and reset nets                       revision lists)
+``hussar_feq_revision.csv``    both tie cells of each ``METAL_REV`` bit   as above
+                               with their places, the bit's net, its
+                               driver and its load
 =============================  =========================================  ===================================
 
 The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
@@ -124,17 +178,19 @@ The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
 0.88). The models are of the functional mode, with ``scan_en`` and
 ``test_mode`` held low; the shift mode has no model, and its port budgets
 are in section Scan. The SDC sources nothing and names no path outside the
-view set. On the models of run 26, at 9 ns, the largest difference from
-sign-off's own slack at any port, model minus block, is +0.0037 ns of setup
-(slow, ``hdr_table[1]``) and +0.0036 ns of hold (slow, ``scan_out[4]``).
-``check-liberty`` fails at 0.01 ns. On the other side the differences reach
--0.0451 ns of hold (slow, ``bin_sym_start``), where the model is
-pessimistic. Every signal input's pin capacitance in the slow model is at
-most 0.0095 pF (``hdr_symbols[7]``), since each port reaches a port buffer
-beside its pin. ``clk`` has 0.0226 pF, and ``test_mode``, which has no port
-buffer and reaches its loads over the die, 0.1192 pF (0.0307 pF in release
-1.3 and 0.1209 pF in release 2.0). It is a static input, so only its
-driver's load changes.
+view set. On the models of run 29, at 9 ns, the largest difference from
+sign-off's own slack at any port, model minus block, is +0.0094 ns of setup
+(slow, ``bin_i[16]``) and +0.0092 ns of hold (slow, ``scan_out[5]``), against
+the check's bound of 0.01 ns. On the other side the differences reach
+-0.0654 ns of hold (slow, ``s_axi_araddr[2]``), where the model is
+pessimistic. In the slow model the largest pin capacitance of a signal
+input is 0.0174 pF (``scan_en``), and every other one is at most 0.0101 pF
+(``hdr_symbols[7]``), since each port reaches a port buffer beside its pin.
+Release 2.1 had at most 0.0095 pF on any signal input. ``clk`` has
+0.0396 pF (release 2.1: 0.0226 pF), and ``test_mode``, which has no port buffer and reaches its loads over the
+die, 0.0319 pF (0.0307 pF in release 1.3, 0.1209 pF in release 2.0 and
+0.1192 pF in release 2.1). It is a static input, so only its driver's load
+changes.
 
 Outline and pins
 ----------------
@@ -214,13 +270,19 @@ centred at y = 50, 250 and so on to 1,650 um, and ``VSS`` straps at y = 150,
 
 The budget is 3% of 1.2 V per rail, 36 mV. The block's share is its drop
 from those crossings to its cells, measured by sign-off with the workload's
-power at 9 ns (93.5 mW at the typical corner). It is 0.056% (0.667 mV) on
-``VDD`` and 0.056% (0.674 mV) on ``VSS``. At 10 ns (84.1 mW) it is
-0.050% (0.601 mV) on ``VDD`` and 0.051% (0.606 mV) on ``VSS``. The worst
-points at either clock are a cell at (1,751.6, 915.2) um on ``VDD`` and one
-at (1,751.3, 918.1) um on ``VSS``. The chip's add, from its pads to the
-crossings, may therefore take up to 2.94% (35.3 mV) on either rail at
-either clock.
+power (run 29, ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw``):
+
+=====  ===============================  ===================  ===================
+Clock  Power, typical corner            ``VDD``              ``VSS``
+=====  ===============================  ===================  ===================
+9 ns   97.8 mW                          0.060% (0.722 mV)    0.051% (0.612 mV)
+10 ns  88.0 mW                          0.054% (0.650 mV)    0.046% (0.551 mV)
+=====  ===============================  ===================  ===================
+
+The worst points at either clock are a cell at (1,006.5, 785.9) um on
+``VDD`` and a clock buffer at (1,749.8, 948.4) um on ``VSS``. The chip's
+add, from its pads to the crossings, may therefore take up to 2.93%
+(35.2 mV) on either rail at either clock.
 
 Clocks
 ------
@@ -240,34 +302,41 @@ extracts them and propagated clocks. Each sink counts with the midpoint of
 its early and late arrival, which takes the 5% derates back out; early and
 late give the extremes with the derates. The memories are clocked from the
 ``clk`` tree ahead of the registers and are listed apart. Skew is the spread
-from the earliest to the latest sink. All times are in ns.
+from the earliest to the latest sink. All times are in ns, from run 29.
 
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  4,626  1.773  1.872  1.964  0.191  1.684  2.062
-slow    ``clk``      memories   6      0.551  0.801  1.129  0.579  0.523  1.186
-slow    ``cfg_clk``  registers  182    1.942  1.949  1.962  0.020  1.845  2.060
-typ     ``clk``      registers  4,626  1.139  1.192  1.232  0.093  1.082  1.294
-typ     ``clk``      memories   6      0.361  0.514  0.722  0.360  0.343  0.758
-typ     ``cfg_clk``  registers  182    1.217  1.230  1.234  0.017  1.156  1.296
-fast    ``clk``      registers  4,626  0.784  0.813  0.843  0.060  0.745  0.886
-fast    ``clk``      memories   6      0.259  0.358  0.499  0.240  0.246  0.524
-fast    ``cfg_clk``  registers  182    0.833  0.847  0.853  0.019  0.791  0.895
+slow    ``clk``      registers  5,110  1.981  2.143  2.280  0.298  1.882  2.394
+slow    ``clk``      memories   6      0.760  0.825  1.064  0.303  0.722  1.117
+slow    ``cfg_clk``  registers  182    2.127  2.139  2.157  0.030  2.021  2.265
+typ     ``clk``      registers  5,110  1.282  1.385  1.461  0.179  1.218  1.534
+typ     ``clk``      memories   6      0.513  0.554  0.703  0.189  0.488  0.738
+typ     ``cfg_clk``  registers  182    1.347  1.357  1.366  0.019  1.279  1.434
+fast    ``clk``      registers  5,110  0.887  0.954  1.016  0.129  0.843  1.067
+fast    ``clk``      memories   6      0.373  0.400  0.498  0.125  0.355  0.523
+fast    ``cfg_clk``  registers  182    0.927  0.936  0.943  0.016  0.880  0.990
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
+
+The ``clk`` registers include the 484 spare flops, which are sinks of the
+ungated ``clk`` tree like the design's registers, so the tree reaches the
+whole core, the spare clusters between the macros and at the corners
+included. Against release 2.1 (run 26: 4,626 registers, mean 1.872 ns,
+skew 0.191 ns at the slow corner) the mean insertion delay at the slow
+corner grew by 0.271 ns and the skew by 0.107 ns.
 
 The chip balances its own registers against the block's at the block's
 pins, so a clock pin leads the chip's registers of that clock by the block's
-mean insertion delay. The ``cfg_clk`` tree starts with a chain of ten
-buffers at its root, which delays it to meet the ``clk`` tree. In run 26
-``cfg_clk`` minus ``clk`` reads +0.077 ns at the slow, +0.038 ns at the
-typical and +0.035 ns at the fast corner, so the ``cfg_clk`` registers are
-clocked slightly later than the ``clk`` registers (release 2.0 read
--0.092 ns at the slow corner). The slow corner is inside the bound with
-little to spare, and the chip should take the two trees' insertion delays
-from this table rather than assume them equal. The clock report fails when
-either gap passes 0.1 ns, the share of the 0.3 ns that the specification
-gives the block. With both pins held within 0.3 ns, the chip can balance
+mean insertion delay. The ``cfg_clk`` tree starts with a chain of twelve
+buffers at the ``cfg_clk`` pin, which delays it to meet the ``clk`` tree.
+In run 29 ``cfg_clk`` minus ``clk`` reads -0.005 ns at the slow,
+-0.028 ns at the typical and -0.018 ns at the fast corner, so the
+``cfg_clk`` registers are clocked slightly earlier than the ``clk``
+registers (release 2.1 read +0.077 ns at the slow corner, with ten
+buffers). The clock report fails when either gap passes 0.1 ns, the share
+of the 0.3 ns that the specification gives the block. The chip should
+still take the two trees' insertion delays from this table rather than
+assume them equal. With both pins held within 0.3 ns, the chip can balance
 both clocks against the same registers of its own.
 
 Resets
@@ -305,11 +374,14 @@ Scan
 ----
 
 The test ports are ``test_mode`` (static: high in test, low in functional
-use), ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. Every register is
-a scan flop, stitched into eight chains. Chains 0 to 6 are on ``clk`` and
-chain 7 is on ``cfg_clk``, so no chain crosses clocks and none contains a
-lockup latch. Every flop of a chain captures on the rising edge, and no
-chain ends on the first stage of a reset synchronizer.
+use), ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. Every register of
+the design is a scan flop, stitched into eight chains. Chains 0 to 6 are on
+``clk`` and chain 7 is on ``cfg_clk``, so no chain crosses clocks and none
+contains a lockup latch. Every flop of a chain captures on the rising edge,
+and no chain ends on the first stage of a reset synchronizer. The flop
+counts below are run 29's, 4,808 in all, and equal release 2.1's. The 484
+spare flops are outside the chains, so shift neither loads nor reads them,
+and the chain checks leave them out.
 
 =====  ===========  ===============  ================  =====
 Chain  Clock        Input            Output            Flops
@@ -344,7 +416,7 @@ The budgets are those of *Hussar-FEQ interface*, section Ports. Each counts
 from the mean arrival of the clock at the block's registers, not from the
 clock pin, so the insertion delay above lies between the pin and the
 reference. At the slow corner, for example, a bin may reach its pin up to
-4.0 + 1.872 = 5.872 ns after the edge at the ``clk`` pin. Every
+4.0 + 2.143 = 6.143 ns after the edge at the ``clk`` pin. Every
 minimum delay is 0, so an input must hold until the edge has reached the
 registers.
 
@@ -373,23 +445,25 @@ GatPoly outside the cells and the SRAMs, and Metal1 to Metal5 and TopMetal1
 outside the SRAMs and only Metal5 and TopMetal1 over them. The stage's own
 tiles of 1 to 4 um then fill the narrow gaps on Metal1 to Metal5 that the
 kit's fixed grid misses, 0.42 um from drawn metal, each pass with its grid
-aligned to the edge of each free gap. TopMetal2 is not filled. Run 26's fill
-check passed with 1,832,411 fill shapes.
+aligned to the edge of each free gap. TopMetal2 is not filled. Run 29's fill
+check passed with 1,820,021 fill shapes.
 
 The kit's density rules are not part of the block's sign-off: their global
 minimums hold over the whole chip, and ``TM2.c`` asks for TopMetal2, which
 the block leaves to the chip. ``make signoff`` runs them in a configuration
-of their own (``make density``). On run 26 they read:
+of their own (``make density``), on the two-lane block after both of its
+sign-off runs. Release 2.2 fills with release 2.1's stage and settings. On
+run 29 they read:
 
 =========  =========  =======  =======  ===============================
 Layer      Density    Minimum  Maximum  Windows of 800 um
 =========  =========  =======  =======  ===============================
-Activ      31.89%     35%      55%      none under 25% or over 65%
-GatPoly    26.99%     15%      --       --
-Metal1     44.09%     35%      60%      none under 25% or over 75%
-Metal2     35.46%     35%      60%      none under 25% or over 75%
-Metal3     36.15%     35%      60%      none under 25% or over 75%
-Metal4     38.67%     35%      60%      none under 25% or over 75%
+Activ      32.05%     35%      55%      none under 25% or over 65%
+GatPoly    26.73%     15%      --       --
+Metal1     44.01%     35%      60%      none under 25% or over 75%
+Metal2     35.39%     35%      60%      none under 25% or over 75%
+Metal3     36.13%     35%      60%      none under 25% or over 75%
+Metal4     38.59%     35%      60%      none under 25% or over 75%
 Metal5     41.10%     35%      60%      none under 25% or over 75%
 TopMetal1  31.65%     25%      70%      --
 TopMetal2  0.00%      25%      70%      --
@@ -398,25 +472,27 @@ TopMetal2  0.00%      25%      70%      --
 Every window of 800 um inside the block meets the kit's minimums and
 maximums on every layer up to TopMetal1, so the chip's fill, which leaves
 the macro alone, has nothing to mend inside it. Metal1 to Metal5 also meet
-their global minimums on the block alone. Only ``AFil.g`` and ``TM2.c``
-fail, and both stand in ``signoff/pending`` under the density
-configuration. The chip must bring Activ to its 35% global minimum, and
-TopMetal2 to 25%, over its whole area. The block gives Activ 31.89%, short
-by 148,916 um2 over its outline, and TopMetal2 nothing. The chip's fill
-step must leave the block's outline alone on every layer up to TopMetal1,
-and the chip's own TopMetal2 straps and fill count towards TopMetal2 over
-the block.
+their global minimums on the block alone, Metal2 with the least margin.
+Only ``AFil.g`` and ``TM2.c`` fail, and both stand in ``signoff/pending``
+under the density configuration. The chip must bring Activ to its 35%
+global minimum, and TopMetal2 to 25%, over its whole area. In run 29 the
+block gives Activ 32.05%, short by 141,245 um2 over its outline (release
+2.1: 31.89% and 148,916 um2), and TopMetal2 nothing. The chip's fill step
+must leave the block's outline alone on every layer up to TopMetal1, and
+the chip's own TopMetal2 straps and fill count towards TopMetal2 over the
+block.
 
 Sign-off's extraction, and so every figure and view here, reads the routed
 DEF, which holds no fill shapes, so the SPEF and Liberty views leave the
 fill's capacitance out. ``make fill-timing`` estimates it (record *Fill of
-the block*, section The fill's effect on timing) and keeps positive slack in
-both modes at every corner on run 26 at 9 ns. Setup at the slow corner is
-+0.148 ns with the fill and +0.197 ns without it, in the same script, and
-hold at the fast corner is +0.067 ns with the fill and +0.048 ns without.
-By this estimate a path of the models may be up to 0.049 ns optimistic at
-the slow corner. The shift mode, which has no model, loses up to 0.089 ns
-there.
+the block*, section The fill's effect on timing). On run 29's database at
+9 ns it keeps positive slack in both modes at every corner. In the same
+script, functional setup at the slow corner falls from +0.367 ns without
+the fill to +0.293 ns with it, and hold at the fast corner from +0.065 ns
+to +0.062 ns. By that estimate a path of the models may be up to
+0.074 ns optimistic at the slow corner (release 2.1: 0.049 ns), and the
+shift mode, which has no model, loses up to 0.141 ns there, from
++26.151 ns to +26.010 ns (release 2.1: 0.089 ns).
 
 One-lane product
 ----------------
@@ -424,20 +500,24 @@ One-lane product
 ``hussar_feq_2k`` is the block at one lane for modems that use only the
 2,048-carrier band plans. It is a flat hard macro of its own on IHP SG13G2,
 1,998.24 by 1,262.52 um, with its origin at the lower left corner. It
-contains three SRAM macros (two state banks and one table SRAM) and 25,250
+contains three SRAM macros (two state banks and one table SRAM) and 26,803
 standard cells, the clock tree and repair included and no fill cells
-counted (run 26, ``placed_cells``). Its RTL and outline are frozen.
-Layers, pin shapes, port buffers, keep-outs and resets follow the two-lane
-block, so the sections above apply to the product except where this section
-says otherwise.
+counted (run 29, ``placed_cells``). Of these, 1,386 are spare cells in 66
+clusters and 16 are revision cells, which leaves 25,401 cells of the
+design. At placement, before the clock tree, the design had 24,600 cells
+beside the same 1,402 spare and revision cells. Its outline is frozen.
+Layers, pin shapes, port buffers, keep-outs, resets, the spare cells and
+``REVISION`` follow the two-lane block, so the sections above apply to the
+product except where this section says otherwise.
 
-Its figures come from run 26, which signed the product off at 10 ns with
-``SIGNOFF PASS hussar_feq_2k: 30 passed``. Its routed layout is that of
-run 24, the product's first full pass (record *One-lane product, first full
-pass*), byte for byte in the final DEF, and its sign-off figures equal run
-24's. Its fill, densities and fill timing differ, because the fill stage
-changed. The memories' Liberty views are the kit's own at every corner, as
-for the two-lane block.
+Its figures come from run 29, which signed the product off at 10 ns with
+``SIGNOFF PASS hussar_feq_2k: 30 passed``. Release 2.1 reused the layout
+of run 24, the product's first full pass (record *One-lane product, first
+full pass*). Release 2.2 builds the layout again with the spare cells and
+the revision pairs, on the same floorplan and with the three macros in the
+same places, so every sign-off figure of this section is new. The
+memories' Liberty views are the kit's own at every corner, as for the
+two-lane block.
 
 Function and ports
 ~~~~~~~~~~~~~~~~~~
@@ -472,16 +552,16 @@ Every other port keeps its name, meaning and budget. Software tells the two
 products apart by ``ID``. An even carrier at 12 bits waits in the packer for
 the odd carrier that completes its word. The two leave in one word, so the
 even carrier's latency is a cycle longer, and longer still after a gap in
-the bins (interface, section One-lane product). Run 26's loaded workload
+the bins (interface, section One-lane product). Run 29's loaded workload
 measured 50 words per 100 cycles and a latency of 14 cycles for even and 13
 for odd carriers (``bench_words_per_100_cycles``,
 ``bench_llr_latency_even_max``, ``bench_llr_latency_odd_max``).
 
 The product has no speed grade. It signs off at 10 ns alone, as the single
-level ``hussar_feq_2k``, with +1.278 ns of setup slack at the slow corner
-and +0.055 ns of hold slack at the fast corner (run 26, ``setup_slack_ns``
-and ``hold_slack_ns``). A chip whose receive spine runs at 111 MHz must
-take the two-lane block.
+level ``hussar_feq_2k``, with +1.085 ns of setup slack at the slow corner
+and +0.065 ns of hold slack at the fast corner (run 29, ``setup_slack_ns``
+and ``hold_slack_ns``). Release 2.1 had +1.278 ns and +0.055 ns. A chip
+whose receive spine runs at 111 MHz must take the two-lane block.
 
 Views
 ~~~~~
@@ -492,19 +572,20 @@ table named after the product: ``hussar_feq_2k.gds``,
 ``hussar_feq_2k.lef``, ``hussar_feq_2k_slow.lib``,
 ``hussar_feq_2k_typ.lib``, ``hussar_feq_2k_fast.lib``,
 ``hussar_feq_2k.v``, ``hussar_feq_2k_slow.spef`` (with ``_typ`` and
-``_fast``), ``hussar_feq_2k.sdc`` and ``hussar_feq_2k_pins.csv``, with the
+``_fast``), ``hussar_feq_2k.sdc``, ``hussar_feq_2k_pins.csv``,
+``hussar_feq_2k_spares.csv`` and ``hussar_feq_2k_revision.csv``, with the
 checksum list ``SHA256SUMS``. Each holds what that table describes and is
 written in the same way, from the product's final database and the
-parasitics of its sign-off. Run 26 wrote them, and the record *Release
-2.1* gives their checksums. ``make DESIGN=hussar_feq_2k check-views`` holds
-them to the product's layout, its own sections of the documents and its
-sign-off. The footprint's reference is the product's frozen footprint, that
-of run 24. In run 26 every check passed:
+parasitics of its sign-off. Run 29 wrote them, and the record *Release
+2.2* gives their checksums. ``make DESIGN=hussar_feq_2k check-views``
+holds them to the product's layout, its own sections of the documents and
+its sign-off. The footprint's reference is the product's
+frozen footprint, that of run 24. In run 29 every check passed:
 
 ===================  ==============================================================
-Check                Result in run 26
+Check                Result in run 29
 ===================  ==============================================================
-``check-sums``       all 11 files listed in ``SHA256SUMS`` match
+``check-sums``       all 13 files listed in ``SHA256SUMS`` match
 ``check-sdc``        2 clocks and 606 port delays on 303 ports, as budgeted in
                      *Hussar-FEQ interface*, section One-lane product, and in
                      section Scan below
@@ -513,19 +594,27 @@ Check                Result in run 26
                      obstructions on Metal1 to Metal5 and TopMetal1, TopMetal2
                      free
 ``check-footprint``  outline, pins, pin shapes and pin order equal the reference,
-                     with no pin of other antenna figures and no obstruction
-                     shape added or removed
-``check-liberty``    model minus block on 302 ports: setup -0.0033 to +0.0048 ns
-                     and hold -0.0384 to +0.0044 ns at the slow corner, setup
-                     -0.0028 to +0.0027 ns and hold -0.0159 to +0.0023 ns at the
+                     with no obstruction shape added or removed; 289 of the 308
+                     pins have other antenna figures
+``check-liberty``    model minus block on 302 ports: setup -0.0066 to +0.0046 ns
+                     and hold -0.0384 to +0.0045 ns at the slow corner, setup
+                     -0.0046 to +0.0027 ns and hold -0.0156 to +0.0024 ns at the
                      fast corner
 ===================  ==============================================================
 
-The largest differences on the unsafe side are +0.0048 ns of setup at the
-slow corner (``scan_in[1]``) and +0.0044 ns of hold there (``llr_last``),
-against the check's bound of 0.01 ns. In the slow model every signal
-input's pin capacitance is at most 0.0111 pF (``scan_en``), ``clk`` has
-0.0282 pF and ``test_mode`` 0.0356 pF.
+The pin order file is byte for byte that of release 2.1. The antenna
+figures differ because the product was routed again. The largest is on
+``test_mode``, whose net now reaches a partial area ratio of 84.3 on Metal5
+inside the product (run 24: 52.6 on Metal4), and the chip's router must
+allow for it as in the two-lane block. ``check-footprint`` lists each
+difference in ``build/hussar_feq_2k/views/checks/footprint.txt``.
+
+The largest differences of the models on the unsafe side are +0.0046 ns of
+setup at the slow corner (``scan_in[3]``) and +0.0045 ns of hold there
+(``scan_out[2]``), against the check's bound of 0.01 ns. In the slow model
+every signal input's pin capacitance is at most 0.0112 pF (``scan_en``),
+``clk`` has 0.0230 pF and ``test_mode`` 0.0386 pF (release 2.1: 0.0111,
+0.0282 and 0.0356 pF).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -533,11 +622,11 @@ Outline and pins
 The die is 1,998.24 by 1,262.52 um and the core 1,978.08 by 1,239.84 um.
 No pins are placed on the north and east edges. Pin shapes, layers and the
 pitch of 6.72 um are those of the two-lane block, and so is the rule for
-port buffers. In run 26 each of 301 ports reaches its one cell within
+port buffers. In run 29 each of 301 ports reaches its one cell within
 40 um, the farthest at 36.3 um (``make port-stubs``). The clock pins,
 ``test_mode`` and the constant bits ``s_axi_bresp[0]`` and
 ``s_axi_rresp[0]`` are left out of that count. The pins below are read
-from run 26's pin order file, and the same pin script places both products
+from run 29's pin order file, and the same pin script places both products
 from their port lists.
 
 =====  =======  =====  =============  ================================================
@@ -579,7 +668,7 @@ The supply pins are TopMetal1 straps of ``VDD`` and ``VSS`` over the full
 height of the product (y = 0 to 1,262.52 um), 2.2 um wide, alternating
 between the nets every 18.9 um, so each net has 52 straps at a pitch of
 37.8 um. The ``VSS`` straps are centred at x = 30.08 to 1,957.88 um and the
-``VDD`` straps at x = 48.98 to 1,976.78 um (run 26, pin order file).
+``VDD`` straps at x = 48.98 to 1,976.78 um (run 29, pin order file).
 
 The chip's TopMetal2 straps must cross them at the pitch of the power
 sources of the product's sign-off configuration, 200 um per net, with
@@ -589,13 +678,13 @@ straps at y = 150, 350 and so on to 1,150 um. That gives 364 ``VDD`` and
 writes from the final DEF with the two-lane block's pitch and offsets. The
 offsets count from the product's own origin.
 
-Of the budget of 36 mV per rail, the product takes 0.040% (0.485 mV) on
-``VDD`` and on ``VSS``, measured by sign-off with the workload's power at
-10 ns (43.4 mW at the typical corner, run 26, ``ir_drop_pct``,
-``ir_drop_mv`` and ``power_mw``). The worst points are a cell at
-(588.2, 733.7) um on ``VDD`` and one at (852.5, 722.3) um on ``VSS``. The
-chip's add, from its pads to the crossings, may therefore take up to
-2.95% (35.5 mV) on either rail.
+Of the budget of 36 mV per rail, the product takes 0.042% (0.501 mV) on
+``VDD`` and 0.039% (0.462 mV) on ``VSS``, measured by sign-off with the
+workload's power at 10 ns (45.7 mW at the typical corner, run 29,
+``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw``). The worst points are a
+clock buffer at (586.5, 672.4) um on ``VDD`` and one at (957.1, 994.4) um
+on ``VSS``. The chip's add, from its pads to the crossings, may therefore
+take up to 2.95% (35.4 mV) on either rail.
 
 Clocks
 ~~~~~~
@@ -603,39 +692,43 @@ Clocks
 ``clk`` runs at 10 ns and ``cfg_clk`` at 20 ns, divided from ``clk`` at the
 chip top in phase. The two-lane block's Clocks section applies, with its
 limit on the skew between the clock pins. ``make DESIGN=hussar_feq_2k
-clock-report`` measures the insertion delay in the same way. Run 26, times
+clock-report`` measures the insertion delay in the same way. Run 29, times
 in ns:
 
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  2,657  1.670  1.724  1.783  0.114  1.586  1.873
-slow    ``clk``      memories   3      0.419  0.573  0.758  0.340  0.398  0.796
-slow    ``cfg_clk``  registers  180    1.715  1.723  1.730  0.015  1.629  1.816
-typ     ``clk``      registers  2,657  1.068  1.098  1.136  0.067  1.015  1.192
-typ     ``clk``      memories   3      0.274  0.376  0.495  0.221  0.261  0.520
-typ     ``cfg_clk``  registers  180    1.085  1.093  1.098  0.013  1.031  1.153
-fast    ``clk``      registers  2,657  0.725  0.749  0.777  0.052  0.689  0.816
-fast    ``clk``      memories   3      0.193  0.266  0.349  0.156  0.184  0.366
-fast    ``cfg_clk``  registers  180    0.753  0.762  0.768  0.015  0.715  0.806
+slow    ``clk``      registers  2,921  1.621  1.708  1.816  0.195  1.540  1.907
+slow    ``clk``      memories   3      0.364  0.635  1.005  0.641  0.346  1.055
+slow    ``cfg_clk``  registers  180    1.739  1.748  1.753  0.013  1.652  1.840
+typ     ``clk``      registers  2,921  1.046  1.098  1.155  0.109  0.993  1.213
+typ     ``clk``      memories   3      0.241  0.418  0.660  0.418  0.229  0.693
+typ     ``cfg_clk``  registers  180    1.090  1.098  1.104  0.014  1.035  1.159
+fast    ``clk``      registers  2,921  0.718  0.756  0.794  0.076  0.682  0.833
+fast    ``clk``      memories   3      0.175  0.300  0.468  0.293  0.167  0.492
+fast    ``cfg_clk``  registers  180    0.743  0.751  0.759  0.016  0.705  0.796
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
-The ``cfg_clk`` tree starts with the same chain of ten buffers at its root
-as the two-lane block's (``CFG_CLK_DELAY_STAGES`` in the product's flow
-settings). ``cfg_clk`` minus ``clk`` reads -0.001 ns at the slow,
--0.005 ns at the typical and +0.013 ns at the fast corner, against the
-bound of 0.1 ns, so the chip can balance both clocks against the same
-registers of its own.
+The ``clk`` registers include the product's 264 spare flops, so the tree
+reaches the whole core. Against release 2.1 its mean at the slow corner
+moved from 1.724 to 1.708 ns, and its skew grew from 0.114 to 0.195 ns.
+The ``cfg_clk`` tree starts with a chain of ten buffers at the ``cfg_clk``
+pin (``CFG_CLK_DELAY_STAGES`` in the product's flow settings).
+``cfg_clk`` minus ``clk`` reads +0.040 ns at the slow, +0.000 ns at the
+typical and -0.005 ns at the fast corner, against the bound of 0.1 ns, so
+the chip can balance both clocks against the same registers of its own.
 
 The port budgets count from the mean arrival at the registers, as in the
 two-lane block's Port budgets section. At the slow corner a bin may reach
-its pin up to 4.0 + 1.724 = 5.724 ns after the edge at the ``clk`` pin.
+its pin up to 4.0 + 1.708 = 5.708 ns after the edge at the ``clk`` pin.
 
 Scan
 ~~~~
 
-Every register is a scan flop, stitched into five chains. Chains 0 to 3 are
-on ``clk`` and chain 4 is on ``cfg_clk``. The flop counts are run 26's.
+Every register of the design is a scan flop, stitched into five chains.
+Chains 0 to 3 are on ``clk`` and chain 4 is on ``cfg_clk``. The flop counts
+are run 29's, 2,837 in all, and equal release 2.1's. The 264 spare flops
+are outside the chains.
 
 =====  ===========  ===============  ================  =====
 Chain  Clock        Input            Output            Flops
@@ -649,48 +742,50 @@ Chain  Clock        Input            Output            Flops
 
 Shift, the chain rules and the scan budgets are those of the two-lane
 block's Scan section. ``make DESIGN=hussar_feq_2k scan-shift`` passed in
-run 26 through all five chains in 3,329 shift cycles at 40 ns, and
-sign-off gave +26.20 ns of setup slack in shift at the slow corner
-(``setup_slack_shift_slow_1p08V_125C_ns``). A chip that joins chain 4 with
-a chain on ``clk`` must time that link itself, as for chain 7 of the
-two-lane block.
+run 29 through all five chains in 3,329 shift cycles at 40 ns, and
+sign-off gave +25.03 ns of setup slack in shift at the slow corner
+(``setup_slack_shift_slow_1p08V_125C_ns``, release 2.1: +26.20 ns). A
+chip that joins chain 4 with a chain on ``clk`` must time that link itself,
+as for chain 7 of the two-lane block.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
 
 The product's GDS carries its own fill, inserted as in the two-lane block
-(run 26's fill check passed with 958,074 fill shapes). The kit's density
+(run 29's fill check passed with 967,136 fill shapes). The kit's density
 rules run in the product's density configuration
-(``make DESIGN=hussar_feq_2k density``). On run 26 they read as follows,
+(``make DESIGN=hussar_feq_2k density``). On run 29 they read as follows,
 with the area that each short layer lacks over the product's outline:
 
 =========  =========  =======  =======  ==================
 Layer      Density    Minimum  Maximum  Short (um2)
 =========  =========  =======  =======  ==================
-Activ      31.82%     35%      55%      80,180
-GatPoly    27.03%     15%      --       --
-Metal1     44.38%     35%      60%      --
-Metal2     35.52%     35%      60%      --
-Metal3     36.22%     35%      60%      --
-Metal4     39.15%     35%      60%      --
-Metal5     41.77%     35%      60%      --
+Activ      31.99%     35%      55%      75,981
+GatPoly    26.80%     15%      --       --
+Metal1     44.26%     35%      60%      --
+Metal2     35.31%     35%      60%      --
+Metal3     36.18%     35%      60%      --
+Metal4     38.79%     35%      60%      --
+Metal5     41.32%     35%      60%      --
 TopMetal1  31.41%     25%      70%      --
 TopMetal2  0.00%      25%      70%      630,704
 =========  =========  =======  =======  ==================
 
 Every window of 800 um inside the product meets the kit's minimums and
 maximums on every layer up to TopMetal1, and Metal1 to Metal5 meet their
-global minimums on the product alone. The chip must bring Activ to its 35%
-global minimum, and TopMetal2 to 25%, over its whole area. These two rules
-(``AFil.g`` and ``TM2.c``) are the only ones that fail in the density
-configuration, and they stand in ``signoff/pending`` under it.
+global minimums on the product alone, Metal2 with the least margin. The
+chip must bring Activ to its 35% global minimum, and TopMetal2 to 25%, over
+its whole area. These two rules (``AFil.g`` and ``TM2.c``) are the only
+ones that fail in the density configuration, and they stand in
+``signoff/pending`` under it.
 
-``make DESIGN=hussar_feq_2k fill-timing`` on run 26's database keeps
+``make DESIGN=hussar_feq_2k fill-timing`` on run 29's database keeps
 positive slack in both modes at every corner with the fill's estimate.
-Functional setup at the slow corner falls from +1.279 ns to +1.217 ns, and
-hold at the fast corner rises from +0.055 ns to +0.089 ns. A path of the
-product's models may thus be up to 0.062 ns optimistic at the slow corner.
-The shift mode, which has no model, loses up to 0.177 ns there.
+Functional setup at the slow corner falls from +1.085 ns to +0.983 ns, and
+hold at the fast corner rises from +0.065 ns to +0.068 ns. A path of the
+product's models may thus be up to 0.102 ns optimistic at the slow corner
+(release 2.1: 0.062 ns). The shift mode, which has no model, loses up to
+0.129 ns there.
 
 Metal-only fixes
 ----------------
@@ -746,7 +841,10 @@ The script that writes the lists fails, and with it ``make views``, when a
 cell of a revision pair or a member of a cluster is missing, or when a
 spare input is not on a tie net of its own cluster. ``make spare-lists
 LISTS_DB=<database> LISTS_DIR=<folder>`` writes the two lists alone from
-any placed or routed database.
+any placed or routed database. In run 29 the spare list of the two-lane
+block holds 2,541 cells in 121 clusters and that of the one-lane product
+1,386 cells in 66 clusters, and each revision list holds the 8 bits, every
+one driven by its low cell.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -796,14 +894,26 @@ path can take a spare only with about that much setup slack for each hop.
 The two-lane block's fix is timed at 9 ns for the speed grade
 (``hussar_feq_111``) as well as at 10 ns, and the one-lane product's at
 10 ns. *Hussar-FEQ specification*, section Size case, lists for each unit
-the share of registers below one and two hops. In release 2.1 no unit
-lacks one hop on most of its registers. The tightest are 10 registers of
-the ingress at 9 ns, each on a path from ``hdr_symbols`` with less than
-0.4 ns. ``make size-case`` and ``make
-DESIGN=hussar_feq_2k size-case`` read the table again from the database of
-the release that the fix starts from. Hold at the fast corner, the
-electrical checks and the sign-off of every level must pass again on the
-fixed database, under the same limits.
+the share of registers below one and two hops, read on release 2.2's
+database (run 29). No unit of either product lacks one hop on most of its
+registers:
+
+==================  ======  =========  =============  ==============  =========
+Product             Period  Registers  Below one hop  Below two hops  Worst
+==================  ======  =========  =============  ==============  =========
+two-lane block      9 ns    4,808      3              74              +0.366 ns
+one-lane product    10 ns   2,837      0              0               +1.085 ns
+==================  ======  =========  =============  ==============  =========
+
+Of the three registers below one hop, two are in the ingress on paths from
+``hdr_symbols``, the worst with +0.366 ns into
+``u_ingress.segment_left_held[9]``, and one is in the LMS of lane 0, with
++0.395 ns into ``s7_gradient_i[17]``. Release 2.1 had 10 registers of the
+ingress below one hop. ``make size-case`` and ``make DESIGN=hussar_feq_2k
+size-case`` read the table from the database of the release that the fix
+starts from. Hold at the fast corner, the electrical checks and the
+sign-off of every level must pass again on the fixed database, under the
+same limits.
 
 Open items
 ----------
@@ -820,7 +930,7 @@ global densities (``AFil.g``,  the chip's rules over its whole area, for both pr
                                density configuration lists them as pending
 fill in the timing             the extraction and the views read no fill; an estimate keeps
                                positive slack (the two sections Fill and density)
-sign-off's RTL comparison      533 of its compare points in the two-lane block, at both
+sign-off's RTL comparison      530 of its compare points in the two-lane block, at both
                                levels, and 265 in the one-lane product rest on random cycles;
                                the project's equivalence check of each routed netlist is a
                                full proof
@@ -828,10 +938,9 @@ surviving mutants              two of the two-lane block and three of the one-la
                                none of which a legal input shows; listed in *Hussar-FEQ
                                verification*, section Limits of the checks and section
                                One-lane product
-clock balance                  +0.077 ns at the slow corner against the bound of 0.1 ns
-                               (section Clocks)
-``test_mode`` antenna and      in the two-lane block, a partial area ratio of 180.2 on Metal4
-load                           inside the block and 0.1192 pF at the pin (section Speed grade,
+``test_mode`` antenna and      the largest antenna figures and pin load of either product
+load                           (two-lane block: 53.4 on Metal5 and 0.0319 pF; one-lane
+                               product: 84.3 on Metal5 and 0.0386 pF; section Speed grade,
                                section Views)
 the typical model              written, not compared with the block
 the shift mode                 no timing model; its budgets are in section Scan
