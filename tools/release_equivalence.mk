@@ -1,13 +1,14 @@
-# The two-lane RTL proved equal to release 2.1's RTL. The checker reads
+# The two-lane RTL proved equal to release 2.2's RTL. The checker reads
 # word-level cells only in its golden design, so a copy of the current RTL is
 # synthesized once and its netlist is proved against two references: the
-# copy's RTL and release 2.1's. Both proofs must pass.
-RELEASE_COMMIT := ae87007
+# copy's RTL and release 2.2's. Both proofs must pass.
+RELEASE_COMMIT := f8fe378
 RTL_EQUIV_DIR = $(BUILD_DIR)/rtl_equivalence
 
-# REVISION is the one change of function since release 2.1, so its read
-# decode is taken out of the copy. RTL_EQUIV_PATCH adds a patch after it.
-RTL_EQUIV_BASE_PATCH := tests/equivalence/revision_decode.patch
+# The idle flush's clear of CUR_VALID is the one change of function at two
+# lanes since release 2.2, so the copy takes it out. RTL_EQUIV_PATCH adds a
+# patch after it.
+RTL_EQUIV_BASE_PATCH := tests/equivalence/idle_flush.patch
 RTL_EQUIV_PATCH ?=
 
 # $(call rtl_reference,OUTPUT,FOLDER): the two-lane top of the RTL in FOLDER
@@ -60,4 +61,4 @@ rtl-equivalence:
 
 	$(call rtl_equivalence_job,$(RTL_EQUIV_DIR)/against_current,$(RTL_EQUIV_DIR)/current.v)
 	$(call rtl_equivalence_job,$(RTL_EQUIV_DIR)/against_release,$(RTL_EQUIV_DIR)/release.v)
-	@echo "rtl-equivalence: the two-lane RTL without REVISION equals release $(RELEASE_COMMIT)'s"
+	@echo "rtl-equivalence: the two-lane RTL without the idle flush's clear equals release $(RELEASE_COMMIT)'s"
