@@ -53,6 +53,9 @@ a sweep that writes ``INIT_SCALE`` under a floor.
 For ``REVISION`` it covers, in both products, a read of 0 with OKAY, writes
 answered SLVERR that change no register, table or carrier state, the
 addresses beside it still unmapped, and ``ID`` unchanged.
+A flush with no segment open is checked in both products after a header
+has ended: it clears ``CUR_VALID``, sends no word, and the header's table
+then takes a write that was refused before the flush.
 
 Testbench
 ---------
@@ -205,8 +208,8 @@ An expected line has 160 bits. Bits 159:156 give its kind.
 Kind   Name        Fields
 =====  ==========  ============================================================
 1      word        120 ``llr_last``, 119:0 ``llr_data``, 135 latency tag valid,
-                   155:136 number of the earliest beat whose last LLR is in
-                   the word
+                   154:136 number of the earliest beat whose last LLR is in
+                   the word, 155 bound flag (one-lane files only)
 2      cut         a core reset is due here
 3      switch      119:100 word count ``n``, 99:92 LLR position of the symbol's
                    first LLR in the first word, 91:84 LLRs per beat; followed
@@ -247,6 +250,16 @@ results, for example a table write that a core reset meets. Each received
 word must match the next word of one outcome, and the outcome that first
 differs is dropped. The two outcomes always differ before the shorter ends.
 
+The one-lane files also give a word its due latency and the offset of its
+latest beat (``tests/cases_2k/README.rst``). A word with the bound flag set
+must transfer at most 14 cycles, the requirement's bound for carriers at
+12 bits, after every beat from its tag to the tag plus that offset. The
+one-lane testbench checks the flag against its own record of the cycles in
+which beats and words transferred, never against the generator's timing,
+and fails the run with the carrier, its latency and the word. At the end of
+a run it prints how many words it held to the bound and the worst latency
+among their carriers.
+
 Runs
 ----
 
@@ -282,7 +295,11 @@ Run                Covers
                    symbols of an open header, so that the next header start
                    begins a new header; a select in the cycle of a payload
                    start, with another table in the select register, holding
-                   for all three symbols of its payload
+                   for all three symbols of its payload; last, a flush with no
+                   segment open after a header and after a payload, each
+                   followed by a ``STATUS`` read with ``CUR_VALID`` low and a
+                   write to the last symbol's table, refused before the flush
+                   and taken after it, whose word the next symbols use
 ``crossings``      576 table writes into both table macros while the other
                    table in the same macro streams, in two stretches with
                    random gaps and ``llr_ready`` drops of up to 16 cycles, so
@@ -482,8 +499,8 @@ Metal revision
 (section Runs). Its writes come after symbols that have moved the carrier
 states away from the sweep's values, and a header and a payload symbol
 follow them, so a write that also started a sweep would change their LLRs.
-A flush at that point changes nothing at the ports, because no segment is
-open.
+A flush at that point ends no segment and only clears ``CUR_VALID``, which
+the ``STATUS`` reads after the writes compare.
 
 Each ``REVISION`` patch in ``tests/faults`` was applied to a copy of the
 project, and sign-off's bench run on the copy failed in ``axi_tables`` alone,
@@ -533,6 +550,13 @@ configuration side checks the write, which is not visible at the ports. They
 are not aimed at. The write buffer's fill is not visible at the ports either,
 so the testbench only provides the traffic for the RTL's own assertion.
 
+A flush that acts in the cycle of a symbol start is not aimed at either. The
+core takes ``CMD.FLUSH`` through the handshake between the clocks, whose
+length the ports do not show, so the testbench cannot place the flush in a
+given cycle of a gap-free stream. At one lane the specification gives that
+end the timing of the other ends before a beat, which ``gap`` holds to the
+bound of 14.
+
 The carrier store's assertions are enabled by the synchronized core reset
 alone. From a start state of all ones that reset is released before the first
 reset has reached the registers, so the assertions fire in the first cycles of
@@ -571,7 +595,7 @@ from the specification's section *One-lane product* and the interface
 document's section of the same name, and its own cases in
 ``tests/cases_2k``, which ``python3 tests/gen_cases.py --design
 hussar_feq_2k`` writes from the model's one-lane configuration. The
-two-lane testbench and its cases stay as they are. The one-lane bench keeps
+two-lane testbench stays as it is. The one-lane bench keeps
 the structure, clocking and checks of the two-lane bench, drives one
 carrier per beat and fails on a beat record with a second lane. Its twelve
 runs are listed in ``designs/hussar_feq_2k.json``:
@@ -582,8 +606,9 @@ Run               What it covers at one lane
 ``workload``      every carrier at 12 bits, 2,048-carrier symbols; the figures
 ``mixed``         mixed codes, pilots and short symbols
 ``backpressure``  ``llr_ready`` dropped at random and held low, with flushes
-``frame_ends``    header selects, frame ends, flushes, and one-symbol headers
-                  that end at fill 10 on a 12-bit carrier
+``frame_ends``    header selects, frame ends, flushes, one-symbol headers
+                  that end at fill 10 on a 12-bit carrier, and the flushes with
+                  no segment open of the two-lane run
 ``crossings``     both resets at their minimum length in each cycle of a
                   transfer between the clocks
 ``reset_core``    the core reset alone in mid-traffic, and an access in the
@@ -594,7 +619,9 @@ Run               What it covers at one lane
 ``sweep``         sweeps after an even carrier (carrier 776, a half word kept)
                   and after an odd one (carrier 1,289)
 ``gap``           gaps after even carriers, each word checked against its
-                  stated latency of ``14 + g``
+                  stated latency of ``14 + g``; ends before a beat in a
+                  gap-free stream at 12 bits, each carrier held to the bound
+                  of 14
 ``axi_tables``    table writes, tables in use, SLVERR above word 255 with
                   nothing written, the ignored ``PLAN_4096`` and ``ID``, and
                   last the ``REVISION`` checks of the two-lane run
@@ -606,7 +633,9 @@ is due and the offset to the latest beat in the word
 (``tests/cases_2k/README.rst``). The bench fails a word that leaves later
 than its due latency, which is how ``gap`` checks the specification's
 latency after a gap; a word that leaves early is not failed by that field,
-and the word stream itself is compared word for word. In ``workload`` the
+and the word stream itself is compared word for word. The last stretch of
+``gap`` sets the bound flag (section Vector files) on its 7,168 words, and
+across its five ends before a beat every carrier leaves within 14 cycles. In ``workload`` the
 bench measures the latency of both carriers of each word: 14 cycles for
 even carriers and 13 for odd ones (``llr_latency_even_max``,
 ``llr_latency_odd_max``), so ``llr_latency_max`` is 14, and 50 words per 100
@@ -615,8 +644,9 @@ cycles (sign-off's function checks of run 24).
 The bench fails on a patched copy of the RTL that takes a table write above
 word 255 (``tests/faults/2k_table_word_limit.patch``, the fault of
 ``signoff/hussar_feq_2k.block.toml``), on a ``gap`` file with one due
-latency lowered by a cycle, and on the two-lane cases, whose ``ID`` read
-differs.
+latency lowered by a cycle, on a bound of 13 in place of 14 (at the first
+bounded word of ``gap``, whose even carrier leaves after 14 cycles), and on
+the two-lane cases, whose ``ID`` read differs.
 
 Sign-off's mutants check under ``hussar_feq_2k`` first let mutant 25
 through: the packer's term that puts position 8 into slot 18 of a word that

@@ -352,6 +352,7 @@ class Core:
 
     def flush(self):
         if self.segment is None:
+            self.symbol_table = None
             return
         self.end_segment(0)
         self.header_count = 0
@@ -756,6 +757,25 @@ def selftest():
             check(f"{product.name} write {addr:#06x}", model.axi_write(addr, 0xFFFFFFFF, 0xF),
                   SLVERR)
         check(f"{product.name} id beside revision", model.axi_read(REG_ID), (product.ident, OKAY))
+
+    # a flush with no segment open only frees the table of the last symbol
+    for product in (HUSSAR_FEQ, HUSSAR_FEQ_2K):
+        model = Model(product)
+        model.axi_write(REG_CTRL, 0x7, 0xF)
+        model.axi_write(REG_FRAME, 0x101, 0xF)
+        model.axi_write(0x2800, 0x44444444, 0xF)
+        lanes = product.lanes
+        for index in range(0, 2048, lanes):
+            model.beat(((100, -100), (-100, 100)), index, sym_start=index == 0, header=True)
+        words = len(model.output)
+        check(f"{product.name} header ended", (model.axi_read(REG_STATUS), model.output[-1].last),
+              ((0x51, OKAY), True))
+        check(f"{product.name} table of the ended header", model.axi_write(0x2800, 0, 0xF), SLVERR)
+        check(f"{product.name} idle flush", model.axi_write(REG_CMD, 2, 0xF), OKAY)
+        check(f"{product.name} idle flush clears CUR_VALID", model.axi_read(REG_STATUS),
+              (0x01, OKAY))
+        check(f"{product.name} idle flush sends no word", len(model.output), words)
+        check(f"{product.name} table after the idle flush", model.axi_write(0x2800, 0, 0xF), OKAY)
 
     for failure in failures:
         print("FAIL", failure)

@@ -9,6 +9,8 @@ module hussar_feq_2k_tb;
   localparam longint CYCLE_LIMIT = 3000000;
   localparam longint AXI_TIMEOUT = 6000;
   localparam int BEAT_RING = 4096;
+  // the requirements' bound on a carrier at 12 bits in a gap-free stream
+  localparam longint LATENCY_BOUND = 14;
 
   localparam logic [3:0] STREAM = 4'd0;
   localparam logic [3:0] WRITE = 4'd1;
@@ -215,6 +217,8 @@ module hussar_feq_2k_tb;
   int latency_even_max;
   int latency_odd_max;
   int measured_words;
+  int bounded_words;
+  longint bounded_latency_max;
   longint first_word_cycle;
   longint first_beat_cycle;
   longint last_word_cycle;
@@ -897,12 +901,25 @@ module hussar_feq_2k_tb;
   endtask
 
   // a word line gives the offset of the latest carrier whose last llr is in the word,
-  // and in timed stretches the latency that bounds its first carrier
+  // in timed stretches the latency that bounds its first carrier, and in bounded
+  // stretches the flag that holds each of its carriers to the bound
   task automatic note_latency(input logic [159:0] entry, input longint when);
     int first;
     int latest;
-    first = int'(entry[155:136]);
+    longint latency;
+    first = int'(entry[154:136]);
     latest = first + int'(entry[127:121]);
+    if (entry[135] && entry[155]) begin
+      bounded_words++;
+      for (int tag = first; tag <= latest; tag++) begin
+        latency = when - beat_cycle[ring(tag)];
+        if (latency > bounded_latency_max) bounded_latency_max = latency;
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("carrier %0d left %0d cycles after its bin, bound %0d, in word %s",
+                         beat_carrier[ring(tag)], latency, LATENCY_BOUND,
+                         word_text(entry[120], entry[119:0])));
+      end
+    end
     if (entry[135] && entry[134:128] != 0 && when - beat_cycle[ring(first)] > entry[134:128])
       fail($sformatf("word of carrier %0d left %0d cycles after its bin, bound %0d",
                      beat_carrier[ring(first)], when - beat_cycle[ring(first)],
@@ -1205,6 +1222,8 @@ module hussar_feq_2k_tb;
     latency_odd_max = 0;
     tag_base = 0;
     measured_words = 0;
+    bounded_words = 0;
+    bounded_latency_max = 0;
     first_word_cycle = 0;
     first_beat_cycle = 0;
     last_word_cycle = 0;
@@ -1270,6 +1289,9 @@ module hussar_feq_2k_tb;
       $display("FIGURE traffic_end_ns %0d", longint'(last_word_cycle * period_ns));
     end
     $display("FIGURE cycles %0d", cycle);
+    if (bounded_words > 0)
+      $display("%0d words held to the bound of %0d, worst carrier %0d cycles", bounded_words,
+               LATENCY_BOUND, bounded_latency_max);
     $display("%0d words, %0d beats", words_seen, beats_total);
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -79,9 +79,11 @@ def pack_codes(codes):
     return value
 
 
-def word_line(word, latency=0, latest=0):
+def word_line(word, latency=0, latest=0, bounded=False):
     tag = word.tag if word.tag is not None else 0
-    return (put(E_WORD, 159, 156) | put(tag, 155, 136) | put(word.tag is not None, 135, 135)
+    assert tag < 1 << 19
+    return (put(E_WORD, 159, 156) | put(bounded, 155, 155) | put(tag, 154, 136)
+            | put(word.tag is not None, 135, 135)
             | put(latency, 134, 128) | put(latest, 127, 121)
             | put(word.last, 120, 120) | word.data)
 
@@ -105,8 +107,10 @@ class Case:
         # the two-lane files keep bits 134:121 of a word line at zero
         self.latency_fields = product is not fm.HUSSAR_FEQ
         self.clock = None
+        self.bound = False
         self.beat_times = {}
         self.word_times = {}
+        self.bounded = set()
         self.channel = [(self.rng.uniform(0.85, 1.15), self.rng.uniform(-0.2, 0.2))
                         for _ in range(4096)]
         self.start(plan)
@@ -128,10 +132,13 @@ class Case:
         if not self.latency_fields:
             return word_line(word)
         latency = 0
+        latest = latest_offset(word)
+        bounded = False
         if index in self.word_times and word.tag in self.beat_times:
             latency = self.word_times[index] - self.beat_times[word.tag]
             assert 0 < latency < 128, self.name
-        return word_line(word, latency, latest_offset(word))
+            bounded = word.tag in self.bounded and word.tag + latest in self.bounded
+        return word_line(word, latency, latest, bounded)
 
     def collect(self):
         if self.region is not None:
@@ -142,21 +149,30 @@ class Case:
         self.taken[0] = len(output)
 
     # timed stretches: with no gaps but the stream waits, and llr_ready high,
-    # the stream transfers a beat in every cycle that it presents one
+    # the stream transfers a beat in every cycle that it presents one, and in a
+    # bounded stretch each word also carries the bound flag
 
-    def timed(self, on):
+    def timed(self, on, bound=False):
         assert self.region is None and len(self.models) == 1, self.name
         self.clock = 0 if on else None
+        self.bound = on and bound
 
     def transfer(self, action, start):
         before = len(self.model.output)
         opened = self.core.segment
+        held = start and self.core.started and not self.core.complete
         self.each(action, collect=False)
         if self.clock is not None:
-            # a symbol start that ends a segment sends its end marker ahead of the
-            # beat, which this count does not follow
-            assert not start or opened is None or self.core.segment is opened, self.name
-            self.beat_times[self.core.beats - 1] = self.clock
+            # The count has no room for the 12-cycle hold after a short symbol,
+            # nor for the bubble that an end before a beat takes at two lanes. At
+            # one lane that end travels with its beat.
+            assert not held, self.name
+            assert (self.lanes == 1 or not start or opened is None
+                    or self.core.segment is opened), self.name
+            tag = self.core.beats - 1
+            self.beat_times[tag] = self.clock
+            if self.bound:
+                self.bounded.add(tag)
             for order, index in enumerate(range(before, len(self.model.output))):
                 self.word_times[index] = self.clock + PIPELINE + order
             self.clock += 1
@@ -639,8 +655,42 @@ def case_frame_ends():
     case.symbol(False, 1, explicit=64, select=(1, 3), select_at=0, mode=SEL_SAME)
     case.symbol(False, 1, explicit=64)
     case.symbol(False, 1, explicit=64)
+    idle_flushes(case)
     case.finish()
     return case
+
+
+def idle_flushes(case):
+    """Flushes after a header and after a payload have ended, each freeing its table."""
+    case.idle()
+    case.set_reg(fm.REG_FRAME, 0x101)
+    case.barrier()
+    case.symbol(True, 1, explicit=8)
+    idle_flush(case, 1, [12] * 8)
+    case.symbol(True, 1, explicit=8)
+
+    case.symbol(True, 1, explicit=8, select=(2, 1), select_at=0, mode=SEL_SAME)
+    case.symbol(False, 2, explicit=8)
+    idle_flush(case, 2, [3, 5, 7, 9, 11, 2, 4, 6])
+    case.symbol(True, 1, explicit=8, select=(2, 1), select_at=0, mode=SEL_SAME)
+    case.symbol(False, 2, explicit=8)
+
+
+def idle_flush(case, table, codes):
+    """The last symbol's table is in use until a flush with no segment open."""
+    case.idle()
+    case.read_status()
+    assert case.write(table_address(table, 0), pack_codes(codes)) == fm.SLVERR, case.name
+    case.barrier()
+    case.write(fm.REG_CMD, 2)
+    case.barrier()
+    case.poll(fm.REG_CMD, 0, 2)
+    case.barrier()
+    assert case.core.symbol_table is None, case.name
+    case.read_status()
+    case.barrier()
+    assert case.write(table_address(table, 0), pack_codes(codes)) == fm.OKAY, case.name
+    case.barrier()
 
 
 def case_crossings():
@@ -1845,6 +1895,7 @@ def one_lane_frame_ends():
         case.symbol(True, 0, explicit=0)
         case.symbol(True, 0, explicit=2048, sigma=40.0 * number)
         case.drain(deadline)
+    idle_flushes(case)
     case.finish()
     return case
 
@@ -2267,8 +2318,39 @@ def one_lane_gap():
     case.barrier()
     case.drain(16)
     case.run(2048 - 301, 301)
+
+    # Ends before a beat in a gap-free stream at 12 bits: a header of two symbols
+    # cut by a payload start with a select in its cycle, a payload of two cut by
+    # a select in the next start's cycle, a payload of three cut by a header, a
+    # header cut by a payload start whose select came mid-header, and a payload
+    # cut by a start whose select came mid-symbol.
+    case.idle()
+    case.set_reg(fm.REG_FRAME, 0x200)
+    case.barrier()
+    case.timed(True, bound=True)
+    streamed_symbol(case, True)
+    streamed_symbol(case, False, select=(0, 2))
+    streamed_symbol(case, False, select=(0, 3))
+    streamed_symbol(case, True, select=(0, 3), select_at=1000)
+    streamed_symbol(case, False, select=(0, 2), select_at=900)
+    streamed_symbol(case, False)
+    streamed_symbol(case, False)
+    case.timed(False)
     case.finish()
     return case
+
+
+def streamed_symbol(case, header, select=None, select_at=0):
+    """A symbol of table 0 from run lines, with one explicit beat for a select in its cycle."""
+    beats = case.symbol_beats()
+    if select is None:
+        case.run(beats, 0, True, header)
+        return
+    if select_at > 0:
+        case.run(select_at, 0, True, header)
+    bins = [case.make_bin(select_at, case.core.tables[0][select_at], False, 8.0)]
+    case.beat(bins, select_at, select_at == 0, header, select=select, mode=SEL_SAME)
+    case.run(beats - 1 - select_at, select_at + 1, header=header)
 
 
 def one_lane_axi_tables():
