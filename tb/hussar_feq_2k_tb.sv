@@ -219,6 +219,10 @@ module hussar_feq_2k_tb;
   int measured_words;
   int bounded_words;
   longint bounded_latency_max;
+  // +bound_survey reads every flagged word before the run fails on a miss
+  bit bound_survey;
+  int bound_misses;
+  int bound_worst_carrier;
   longint first_word_cycle;
   longint first_beat_cycle;
   longint last_word_cycle;
@@ -913,8 +917,16 @@ module hussar_feq_2k_tb;
       bounded_words++;
       for (int tag = first; tag <= latest; tag++) begin
         latency = when - beat_cycle[ring(tag)];
-        if (latency > bounded_latency_max) bounded_latency_max = latency;
-        if (latency > LATENCY_BOUND)
+        if (latency > bounded_latency_max) begin
+          bounded_latency_max = latency;
+          bound_worst_carrier = beat_carrier[ring(tag)];
+        end
+        if (latency > LATENCY_BOUND && bound_survey) begin
+          bound_misses++;
+          if (bound_misses <= 20)
+            $display("BOUND MISS carrier %0d beat %0d left %0d cycles after its bin", beat_carrier[ring(tag)],
+                     tag, latency);
+        end else if (latency > LATENCY_BOUND)
           fail($sformatf("carrier %0d left %0d cycles after its bin, bound %0d, in word %s",
                          beat_carrier[ring(tag)], latency, LATENCY_BOUND,
                          word_text(entry[120], entry[119:0])));
@@ -1224,6 +1236,9 @@ module hussar_feq_2k_tb;
     measured_words = 0;
     bounded_words = 0;
     bounded_latency_max = 0;
+    bound_misses = 0;
+    bound_worst_carrier = 0;
+    bound_survey = $test$plusargs("bound_survey");
     first_word_cycle = 0;
     first_beat_cycle = 0;
     last_word_cycle = 0;
@@ -1292,6 +1307,11 @@ module hussar_feq_2k_tb;
     if (bounded_words > 0)
       $display("%0d words held to the bound of %0d, worst carrier %0d cycles", bounded_words,
                LATENCY_BOUND, bounded_latency_max);
+    if (bound_survey)
+      $display("BOUND %0d words, %0d carrier latencies over %0d, worst %0d cycles (carrier %0d)",
+               bounded_words, bound_misses, LATENCY_BOUND, bounded_latency_max, bound_worst_carrier);
+    if (bound_misses > 0)
+      fail($sformatf("%0d carrier latencies over the bound of %0d", bound_misses, LATENCY_BOUND));
     $display("%0d words, %0d beats", words_seen, beats_total);
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -2340,6 +2340,37 @@ def one_lane_gap():
     return case
 
 
+def one_lane_latency_bound():
+    """Every carrier at 12 bits held to the bound of 14, with input gaps and ends before beats."""
+    case = one_lane("latency_bound", 212)
+    case.load_table(0, uniform_map(12, 2048))
+    case.set_reg(fm.REG_FRAME, 0x200)
+    case.barrier()
+    case.mode()
+
+    # gaps of 1 to 3 cycles after even carriers and after odd ones, in headers
+    # and payloads, and a gap before a beat that ends a segment
+    case.timed(True, bound=True)
+    gapped_symbol(case, True, 0, {2: 1, 101: 1, 200: 2, 303: 2, 400: 3, 505: 3})
+    gapped_symbol(case, True, 0, {})
+    gapped_symbol(case, False, 0, {10: 3, 21: 3, 1000: 2, 1001: 1}, select=(0, 3))
+    gapped_symbol(case, False, 0, {2046: 3, 2047: 2})
+
+    # the five kinds of end before a beat, the first after that gap: a payload
+    # cut by a header, the header cut by a payload start with a select, a
+    # payload cut by a select, a header cut by a payload start whose select came
+    # mid-header, and a payload cut by a start whose select came mid-symbol
+    streamed_symbol(case, True)
+    streamed_symbol(case, False, select=(0, 2))
+    streamed_symbol(case, False, select=(0, 3))
+    streamed_symbol(case, True, select=(0, 3), select_at=1000)
+    streamed_symbol(case, False, select=(0, 2), select_at=900)
+    streamed_symbol(case, False)
+    case.timed(False)
+    case.finish()
+    return case
+
+
 def streamed_symbol(case, header, select=None, select_at=0):
     """A symbol of table 0 from run lines, with one explicit beat for a select in its cycle."""
     beats = case.symbol_beats()
@@ -2544,7 +2575,19 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the committed files")
     parser.add_argument("--only", nargs="*", help="build only these runs")
     parser.add_argument("--plusargs", action="store_true", help="print the plusargs of every run")
+    parser.add_argument("--bound", metavar="FOLDER",
+                        help="write only the one-lane latency_bound run, into FOLDER")
     args = parser.parse_args()
+    if args.bound:
+        case = one_lane_latency_bound()
+        folder = pathlib.Path(args.bound)
+        folder.mkdir(parents=True, exist_ok=True)
+        for file_name, text in case.files().items():
+            (folder / file_name).write_text(text)
+        words = sum(1 for value in case.expected if value >> 156 == E_WORD)
+        flagged = sum(1 for value in case.expected if value >> 156 == E_WORD and value >> 155 & 1)
+        print(f"latency_bound: {len(case.stim)} stimulus lines, {words} words, {flagged} flagged")
+        return 0
     design = args.design or ("all" if args.check else "hussar_feq")
     designs = list(DESIGNS) if design == "all" else [design]
     if args.plusargs:
