@@ -58,6 +58,23 @@ xcheck:
 	    status=$$?; tail -3 $(XCHECK_DIR)/run.log; \
 	    [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log
 
+# The one-lane product's carriers at 12 bits against the requirement's bound
+# of 14, with input gaps and ends before beats, simulated from the RTL. The
+# judge reads the bench's summary and signoff/pending, and ends with a line
+# starting OPEN when the miss is listed there.
+LATENCY_DIR = $(BUILD_DIR)/latency_bound
+
+.PHONY: latency-bound
+latency-bound:
+	[ "$(TOP)" = hussar_feq_2k ] || { echo "latency-bound: a check of hussar_feq_2k, not $(TOP)"; exit 1; }
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)/cases
+	python3 tests/gen_cases.py --bound $(LATENCY_DIR)/cases
+	{ echo +define+FUNCTIONAL; realpath $(RTL_FILES) $(KIT_MODELS) tb/hussar_feq_2k_tb.sv; } > $(LATENCY_DIR)/files.f
+	$(SIM_EXE) sim -f $(LATENCY_DIR)/files.f --top hussar_feq_2k_tb --timescale 1ns/1ps \
+	    +test=latency_bound +seed=13 +cases=$(LATENCY_DIR)/cases +bound_survey > $(LATENCY_DIR)/run.log 2>&1; \
+	    python3 tests/latency_bound.py $(LATENCY_DIR)/run.log $$? signoff/pending
+
 # The routed netlist against the RTL, in a folder of its own with the same job
 EQUIV_FINAL_DIR = $(BUILD_DIR)/eqcheck_final
 
