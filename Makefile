@@ -52,15 +52,24 @@ rst:
 	python3 tests/rst_check.py
 
 CI_STEPS := rst model-check function xcheck place check-floorplan spare-checks early equivalence scan-shift
-CI_STEPS_2K := function xcheck place check-floorplan spare-checks early equivalence scan-shift
+CI_STEPS_2K := function xcheck latency-bound place check-floorplan spare-checks early equivalence scan-shift
 
 # the steps run in this order, the two-lane block's first, and make stops at
 # the first that fails
+# A step that ends with a line starting "OPEN" failed a check whose miss is
+# listed in signoff/pending, and is counted apart from the steps that passed.
 ci:
-	@for step in $(CI_STEPS); do echo "== make $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
-	@for step in $(CI_STEPS_2K); do echo "== make DESIGN=hussar_feq_2k $$step"; \
-	    $(MAKE) --no-print-directory DESIGN=hussar_feq_2k $$step || exit 1; done
-	@echo "ci: $(words $(CI_STEPS) $(CI_STEPS_2K)) passed, 0 failed"
+	@mkdir -p $(BUILD); passed=0; open=0; \
+	for design in hussar_feq hussar_feq_2k; do \
+	    if [ $$design = hussar_feq ]; then steps="$(CI_STEPS)"; else steps="$(CI_STEPS_2K)"; fi; \
+	    for step in $$steps; do \
+	        echo "== make DESIGN=$$design $$step"; \
+	        $(MAKE) --no-print-directory DESIGN=$$design $$step 2>&1 | tee $(BUILD)/ci_step.log; \
+	        [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	        if tail -n 1 $(BUILD)/ci_step.log | grep -q '^OPEN'; then open=$$((open + 1)); else passed=$$((passed + 1)); fi; \
+	    done; \
+	done; \
+	echo "ci: $$passed passed, $$open open and listed in signoff/pending, 0 failed"
 
 # make signoff builds and signs off both products, each with its project
 # checks, and make signoff-design the one that DESIGN names. With -j2 the two

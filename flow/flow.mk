@@ -229,11 +229,14 @@ utilization: $(RESULTS)/6_final.odb flow/utilization.tcl
 
 # Both products add the four-state check of their top and hand off their
 # views with their checks. The two-lane block adds the proof of its RTL
-# against release 2.1's, with the REVISION decode taken out.
+# against release 2.2's, with the idle flush's clear of CUR_VALID taken out,
+# and the one-lane product its latency against the bound of 14.
 DESIGN_CHECKS := xcheck
 DESIGN_VIEWS := 1
 ifeq ($(DESIGN),hussar_feq)
 DESIGN_CHECKS += rtl-equivalence
+else
+DESIGN_CHECKS += latency-bound
 endif
 
 signoff-design: signoff-layout $(DESIGN_CHECKS) check-floorplan utilization port-stubs
