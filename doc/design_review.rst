@@ -484,19 +484,22 @@ Review of the one-lane product
      - Covered by
    * - D1
      - With every carrier at 12 bits, carrier ``2j`` fills half a word and
-       leaves only when carrier ``2j + 1`` completes it a cycle later, so
-       it reaches the pins after 14 cycles; a pipeline grown to 14 stages
-       would give 15 and miss the bound, and a gap of three cycles after
-       ``2j`` gives 17.
+       leaves only when carrier ``2j + 1`` completes it. In a gap-free
+       stream it reaches the pins after 14 cycles, and a pipeline grown to
+       14 stages would give 15. After an input gap of ``g`` cycles behind
+       ``2j`` it leaves after ``14 + g`` cycles (17 for a gap of three),
+       which misses the requirements' bound of 14.
      - serious
-     - The pipeline keeps release 2.0's 13 stages. The specification
-       derives 14 cycles for even carriers and 13 for odd ones, states that
-       the bound holds for a gap-free stream, and gives ``14 + g`` for a
-       half word after a gap of ``g`` cycles. Words stay full 24-LLR words.
+     - None for the gap. Words must be full, so carrier ``2j`` cannot leave
+       before carrier ``2j + 1`` arrives, and the product misses the
+       requirement after a gap. The pipeline keeps release 2.0's 13 stages,
+       which meets the bound in a gap-free stream.
      - the product's run ``workload`` (``bench_llr_latency_max`` 14, even
-       carriers 14 and odd 13, against the goal of 14, runs 23 and 24); run
-       ``gap``, whose words carry their due latency and fail the bench when
-       later (seen to fail on a copy with one bound lowered by a cycle)
+       carriers 14 and odd 13, runs 23 and 24); run ``gap``, which holds
+       each word to the stated ``14 + g``; ``make DESIGN=hussar_feq_2k
+       latency-bound``, which reads every carrier against 14 with input
+       gaps and end bubbles and fails, with its figure in
+       ``signoff/pending`` under ``latency_bound_2k``
    * - D2
      - A sweep started just after an even carrier finds a half word at fill
        position 12 with no beat to complete it, so a wait for an empty
@@ -513,8 +516,8 @@ Review of the one-lane product
        netlist and layout are new, so release 2.0's views match no build
        of the main line.
      - moderate
-     - ``make rtl-equivalence`` proves the two-lane RTL equal to release
-       2.0's. The two-lane block built from the new RTL is a new build that
+     - ``make rtl-equivalence`` proved the two-lane RTL equal to release
+       2.0's (run 25). The two-lane block built from the new RTL is a new build that
        signs off again under ``hussar_feq_111`` and ``hussar_feq`` with the
        footprint check (``make signoff``), and release 2.0 is rebuilt from
        its release commit.
@@ -541,6 +544,50 @@ Review of the one-lane product
        ``hussar_feq_2k``.
      - the product's flow reports at 10 ns (run 24) and CI's placement and
        early sign-off of the product at that period
+
+Flush and segment-end faults of release 2.2
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - After a header segment of one symbol on table 1 has ended,
+       ``STATUS`` reads 0x51. A ``CMD.FLUSH`` then finds no segment open
+       and is acknowledged with ``CUR_VALID`` still set, so ``STATUS``
+       still reads 0x51 and a write to table 1 answers SLVERR although no
+       symbol uses that table. Short of a core reset, which clears every
+       table, software cannot reload the last frame's table while the
+       receive path is idle. Both products behave alike.
+     - serious
+     - A flush that finds no segment open clears ``CUR_VALID`` and is
+       acknowledged at once (*Hussar-FEQ specification*, section Frames,
+       tables and segments).
+     - runs ``frame_ends`` and ``axi_tables`` of both products: a segment
+       that has ended, a flush while idle, ``STATUS`` read with
+       ``CUR_VALID`` low, and an OKAY write to that segment's table
+   * - F2
+     - One-lane product, every carrier at 12 bits, no input gap. A header
+       start that ends a payload segment transfers at edge ``T``. The end
+       enters stage 1 as a bubble, the beat waits a cycle in the skid,
+       ``bin_ready`` is low in the next cycle, and carrier 0 leaves after
+       15 cycles. A payload start with a select that cuts a payload, and a
+       payload start with a select that cuts a header, give the same 15.
+     - serious
+     - At one lane an end before a beat travels with that beat into
+       stage 1, and the packer closes the old word and places the beat's
+       LLRs from position 0 in the same cycle. A bubble is inserted only
+       when the beat cannot enter stage 1 in its own cycle. The two-lane
+       block keeps the bubble, since its 24 LLRs would form two words in
+       one cycle, and gives 14.
+     - the one-lane bench's bound flag on beats that carry an end before
+       them, each carrier read against 14 in a gap-free 12-bit stream
 
 Review of the spare cells and metal revision
 --------------------------------------------

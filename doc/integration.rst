@@ -541,7 +541,8 @@ carriers per beat          2                               1
                            beat                            carrier
 ``scan_in``, ``scan_out``  8 bits each                     5 bits each
 latency at 12 bits         13 cycles                       13 cycles for odd carriers, 14
-                                                           for even carriers
+                                                           for even carriers, in a gap-free
+                                                           stream
 workload throughput        100 words per 100 cycles        50 words per 100 cycles
 ``clk`` and ``cfg_clk``    9 and 18 ns, or 10 and 20 ns    10 and 20 ns
 sign-off levels            ``hussar_feq_111`` and          ``hussar_feq_2k``
@@ -551,11 +552,18 @@ sign-off levels            ``hussar_feq_111`` and          ``hussar_feq_2k``
 Every other port keeps its name, meaning and budget. Software tells the two
 products apart by ``ID``. An even carrier at 12 bits waits in the packer for
 the odd carrier that completes its word. The two leave in one word, so the
-even carrier's latency is a cycle longer, and longer still after a gap in
-the bins (interface, section One-lane product). Run 29's loaded workload
-measured 50 words per 100 cycles and a latency of 14 cycles for even and 13
-for odd carriers (``bench_words_per_100_cycles``,
-``bench_llr_latency_even_max``, ``bench_llr_latency_odd_max``).
+even carrier's latency is a cycle longer. Run 29's loaded workload measured
+50 words per 100 cycles and a latency of 14 cycles for even and 13 for odd
+carriers (``bench_words_per_100_cycles``, ``bench_llr_latency_even_max``,
+``bench_llr_latency_odd_max``).
+
+The product therefore meets the bound of 14 cycles from bin to LLRs
+(requirements, section Architecture-fixed timing) only in a gap-free
+stream. After an input gap of ``g`` cycles behind an even carrier, that
+carrier's LLRs leave ``14 + g`` cycles after its bin, 17 for a gap of three
+cycles (*Hussar-FEQ interface*, section One-lane product). This is a miss
+of the requirement, not an allowance, and a chip whose FFT can leave gaps
+between carriers sees it. The two-lane block meets the bound with gaps.
 
 The product has no speed grade. It signs off at 10 ns alone, as the single
 level ``hussar_feq_2k``, with +1.085 ns of setup slack at the slow corner
@@ -918,13 +926,19 @@ same limits.
 Open items
 ----------
 
-Each is listed in ``signoff/pending`` under a density configuration, in
-*Hussar-FEQ verification* or in this section. Neither product's sign-off has
-one open.
+Each is listed in ``signoff/pending``, in *Hussar-FEQ verification* or in
+this section. The first is a miss of a requirement by the one-lane product.
+The others are not bars of sign-off.
 
 =============================  =================================================================
 Item                           Reason
 =============================  =================================================================
+one-lane latency after an      a miss of the requirements' bound of 14 cycles. An even 12-bit
+input gap                      carrier leaves ``14 + g`` cycles after its bin behind a gap of
+                               ``g`` cycles (section One-lane product). ``make
+                               DESIGN=hussar_feq_2k latency-bound`` reads every carrier against
+                               14 with input gaps and end bubbles and fails, and its figure
+                               stands in ``signoff/pending``
 global densities (``AFil.g``,  the chip's rules over its whole area, for both products; the
 ``TM2.c``)                     figures are in the two sections Fill and density, and each
                                density configuration lists them as pending

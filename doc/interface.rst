@@ -64,9 +64,10 @@ Bin link
 
 A beat transfers in a cycle with ``bin_valid`` and ``bin_ready`` both high.
 ``bin_ready`` is low during a core reset, the initialization sweep, a software
-sweep and its wait, the hold after a short symbol, and while the pipeline is
-stalled by the LLR link. The source may present a beat at any time and must
-hold it until it transfers.
+sweep and its wait, the hold after a short symbol, while the pipeline is
+stalled by the LLR link, and in the cycle after a beat that waits in the skid
+behind an inserted end bubble. The source may present a beat at any time and
+must hold it until it transfers.
 
 Every symbol starts with a beat whose ``bin_sym_start`` is set and carries its
 plan's carriers in order from 0, ``LANES`` per beat. ``bin_header`` is the same
@@ -89,7 +90,9 @@ Header select
 the next payload symbol-start beat that transfers, including one that
 transfers in the same cycle as ``hdr_valid``. A select that arrives with a
 header symbol start, or after it, belongs to that header's frame. A new header
-drops a pending select that was never applied.
+or a core reset drops a pending select that was never applied, and a flush
+keeps it. A select captured before a header start beat transfers is dropped
+by that header, even one captured while that beat waits at the pins.
 
 Registers
 ---------
@@ -148,10 +151,12 @@ during a software sweep and its wait, not during the initialization sweep.
 ``CORE_RESET`` is high while the core domain is held in reset. ``CUR_TABLE``
 and ``CUR_VALID`` give the table of the last symbol that started, and keep it
 after that symbol's last beat until the next symbol start or a flush
-(``CUR_VALID`` low: none, or masked for want of a select). ``INDEX_ERRORS``
-saturates at 255 and clears only with the core reset. A ``CMD`` busy bit is
-high from the write that raises the request until the core's acknowledge has
-fallen again.
+(``CUR_VALID`` low: none, or masked for want of a select, and the table in
+``CUR_TABLE`` is then free). ``INDEX_ERRORS`` saturates at 255 and clears only
+with the core reset. A ``CMD`` busy bit is high from the write that raises
+the request until the core's acknowledge has fallen again. The sweep request
+is acknowledged when its sweep ends, so a core reset during the wait or the
+sweep leaves it pending.
 
 Responses
 ~~~~~~~~~
@@ -192,7 +197,8 @@ table write to the table in use                   refused with SLVERR. A table i
                                                   with ``CUR_VALID``; header symbols use ``HDR_TABLE``),
                                                   the table of a pending select, or the table of an
                                                   earlier symbol whose beat still waits in stage 1 for
-                                                  its table read
+                                                  its table read, until the first advancing edge after
+                                                  the later symbol's start transfers
 table write to a table selected in the same       the write is checked before the select is captured, so
 cycle                                             it is accepted; the select then sees the written word
 table write to the table a symbol start applies   checked against the table in use before that beat; if
@@ -327,6 +333,13 @@ the last word of a segment, which can be padded. With every carrier at
 ``llr_ready`` high and a gap-free stream of beats, an odd carrier's LLRs
 transfer 13 cycles after its bin and an even carrier's 14 cycles after, so
 every carrier meets the bound of 14.
+
+These figures hold across segment ends. An end before a beat, a flush that
+acts in the cycle in which the beat transfers among them, travels with that
+beat into the pipeline, and the word that closes the old segment, padded or
+all zeros, transfers 13 cycles after the beat. An end bubble is inserted
+only when that beat cannot enter the pipeline in its own cycle, because the
+pipeline is stalled or the beat is held after a short symbol.
 
 After a gap the even carrier's half word waits in the block until the next
 carrier completes it, a segment end pads it or a flush ends the segment.

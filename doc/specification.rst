@@ -284,8 +284,7 @@ that is accepted at edge ``T`` changes the register at that edge and the
 copy at the next, so every beat that transfers after ``T`` gets the new
 floor. Of the beats that transferred up to ``T``, those still in stages 1
 to 7 or in the input skid also get it, and the one in stage 8 does not.
-There are at most eight, since the skid holds a beat only while the
-pipeline is stalled. The Hussar-FEQ interface states the resulting window
+There are at most eight, since the skid holds one beat. The Hussar-FEQ interface states the resulting window
 in its section Where requests meet.
 
 Memories
@@ -345,11 +344,12 @@ as written.
 
 A symbol shorter than the plan would break the alternation and could let the
 next symbol read a carrier before its write-back. The ingress therefore holds
-the first beat of a symbol that follows a short symbol until 12 advancing
-cycles have passed since the short symbol's last beat entered stage 1. By then
-every write-back of the short symbol has reached its macro, so the buffer is
-empty, and the next symbol reads every carrier's updated word. This covers the
-odd-length case with more bubbles than it needs. A carrier is otherwise read
+the first beat of a symbol that follows a short symbol. The held beat enters
+stage 1 at the twelfth advancing edge after the one at which the short
+symbol's last beat entered, and a start that transfers after that edge is not
+held. By then every write-back of the short symbol has reached its macro, so
+the buffer is empty, and the next symbol reads every carrier's updated word.
+This covers the odd-length case with more bubbles than it needs. A carrier is otherwise read
 again only one symbol later, so a read never meets a pending write of the same
 carrier.
 
@@ -458,16 +458,30 @@ before that beat replaces it.
   segment's last symbol is still incomplete, the segment ends before that beat.
 * **Software flush.** ``CMD.FLUSH`` ends the open segment at the point in the
   stream that the ingress has reached, ahead of any beat that transfers in the
-  same cycle, and restarts the header count. With no segment open it does
-  nothing. The rest of the symbol in progress and the later payload symbols of
-  that frame have no open segment and are masked.
+  same cycle, and restarts the header count. With no segment open a flush
+  only clears ``CUR_VALID`` and is acknowledged at once. The rest of the
+  symbol in progress and the later payload symbols of that frame have no
+  open segment and are masked.
 
-An end before a beat, and a flush, travel down the pipeline as one inserted
-bubble that carries the end, so the first beat after such an end enters one
-cycle later. An end after a beat travels with that beat. Every segment end
-produces exactly one word with ``llr_last``. With ``p`` the fill position
-before the slot that carries the end and ``n`` the slot's LLR count (0 for a
-bubble):
+An end after a beat travels with that beat. In the two-lane block an end
+before a beat, and a flush, travel down the pipeline as one inserted bubble
+that carries the end. A beat that transfers in the cycle of such an end
+waits a cycle in the skid and enters stage 1 one cycle later, so its
+carriers at 12 bits leave 14 cycles after their bins.
+
+At one lane an end before a beat, and a flush that acts in the cycle in
+which a beat transfers, travel with that beat into stage 1. The packer then
+closes the old segment's word and places the beat's LLRs from position 0 in
+the same cycle. Only one word forms, because a one-lane beat brings at most
+12 LLRs. An end bubble is inserted at one lane only for a flush in a cycle
+without a beat, and when the beat cannot enter stage 1 in its own cycle
+because the pipeline is stalled or the beat is held after a short symbol.
+The end then enters first, as in the two-lane block.
+
+Every segment end produces exactly one word with ``llr_last``. With ``p``
+the fill position before the slot that carries the end and ``n`` the LLR
+count that the slot adds to the ending segment (0 for a bubble, and 0 for a
+one-lane beat that carries an end before it):
 
 * if ``(p + n) mod 24`` is not 0, the word that holds the segment's last LLR,
   padded with zero LLRs after it;
@@ -492,8 +506,8 @@ padded word in the next cycle. The LLRs that arrive in that cycle are held in
 the second half of the 48-slot buffer and leave one cycle later than they
 otherwise would. At most one word leaves per cycle and words stay in order, so
 the delay lasts until a cycle forms no word. With every carrier at
-12 bits and two lanes, each beat fills exactly one word, so a segment end
-never costs a cycle.
+12 bits and two lanes, each beat fills exactly one word, so no remainder
+word forms at a segment end.
 
 Packer
 ------
@@ -522,7 +536,9 @@ takes 13 advancing cycles after the last beat taken. A partly filled word and
 its fill position stay in the packer, and the segment continues after the
 sweep with its LLRs intact. The sweep then takes 1,024 cycles, and
 ``bin_ready`` rises in the cycle after it. Table writes continue during a
-software sweep.
+software sweep. A sweep requested during a core reset starts after the
+initialization sweep, and ``bin_ready`` can be high for one cycle between
+the two.
 
 Cell budget
 -----------
@@ -647,7 +663,10 @@ divided clock, brought in at its own port: each of its rising edges coincides
 with a rising edge of ``clk``, and the constraints time the two clocks
 together, so paths between them are single-cycle paths with no synchronizer.
 Configuration registers feed the core directly and are changed by software
-only while the receive path is idle. ``VAR_FLOOR`` alone may also be written
+only while the receive path is idle. The receive path is idle when no symbol
+is open and the last beat taken is 13 advancing cycles past. A setting
+written then applies from the next symbol start, and ``FRAME`` is read at
+every header symbol start. ``VAR_FLOOR`` alone may also be written
 during traffic, with the outcome that the Hussar-FEQ interface gives in its
 section Where requests meet.
 
@@ -1083,6 +1102,15 @@ the pipeline, which both products share, may not grow beyond 13 stages. At
 12 bits the fill position and a carrier's count never add up to more than 24,
 so no remainder word forms and a segment end costs no cycle. Words stay full
 24-LLR words, and only the last word of a segment can be padded.
+
+An end before a beat costs no cycle either, since it travels with the beat
+(section Frames, tables and segments). Let that beat bring carrier ``2j`` at
+edge 1. It reaches stage 12 at edge 12, where the old segment's word is
+closed, padded or all zeros, and carrier ``2j`` fills slots 0 to 11. The
+closing word is loaded into the output register at edge 13 and transfers at
+edge 14, 13 cycles after the beat. Carrier ``2j + 1`` completes the new word
+one edge later, so the even and odd carriers leave after 14 and 13 cycles,
+as elsewhere in the stream.
 
 After a gap the half word waits in the packer. When no beat transfers for
 ``g`` cycles after carrier ``2j`` and the next carrier has 12 bits, that

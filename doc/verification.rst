@@ -520,18 +520,52 @@ a write also loads ``VAR_FLOOR``            the read of 0x0028 after the writes
 Release comparison
 ------------------
 
-``make rtl-equivalence`` proves the two-lane RTL equal to release 2.1's RTL
-(commit ae87007), which it takes from the repository's history.
-``REVISION`` is the one change of function since then, so the proof runs on
-a copy of ``rtl/`` from which ``tests/equivalence/revision_decode.patch``
-takes the read decode of 0x002C. The copy keeps the eight constants, which
-then drive nothing. The copy is synthesized once, and its netlist is proved
-equal both to the copy's RTL and to release 2.1's RTL. ``RTL_EQUIV_PATCH``
-names one more patch for the copy. With
+``make rtl-equivalence`` proves the two-lane RTL equal to release 2.2's RTL
+(commit f8fe378), which it takes from the repository's history. The one
+change of function at two lanes since then is the flush with no segment
+open, which clears ``CUR_VALID``. The proof therefore runs on a copy of
+``rtl/`` to which ``tests/equivalence/idle_flush.patch`` gives back release
+2.2's flush. The end that travels with a beat exists only at one lane, and
+its registers are not built at two lanes, so the proof also shows that the
+two-lane block is otherwise unchanged. The copy is synthesized once, and its
+netlist is proved equal both to the copy's RTL and to release 2.2's RTL.
+``RTL_EQUIV_PATCH`` names one more patch for the copy. With
 ``tests/equivalence/noise_shift_strobe.patch``, which loads
-``STEP.NOISE_SHIFT`` on strobe 0, the proof against release 2.1 ends
-NOT-EQUIVALENT, and so does the proof of a copy that keeps the ``REVISION``
-decode.
+``STEP.NOISE_SHIFT`` on strobe 0, the proof against release 2.2 ends
+NOT-EQUIVALENT.
+
+Latency bound at one lane
+-------------------------
+
+``make DESIGN=hussar_feq_2k latency-bound`` measures every carrier of the
+one-lane product against the requirement's bound of 14 cycles. The
+generator writes the run ``latency_bound`` (``python3 tests/gen_cases.py
+--bound FOLDER``), which is not one of the bench's twelve runs. It streams
+seven symbols with every carrier at 12 bits and ``llr_ready`` high, with
+input gaps of 1 to 3 cycles after even and after odd carriers, a gap before
+a beat that ends a segment, and the five kinds of end before a beat of
+``gap``, and sets the bound flag on every word that holds a carrier. The
+simulator runs the one-lane testbench on it with ``+bound_survey``, under
+which the bench reads every flagged word, prints each carrier over the
+bound and a summary line, and then fails the run. ``tests/latency_bound.py``
+judges the log:
+
+===========================================  ================================
+Outcome                                      Result
+===========================================  ================================
+no carrier over 14, no row                   PASS
+carriers over 14, row ``latency_bound_2k``   OPEN, exit 0
+in ``signoff/pending`` giving the worst
+figure
+anything else, a missing or second summary   FAIL
+line, or a bench failure of another kind
+===========================================  ================================
+
+The check is open. An even carrier followed by a gap of ``g`` cycles leaves
+after ``14 + g`` cycles, and the worst is 17 cycles after a gap of three
+(section One-lane product). The judge was seen to fail with no row, with a
+row that gives another figure, with no summary line, with a row and no
+miss, and with a bench failure of another kind.
 
 Limits of the checks
 --------------------
