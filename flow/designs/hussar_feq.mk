@@ -21,11 +21,9 @@ export FLOORPLAN_MACROS = \
 # seven chains on clk and one on cfg_clk
 export SCAN_CHAINS_CORE = 7
 
-# The stage count follows the clk tree. Run 26's routed clock report, which
-# extracts as sign-off does, read cfg_clk 0.052 ns (slow) and 0.061 ns (fast)
-# later against clk than the tree step's placement estimate. The spare flops
-# spread the clk tree over the whole core and lengthen it by about 0.32 ns, and
-# a trial tree with them estimated cfg_clk 0.093 / 0.127 ns early with twelve
-# stages and 0.035 ns late / 0.078 ns early with thirteen; with the offset,
-# twelve leave the smaller gap after routing.
-export CFG_CLK_DELAY_STAGES = 12
+# The stage count follows the clk tree. A stage adds about 0.12 / 0.08 /
+# 0.05 ns (slow / typ / fast). With twelve stages the routed clock report of
+# run 31 read cfg_clk +0.118 / +0.034 / +0.016 ns after clk, over the bound of
+# 0.1 ns at slow, and eleven on the same placement read +0.002 / -0.035 /
+# -0.029 ns (run 30, from the tree stage on).
+export CFG_CLK_DELAY_STAGES = 11
