@@ -72,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed_checks.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export CFG_CLK_DELAY_CELL = sg13g2_buf_4
+export CLK_PORT_BUFFER_CELL = sg13g2_buf_8
 export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100

@@ -21,9 +21,8 @@ export FLOORPLAN_MACROS = \
 # seven chains on clk and one on cfg_clk
 export SCAN_CHAINS_CORE = 7
 
-# The stage count follows the clk tree. A stage adds about 0.12 / 0.08 /
-# 0.05 ns (slow / typ / fast). With twelve stages the routed clock report of
-# run 31 read cfg_clk +0.118 / +0.034 / +0.016 ns after clk, over the bound of
-# 0.1 ns at slow, and eleven on the same placement read +0.002 / -0.035 /
-# -0.029 ns (run 30, from the tree stage on).
-export CFG_CLK_DELAY_STAGES = 11
+# The stage count follows the clk tree, and a stage adds about 0.12 / 0.08 /
+# 0.05 ns (slow / typ / fast). With the clk port buffer, twelve stages read
+# cfg_clk +0.072 / +0.003 / -0.008 ns against clk in the routed clock report
+# (run 33).
+export CFG_CLK_DELAY_STAGES = 12

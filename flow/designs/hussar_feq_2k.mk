@@ -18,4 +18,7 @@ export FLOORPLAN_MACROS = \
 # four chains on clk and one on cfg_clk
 export SCAN_CHAINS_CORE = 4
 
+# With the clk port buffer, ten stages read cfg_clk -0.043 / -0.016 / +0.023 ns
+# against clk (slow / typ / fast) in the routed clock report, and eleven read
+# +0.098 / +0.074 / +0.084 ns (run 33).
 export CFG_CLK_DELAY_STAGES = 10
