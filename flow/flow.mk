@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_DESIGN=$(DESIGN) WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS)
 
-.PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan early equivalence \
+.PHONY: synth floorplan place cts global-route route finish power-sources signoff-layout check-floorplan check-macros early equivalence \
     picture final-picture units-picture clean-flow signoff-design utilization
 
 # synthesis of the product's top
@@ -128,6 +128,11 @@ endef
 $(RESULTS)/3_place.def $(RESULTS)/3_place.v $(EQUIV_DIR)/inputs/netlist.v &: $(RESULTS)/3_place.odb flow/export.tcl
 	mkdir -p $(EQUIV_DIR)/inputs
 	EQUIV_NETLIST=$(EQUIV_DIR)/inputs/netlist.v $(call run_script,export,3_export)
+
+# the macro rules of the floorplan check on the floorplan alone
+check-macros: $(RESULTS)/2_floorplan.odb
+	$(call run_script,check_macros,2_check_macros)
+	cat $(REPORTS)/2_check_macros.txt
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(call run_script,check_floorplan,3_check_floorplan)

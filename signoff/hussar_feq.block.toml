@@ -135,6 +135,6 @@ reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of both 
 
 [[fault]]
 patch = "tests/faults/second_row_r0.patch"
-build = "make place"
-command = "make check-floorplan"
+build = "make floorplan"
+command = "make check-macros"
 says = "is R0, not MX"
