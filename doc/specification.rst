@@ -683,8 +683,8 @@ chain of buffers at its root, as many as bring its mean register arrival to
 that of ``clk``. The chain stands beside the ``cfg_clk`` pin, so that the
 pin drives a short stub (twelve stages in the two-lane block, whose spare
 flops lengthen the ``clk`` tree, and ten in the one-lane product). The
-``clk`` pin likewise drives one buffer beside it (``clk_port_buffer``,
-``sg13g2_buf_8``), which drives the wire to the tree's root among the
+``clk`` pin likewise drives one ``sg13g2_buf_8`` beside it (its name starts
+with ``clk_port_buffer``), which drives the wire to the tree's root among the
 registers. With the pin driving that wire alone, up to 780 um long, the
 block's timing model read the ``clk`` port checks 0.022 ns optimistic. The chip then balances both pins against the same registers
 of its own, within the 0.3 ns pin skew that the integration notes allow.

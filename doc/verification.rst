@@ -715,6 +715,19 @@ packer has lost its reset (``tests/faults/packer_valid_no_reset.patch``,
 a fault of the product's sign-off configuration): ``llr_valid`` is unknown
 in 9 cycles.
 
+Macro rules
+-----------
+
+The macro rules of the floorplan check (``flow/macro_rules.tcl``: the macro
+rows, each macro's orientation, fixed and inside the core, the north row
+flush with the north edge, the row order) also run on the floorplan alone
+(``make check-macros``). The two-lane block's planted fault
+``tests/faults/second_row_r0.patch`` turns the second macro row to R0 and
+is built only to the floorplan, because a placement of that floorplan can
+stop at the placement's own port-buffer checks before the floorplan check
+runs. ``make check-macros`` then fails with ``u_bank2 is R0, not MX`` and
+the two other macros of the row.
+
 Spare cells and revision pairs
 ------------------------------
 

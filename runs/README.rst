@@ -124,6 +124,41 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
                                  lane
 29                               routed,       +1.085 s  0         +0.065 s   --        0      44.3%
                                  one lane
+30   trial of release 2.3: the   routed x      +0.401 x  0         +0.043 x   --        0 r    --
+     RTL mends, both products    9 ns
+30                               routed x,     +1.321 x  0         +0.061 x   --        0 r    --
+                                 one lane
+30                               routed x,     +0.421 x  0         +0.079 x   --        0 r    --
+                                 eleven
+                                 cfg_clk
+                                 stages
+31   release 2.3 candidate;      routed,       +1.260 s  0         +0.049 s   --        0      44.4%
+     two-lane clock balance      one lane
+     and one-lane Liberty
+     check failed
+32   stopped by hand, would      --            --        --        --         --        --     --
+     repeat run 31
+33   trial of the clk port       routed 9 ns   +0.410 s  0         +0.087 s   --        --     --
+     buffer, from the working
+     tree
+33                               routed,       +1.269 s  0         +0.071 s   --        --     --
+                                 one lane
+34   release 2.3 candidate;      global route  +0.416    0         --         1         --     45.3%
+     faults check of the grade
+     ended in error
+34                               routed 9 ns   +0.410 s  0         +0.087 s   --        0      44.9%
+34                               routed,       +1.269 s  0         +0.071 s   --        0      44.5%
+                                 one lane
+35   release 2.3: idle flush,    global route  +0.416    0         --         1         --     45.3%
+     one-lane ends with their
+     beat, clk port buffer
+35                               routed 9 ns   +0.410 s  0         +0.087 s   --        0      44.9%
+35                               routed 10 ns  +1.410 s  0         +0.087 s   --        0      44.9%
+35                               global        +1.213    0         --         4         --     44.8%
+                                 route, one
+                                 lane
+35                               routed,       +1.269 s  0         +0.071 s   --        0      44.5%
+                                 one lane
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
