@@ -3,47 +3,62 @@ Hussar-FEQ integration
 
 ``hussar_feq`` is a flat hard macro on IHP SG13G2, 2,759.04 by 1,735.02 um,
 with its origin at the lower left corner. It contains six SRAM macros and
-51,895 standard cells, the clock tree and repair included, and no fill
-cells counted (run 29, ``placed_cells``). Of these, 2,541 are spare cells
-in 121 clusters and 16 are revision cells, which leaves 49,338 cells of
-the design. At placement, before the clock tree, the design had 46,784
-cells beside the same 2,557 spare and revision cells. Signals are routed
+51,541 standard cells, the clock tree and repair included, and no fill
+cells counted (run 35, ``placed_cells``). Of these, 2,646 are spare cells
+in 126 clusters and 16 are revision cells, which leaves 48,879 cells of
+the design. At placement, before the clock tree, the design had 47,120
+cells beside the same 2,662 spare and revision cells. Signals are routed
 on Metal1 to Metal5, the supply grid ends in TopMetal1 straps that are the
 block's supply pins, and TopMetal2 is left to the chip.
 
-This is release 2.2 of both products. Its figures come from run 29 of the
+This is release 2.3 of both products. Its figures come from run 35 of the
 run table, ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit c268abe into an empty build folder, unless a section
-names another run. That run built the two-lane block's routed database and
-signed it off under the speed grade's limits at 9 ns (``hussar_feq_111``)
-and under the block's own at 10 ns (``hussar_feq``), and it built and
-signed off the one-lane product ``hussar_feq_2k``, a macro of its own built
+checkout of commit 3a7a786 into an empty build folder, unless a section
+names another run. The run builds the two-lane block's routed database and
+signs it off under the speed grade's limits at 9 ns (``hussar_feq_111``)
+and under the block's own at 10 ns (``hussar_feq``), and it builds and
+signs off the one-lane product ``hussar_feq_2k``, a macro of its own built
 from the same RTL and described in section One-lane product. Timing
 figures of the two-lane block are at 9 ns unless the text gives 10 ns. The
 memories' Liberty views are the kit's own at every corner, so none of the
 figures rests on an abstract or a typical-only model.
 
-Release 2.2 keeps release 2.1's function, footprint and fill method, and
-adds to both products what a metal-only fix needs: the read-only register
-``REVISION`` at 0x002C, whose field ``METAL_REV`` reads 0 and whose bits
-come from pairs of tie cells (``revision_<b>_low`` and
-``revision_<b>_high``), and spare cells in clusters (``spare_<nnn>_*``) on
-a grid of at most 225 um, with clusters added until every logic cell has
-8 spare flops and 24 spare gates within 250 um. Section Metal-only fixes
-says how a fix uses them. The spare flops are sinks of the ungated ``clk``
-tree, which now reaches the whole core and has a longer insertion delay.
-The two-lane block's ``cfg_clk`` tree therefore starts with a chain of 12
-buffers in place of 10 to meet it, and in both products the chain now
-stands at the ``cfg_clk`` pin. The outline, pins, pin shapes and pin order
-of both products are release 2.1's, and the footprint check of each
-product passed against its reference in run 29. Every cell count of this
-document gives the spare and revision cells apart from the design's.
+Run 35 signed off the two-lane block at both levels (``SIGNOFF PASS
+hussar_feq_111: 30 passed`` and ``SIGNOFF PASS hussar_feq: 30 passed``),
+and the sign-off command passed the one-lane product (``SIGNOFF PASS
+hussar_feq_2k: 30 passed``). The views of both products passed every
+check. The one-lane product is nevertheless not signed off in the sense of
+the requirements, because its latency check fails. After an input gap a
+carrier can leave 17 cycles after its bin, where the bound is 14, and the
+miss is listed in ``signoff/pending`` under ``latency_bound_2k`` (section
+One-lane product).
 
-Run 28, the first build of release 2.2 (commit 779d5a3), placed the
-one-lane product's chain at the tree root, 540 um from the ``cfg_clk``
-pin, and the product's timing model then read the ``cfg_clk`` checks up to
-0.0126 ns optimistic, past the views check's bound of 0.01 ns. Run 29 is
-the build with the chain at the pin. No figure of run 28 is used here.
+Release 2.3 changes the following against release 2.2:
+
+* In both products a flush that finds no segment open clears
+  ``STATUS.CUR_VALID``, so software can reload the last frame's table
+  while the receive path is idle.
+* In the one-lane product an end before a beat travels with that beat.
+  Such an end is a header start, a payload start whose select ends an open
+  segment, a payload start that cuts a header, or a flush that acts in the
+  beat's cycle. The carriers of a gap-free 12-bit stream therefore leave
+  within 14 cycles across these ends, where release 2.2 gave 15 cycles for
+  the carrier behind one.
+* In both products a buffer, ``clk_port_buffer`` (``sg13g2_buf_8``), stands
+  at the ``clk`` pin and drives the wire to the root of the ``clk`` tree
+  among the registers, so the pin drives a short stub. The layout appends a
+  number to the instance name (``clk_port_buffer9219`` in the two-lane
+  block and ``clk_port_buffer4652`` in the one-lane product in run 35).
+
+No other function changes. The two-lane RTL, with the idle flush's change
+taken out, is proved equal to release 2.2's (``make rtl-equivalence``,
+passed in run 35). The ``cfg_clk`` delay chain keeps twelve stages in the
+two-lane block and ten in the one-lane product, at the ``cfg_clk`` pin.
+Both products are placed again from synthesis with release 2.2's
+floorplan, pin and power grid scripts. The footprint check of each product
+passed against its reference in run 35, so outlines, pins, pin shapes and
+pin orders are those of release 2.2. Every cell count of this document
+gives the spare and revision cells apart from the design's.
 
 Speed grade
 -----------
@@ -51,54 +66,45 @@ Speed grade
 The speed grade serves a chip whose receive spine, the FFT and the LDPC
 decoder included, runs at 111 MHz: ``clk`` at 9 ns and ``cfg_clk``, divided
 by two, at 18 ns. The same macro also serves a chip at 100 MHz (``clk``
-10 ns, ``cfg_clk`` 20 ns): both sign-off runs of release 2.2 read one
-database, netlist, DEF and GDS, and the views serve both, since a Liberty
-model holds no period. The port budgets are release 1.3's in absolute time
-at both clocks (section Port budgets).
+10 ns, ``cfg_clk`` 20 ns): both sign-off levels read one database,
+netlist, DEF and GDS, and the views serve both, since a Liberty model holds
+no period. The port budgets are release 1.3's in absolute time at both
+clocks (section Port budgets).
 
-Its outline, pins, pin shapes and pin order are release 1.3's, which
-releases 2.0 and 2.1 kept, and release 2.2 places them with the same pin
-script on the same floorplan (run 29's floorplan check passed on all 338
-signal pins for edge and order). ``make check-views`` holds the pin order
-byte for byte and the pins shape for shape against release 1.3's. It
-passed on release 2.2's views in run 29, so the chip can take release 2.2
-in the place of release 1.3, 2.0 or 2.1. The LEF may differ from release
-1.3's only in the antenna figures of its pins, which change with every
-routing, and the check lists each difference in
-``build/views/checks/footprint.txt``. Run 29's check found other figures
-on 320 of the 340 pins, and no obstruction shape added or removed. The
-largest figure is again on ``test_mode``, which has no port buffer: inside
-the block its net reaches a partial area ratio of 53.4 on Metal5 (release
-1.3: 47.0 on Metal5, release 2.1: 180.2 on Metal4). The largest rise is on
-``bin_q[7]``, from 11.4 to 36.6 on Metal3. The chip's router must allow
-for the figures of the release's own LEF when it routes ``test_mode`` to
-the pin.
+Its outline, pins, pin shapes and pin order are release 1.3's, which every
+later release keeps. ``make check-views`` holds the pin order byte for byte
+and the pins shape for shape against release 1.3's, and it passed in
+run 35. The LEF may differ from release 1.3's only in the antenna figures
+of its pins, which change with every routing, and the check lists each
+difference in ``build/views/checks/footprint.txt``. In run 35 the check
+found other figures on 317 of the 340 pins, and no obstruction shape added
+or removed. The largest figure is on ``test_mode``, which has no port
+buffer. Inside the block its net reaches a partial area ratio of 53.3 on
+Metal5. The chip's router must allow for the figures of the release's own
+LEF when it routes ``test_mode`` to the pin.
 
-====================================  ============  ============  ============  ============
-Figure (run 26 for release 2.1,       Release 2.1   Release 2.1   Release 2.2   Release 2.2
-run 29 for release 2.2)               at 9 ns       at 10 ns      at 9 ns       at 10 ns
-====================================  ============  ============  ============  ============
-standard cells of the design, tree    48,295        48,295        49,338        49,338
+Both columns are run 35's sign-off of the same database, ``hussar_feq_111``
+at 9 ns and ``hussar_feq`` at 10 ns.
+
+====================================  ==================  ==================
+Figure                                At 9 ns (run 35)    At 10 ns (run 35)
+====================================  ==================  ==================
+standard cells of the design, tree    48,879              48,879
 and repair
-spare and revision cells              --            --            2,557         2,557
-setup slack, slow corner              +0.196 ns     +1.196 ns     +0.365 ns     +1.365 ns
-hold slack, fast corner               +0.049 ns     +0.049 ns     +0.065 ns     +0.065 ns
-setup slack, shift mode, slow corner  +26.32 ns     +26.32 ns     +26.15 ns     +26.15 ns
-power, workload at the period         93.5 mW       84.1 mW       97.8 mW       88.0 mW
-static drop, VDD                      0.056%        0.050%        0.060%        0.054%
-cfg_clk minus clk, mean arrival,      +0.038 ns     (same trees)  -0.028 ns     (same trees)
-typical corner
-====================================  ============  ============  ============  ============
+spare and revision cells              2,662               2,662
+setup slack, slow corner              +0.410 ns           +1.410 ns
+hold slack, fast corner               +0.087 ns           +0.087 ns
+setup slack, shift mode, slow corner  +26.02 ns           +26.02 ns
+power, workload at the period         99.0 mW             89.1 mW
+static drop, ``VDD``                  0.058%              0.052%
+====================================  ==================  ==================
 
-Setup at 9 ns is 0.169 ns higher in release 2.2 than in release 2.1. In
-release 2.1 the worst path ran from ``hdr_symbols[2]`` to
-``u_ingress.skid_table_held[1]``, through a delay cell that the hold repair
-had placed in front of its D (``hold9889``, record *Release 2.1*). In run
-29 no delay cell stands in front of that D, and the endpoint has +0.619 ns.
-The worst path is now another path of the header select,
-``hdr_symbols[2]`` to ``u_ingress.segment_left_held[9]``, at +0.365 ns
-(release 2.1: +0.291 ns). Both figures are from sign-off's setup report at
-the slow corner.
+The worst setup path at 9 ns runs from ``hdr_symbols[3]`` to
+``u_ingress.bin_ready``, at +0.410 ns in sign-off's setup report at the
+slow corner. The next four paths also start at ``hdr_symbols[3]`` and end
+in the ingress (``s1_table_held``, ``s1_table_late`` and
+``segment_left_held[5]``, +0.491 to +0.541 ns), since the header select
+must be decided in the flag's cycle.
 
 Views
 -----
@@ -113,14 +119,13 @@ model does not take the slow corner's clock latency, and from a copy of the
 functional constraints without ``set_driving_cell``. ``make check-views``
 holds the views to the layout, the documents and sign-off, and ``make
 signoff`` runs it once the views are written (record *Hand-off views*).
-Release 2.2 adds the spare list and the revision list, so ``SHA256SUMS``
-lists 13 files. Run 29 wrote and checked the two-lane block's views after
-both of its sign-off runs, from the database and parasitics of
-``hussar_feq_111``, and the record *Release 2.2* gives their checksums.
-Every check passed:
+``SHA256SUMS`` lists 13 files.
+
+In run 35 the views were written after both sign-off runs, from the
+database and the parasitics of ``hussar_feq_111``, and every check passed:
 
 ===================  ==============================================================
-Check                Result in run 29
+Check                Result in run 35
 ===================  ==============================================================
 ``check-sums``       all 13 files listed in ``SHA256SUMS`` match
 ``check-sdc``        2 clocks and 670 port delays on 335 ports, as budgeted
@@ -129,11 +134,11 @@ Check                Result in run 29
                      obstructions on Metal1 to Metal5 and TopMetal1, TopMetal2
                      free
 ``check-footprint``  outline, pins, pin shapes and pin order equal release 1.3's,
-                     with no obstruction shape added or removed; 320 of the 340
-                     pins have other antenna figures
-``check-liberty``    model minus block on 334 ports: setup -0.0059 to +0.0094 ns
-                     and hold -0.0654 to +0.0092 ns at the slow corner, setup
-                     -0.0036 to +0.0050 ns and hold -0.0275 to +0.0048 ns at the
+                     with no obstruction shape added or removed, and 317 of the
+                     340 pins have other antenna figures
+``check-liberty``    model minus block on 334 ports: setup -0.0055 to +0.0020 ns
+                     and hold -0.0388 to +0.0021 ns at the slow corner, setup
+                     -0.0023 to +0.0012 ns and hold -0.0189 to +0.0010 ns at the
                      fast corner
 ===================  ==============================================================
 
@@ -178,19 +183,18 @@ The corners are those of sign-off: slow (1.08 V, 125 C, capacitance times
 0.88). The models are of the functional mode, with ``scan_en`` and
 ``test_mode`` held low; the shift mode has no model, and its port budgets
 are in section Scan. The SDC sources nothing and names no path outside the
-view set. On the models of run 29, at 9 ns, the largest difference from
-sign-off's own slack at any port, model minus block, is +0.0094 ns of setup
-(slow, ``bin_i[16]``) and +0.0092 ns of hold (slow, ``scan_out[5]``), against
-the check's bound of 0.01 ns. On the other side the differences reach
--0.0654 ns of hold (slow, ``s_axi_araddr[2]``), where the model is
-pessimistic. In the slow model the largest pin capacitance of a signal
-input is 0.0174 pF (``scan_en``), and every other one is at most 0.0101 pF
-(``hdr_symbols[7]``), since each port reaches a port buffer beside its pin.
-Release 2.1 had at most 0.0095 pF on any signal input. ``clk`` has
-0.0396 pF (release 2.1: 0.0226 pF), and ``test_mode``, which has no port buffer and reaches its loads over the
-die, 0.0319 pF (0.0307 pF in release 1.3, 0.1209 pF in release 2.0 and
-0.1192 pF in release 2.1). It is a static input, so only its driver's load
-changes.
+view set. On run 35's models, at 9 ns, the largest difference from
+sign-off's own slack at any port, model minus block, is +0.0020 ns of
+setup (slow, ``scan_in[0]``) and +0.0021 ns of hold (slow,
+``scan_out[6]``), against the check's bound of 0.01 ns. On the other side
+the differences reach -0.0388 ns of hold (slow, ``s_axi_awaddr[13]``),
+where the model is pessimistic. In the slow model every signal input but
+``test_mode`` has a pin capacitance of at most 0.0106 pF
+(``hdr_symbols[3]``), since each port reaches a port buffer beside its pin. ``test_mode``, which has no port
+buffer and reaches its loads over the die, has 0.0327 pF. It is a static
+input, so only its driver's load changes. ``clk`` has 0.0095 pF, since it
+drives only ``clk_port_buffer`` (0.0396 pF in release 2.2, run 29), and
+``cfg_clk`` has 0.0066 pF.
 
 Outline and pins
 ----------------
@@ -270,19 +274,20 @@ centred at y = 50, 250 and so on to 1,650 um, and ``VSS`` straps at y = 150,
 
 The budget is 3% of 1.2 V per rail, 36 mV. The block's share is its drop
 from those crossings to its cells, measured by sign-off with the workload's
-power (run 29, ``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw``):
+power (``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw``, with the rail logs
+of sign-off's IR step). In run 35 it reads as follows:
 
 =====  ===============================  ===================  ===================
 Clock  Power, typical corner            ``VDD``              ``VSS``
 =====  ===============================  ===================  ===================
-9 ns   97.8 mW                          0.060% (0.722 mV)    0.051% (0.612 mV)
-10 ns  88.0 mW                          0.054% (0.650 mV)    0.046% (0.551 mV)
+9 ns   99.0 mW                          0.058% (0.697 mV)    0.053% (0.632 mV)
+10 ns  89.1 mW                          0.052% (0.628 mV)    0.047% (0.569 mV)
 =====  ===============================  ===================  ===================
 
-The worst points at either clock are a cell at (1,006.5, 785.9) um on
-``VDD`` and a clock buffer at (1,749.8, 948.4) um on ``VSS``. The chip's
-add, from its pads to the crossings, may therefore take up to 2.93%
-(35.2 mV) on either rail at either clock.
+At 9 ns the worst points are a cell at (1,981.3, 1,111.1) um on ``VDD``
+and a clock buffer at (1,150.1, 1,002.0) um on ``VSS``. The chip's add,
+from its pads to the crossings, may therefore take up to 2.94% (35.3 mV)
+on either rail.
 
 Clocks
 ------
@@ -296,48 +301,49 @@ of the block to at most 0.3 ns, either way, at the slow, the typical and the
 fast corner alike; the block's constraints add that 0.3 ns to the setup and
 hold uncertainty of every path between the two clocks.
 
+The ``clk`` pin drives one ``sg13g2_buf_8`` beside it, which drives the
+wire to the root of the ``clk`` tree among the registers. In run 35 this
+buffer is ``clk_port_buffer9219``, about 10 um from the pin. The
+``cfg_clk`` tree starts with a chain of twelve buffers at the ``cfg_clk``
+pin, which delays it to meet the ``clk`` tree.
+
 The insertion delay is measured by ``make clock-report`` from the clock pin
 to the clock pins of the registers, with parasitics extracted as sign-off
-extracts them and propagated clocks. Each sink counts with the midpoint of
-its early and late arrival, which takes the 5% derates back out; early and
-late give the extremes with the derates. The memories are clocked from the
-``clk`` tree ahead of the registers and are listed apart. Skew is the spread
-from the earliest to the latest sink. All times are in ns, from run 29.
+extracts them and propagated clocks, so the ``clk`` figures include
+``clk_port_buffer``. Each sink counts with the midpoint of its early and
+late arrival, which takes the 5% derates back out; early and late give the
+extremes with the derates. The memories are clocked from the ``clk`` tree
+ahead of the registers and are listed apart. Skew is the spread from the
+earliest to the latest sink. All times are in ns, from run 35.
 
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  5,110  1.981  2.143  2.280  0.298  1.882  2.394
-slow    ``clk``      memories   6      0.760  0.825  1.064  0.303  0.722  1.117
-slow    ``cfg_clk``  registers  182    2.127  2.139  2.157  0.030  2.021  2.265
-typ     ``clk``      registers  5,110  1.282  1.385  1.461  0.179  1.218  1.534
-typ     ``clk``      memories   6      0.513  0.554  0.703  0.189  0.488  0.738
-typ     ``cfg_clk``  registers  182    1.347  1.357  1.366  0.019  1.279  1.434
-fast    ``clk``      registers  5,110  0.887  0.954  1.016  0.129  0.843  1.067
-fast    ``clk``      memories   6      0.373  0.400  0.498  0.125  0.355  0.523
-fast    ``cfg_clk``  registers  182    0.927  0.936  0.943  0.016  0.880  0.990
+slow    ``clk``      registers  5,130  1.994  2.137  2.282  0.288  1.894  2.396
+slow    ``clk``      memories   6      0.798  0.896  1.106  0.308  0.758  1.161
+slow    ``cfg_clk``  registers  182    2.203  2.209  2.221  0.018  2.093  2.332
+typ     ``clk``      registers  5,130  1.294  1.396  1.462  0.167  1.230  1.535
+typ     ``clk``      memories   6      0.541  0.602  0.728  0.187  0.514  0.764
+typ     ``cfg_clk``  registers  182    1.392  1.399  1.404  0.012  1.323  1.475
+fast    ``clk``      registers  5,130  0.900  0.976  1.030  0.129  0.855  1.081
+fast    ``clk``      memories   6      0.395  0.434  0.514  0.119  0.375  0.539
+fast    ``cfg_clk``  registers  182    0.961  0.968  0.976  0.015  0.913  1.025
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
-The ``clk`` registers include the 484 spare flops, which are sinks of the
+The ``clk`` registers include the 504 spare flops, which are sinks of the
 ungated ``clk`` tree like the design's registers, so the tree reaches the
 whole core, the spare clusters between the macros and at the corners
-included. Against release 2.1 (run 26: 4,626 registers, mean 1.872 ns,
-skew 0.191 ns at the slow corner) the mean insertion delay at the slow
-corner grew by 0.271 ns and the skew by 0.107 ns.
+included.
 
 The chip balances its own registers against the block's at the block's
 pins, so a clock pin leads the chip's registers of that clock by the block's
-mean insertion delay. The ``cfg_clk`` tree starts with a chain of twelve
-buffers at the ``cfg_clk`` pin, which delays it to meet the ``clk`` tree.
-In run 29 ``cfg_clk`` minus ``clk`` reads -0.005 ns at the slow,
--0.028 ns at the typical and -0.018 ns at the fast corner, so the
-``cfg_clk`` registers are clocked slightly earlier than the ``clk``
-registers (release 2.1 read +0.077 ns at the slow corner, with ten
-buffers). The clock report fails when either gap passes 0.1 ns, the share
-of the 0.3 ns that the specification gives the block. The chip should
-still take the two trees' insertion delays from this table rather than
-assume them equal. With both pins held within 0.3 ns, the chip can balance
-both clocks against the same registers of its own.
+mean insertion delay. In run 35 ``cfg_clk`` minus ``clk`` reads +0.072 ns
+at the slow, +0.003 ns at the typical and -0.008 ns at the fast corner. The
+clock report fails when either gap passes 0.1 ns, the share of the 0.3 ns
+that the specification gives the block. The chip should still take the two
+trees' insertion delays from this table rather than assume them equal.
+With both pins held within 0.3 ns, the chip can balance both clocks
+against the same registers of its own.
 
 Resets
 ------
@@ -379,7 +385,7 @@ the design is a scan flop, stitched into eight chains. Chains 0 to 6 are on
 ``clk`` and chain 7 is on ``cfg_clk``, so no chain crosses clocks and none
 contains a lockup latch. Every flop of a chain captures on the rising edge,
 and no chain ends on the first stage of a reset synchronizer. The flop
-counts below are run 29's, 4,808 in all, and equal release 2.1's. The 484
+counts below are run 35's, 4,808 in all. The 504
 spare flops are outside the chains, so shift neither loads nor reads them,
 and the chain checks leave them out.
 
@@ -402,7 +408,8 @@ high. A bit applied to ``scan_in[n]`` before a rising edge leaves
 ``scan_out[n]`` after as many rising edges as the chain has flops,
 uninverted. ``make scan-shift`` checks this for every chain in a four-state
 simulation of the stitched netlist, and ``make signoff`` runs it on the
-final netlist. The scan inputs and ``scan_en`` have an input budget of
+final netlist. In run 35 it passed through all eight chains in 3,309 shift
+cycles. The scan inputs and ``scan_en`` have an input budget of
 4.0 ns and the outputs an output budget of 4.5 ns, each on its own chain's
 clock. A chip that joins chain 7 with a chain on ``clk`` must time that link
 itself: the spread of the ``clk`` registers and the pin skew allowed between
@@ -416,7 +423,7 @@ The budgets are those of *Hussar-FEQ interface*, section Ports. Each counts
 from the mean arrival of the clock at the block's registers, not from the
 clock pin, so the insertion delay above lies between the pin and the
 reference. At the slow corner, for example, a bin may reach its pin up to
-4.0 + 2.143 = 6.143 ns after the edge at the ``clk`` pin. Every
+4.0 + 2.137 = 6.137 ns after the edge at the ``clk`` pin. Every
 minimum delay is 0, so an input must hold until the edge has reached the
 registers.
 
@@ -445,26 +452,25 @@ GatPoly outside the cells and the SRAMs, and Metal1 to Metal5 and TopMetal1
 outside the SRAMs and only Metal5 and TopMetal1 over them. The stage's own
 tiles of 1 to 4 um then fill the narrow gaps on Metal1 to Metal5 that the
 kit's fixed grid misses, 0.42 um from drawn metal, each pass with its grid
-aligned to the edge of each free gap. TopMetal2 is not filled. Run 29's fill
-check passed with 1,820,021 fill shapes.
+aligned to the edge of each free gap. TopMetal2 is not filled. Run 35's fill
+check passed with 1,809,103 fill shapes.
 
 The kit's density rules are not part of the block's sign-off: their global
 minimums hold over the whole chip, and ``TM2.c`` asks for TopMetal2, which
 the block leaves to the chip. ``make signoff`` runs them in a configuration
 of their own (``make density``), on the two-lane block after both of its
-sign-off runs. Release 2.2 fills with release 2.1's stage and settings. On
-run 29 they read:
+sign-off runs. In run 35 they read as follows:
 
 =========  =========  =======  =======  ===============================
 Layer      Density    Minimum  Maximum  Windows of 800 um
 =========  =========  =======  =======  ===============================
-Activ      32.05%     35%      55%      none under 25% or over 65%
-GatPoly    26.73%     15%      --       --
-Metal1     44.01%     35%      60%      none under 25% or over 75%
-Metal2     35.39%     35%      60%      none under 25% or over 75%
-Metal3     36.13%     35%      60%      none under 25% or over 75%
-Metal4     38.59%     35%      60%      none under 25% or over 75%
-Metal5     41.10%     35%      60%      none under 25% or over 75%
+Activ      32.07%     35%      55%      none under 25% or over 65%
+GatPoly    26.75%     15%      --       --
+Metal1     44.07%     35%      60%      none under 25% or over 75%
+Metal2     35.40%     35%      60%      none under 25% or over 75%
+Metal3     36.15%     35%      60%      none under 25% or over 75%
+Metal4     38.60%     35%      60%      none under 25% or over 75%
+Metal5     40.86%     35%      60%      none under 25% or over 75%
 TopMetal1  31.65%     25%      70%      --
 TopMetal2  0.00%      25%      70%      --
 =========  =========  =======  =======  ===============================
@@ -475,24 +481,22 @@ the macro alone, has nothing to mend inside it. Metal1 to Metal5 also meet
 their global minimums on the block alone, Metal2 with the least margin.
 Only ``AFil.g`` and ``TM2.c`` fail, and both stand in ``signoff/pending``
 under the density configuration. The chip must bring Activ to its 35%
-global minimum, and TopMetal2 to 25%, over its whole area. In run 29 the
-block gives Activ 32.05%, short by 141,245 um2 over its outline (release
-2.1: 31.89% and 148,916 um2), and TopMetal2 nothing. The chip's fill step
-must leave the block's outline alone on every layer up to TopMetal1, and
-the chip's own TopMetal2 straps and fill count towards TopMetal2 over the
-block.
+global minimum, and TopMetal2 to 25%, over its whole area. In run 35 the
+block gives Activ 32.07%, short by 140,194 um2 over its outline, and
+TopMetal2 nothing. The chip's fill step must leave the block's outline
+alone on every layer up to TopMetal1, and the chip's own TopMetal2 straps
+and fill count towards TopMetal2 over the block.
 
 Sign-off's extraction, and so every figure and view here, reads the routed
 DEF, which holds no fill shapes, so the SPEF and Liberty views leave the
 fill's capacitance out. ``make fill-timing`` estimates it (record *Fill of
-the block*, section The fill's effect on timing). On run 29's database at
-9 ns it keeps positive slack in both modes at every corner. In the same
-script, functional setup at the slow corner falls from +0.367 ns without
-the fill to +0.293 ns with it, and hold at the fast corner from +0.065 ns
-to +0.062 ns. By that estimate a path of the models may be up to
-0.074 ns optimistic at the slow corner (release 2.1: 0.049 ns), and the
-shift mode, which has no model, loses up to 0.141 ns there, from
-+26.151 ns to +26.010 ns (release 2.1: 0.089 ns).
+the block*, section The fill's effect on timing). In run 35, at 9 ns, it
+keeps positive slack in both modes at every corner. Functional setup at
+the slow corner falls from +0.411 ns without the fill to +0.373 ns with
+it, so a path of the models may be up to 0.038 ns optimistic there. The
+shift mode, which has no model, loses up to 0.156 ns there, from
++26.019 ns to +25.863 ns. Hold at the fast corner rises from +0.087 ns to
++0.091 ns, which is the least hold slack of any corner with the fill.
 
 One-lane product
 ----------------
@@ -500,24 +504,21 @@ One-lane product
 ``hussar_feq_2k`` is the block at one lane for modems that use only the
 2,048-carrier band plans. It is a flat hard macro of its own on IHP SG13G2,
 1,998.24 by 1,262.52 um, with its origin at the lower left corner. It
-contains three SRAM macros (two state banks and one table SRAM) and 26,803
+contains three SRAM macros (two state banks and one table SRAM) and 27,080
 standard cells, the clock tree and repair included and no fill cells
-counted (run 29, ``placed_cells``). Of these, 1,386 are spare cells in 66
-clusters and 16 are revision cells, which leaves 25,401 cells of the
-design. At placement, before the clock tree, the design had 24,600 cells
-beside the same 1,402 spare and revision cells. Its outline is frozen.
+counted (run 35, ``placed_cells``). Of these, 1,407 are spare cells in 67
+clusters and 16 are revision cells, which leaves 25,657 cells of the
+design. At placement, before the clock tree, the design had 24,643 cells
+beside the same 1,423 spare and revision cells. Its outline is frozen.
 Layers, pin shapes, port buffers, keep-outs, resets, the spare cells and
 ``REVISION`` follow the two-lane block, so the sections above apply to the
 product except where this section says otherwise.
 
-Its figures come from run 29, which signed the product off at 10 ns with
-``SIGNOFF PASS hussar_feq_2k: 30 passed``. Release 2.1 reused the layout
-of run 24, the product's first full pass (record *One-lane product, first
-full pass*). Release 2.2 builds the layout again with the spare cells and
-the revision pairs, on the same floorplan and with the three macros in the
-same places, so every sign-off figure of this section is new. The
-memories' Liberty views are the kit's own at every corner, as for the
-two-lane block.
+Its figures come from run 35, in which the sign-off command passed the
+product at 10 ns with ``SIGNOFF PASS hussar_feq_2k: 30 passed``. Release
+2.3 builds the layout again from synthesis, on the same floorplan and with
+the three macros in the same places. The memories' Liberty views are the
+kit's own at every corner, as for the two-lane block.
 
 Function and ports
 ~~~~~~~~~~~~~~~~~~
@@ -552,24 +553,27 @@ sign-off levels            ``hussar_feq_111`` and          ``hussar_feq_2k``
 Every other port keeps its name, meaning and budget. Software tells the two
 products apart by ``ID``. An even carrier at 12 bits waits in the packer for
 the odd carrier that completes its word. The two leave in one word, so the
-even carrier's latency is a cycle longer. Run 29's loaded workload measured
+even carrier's latency is a cycle longer. Run 35's loaded workload measured
 50 words per 100 cycles and a latency of 14 cycles for even and 13 for odd
 carriers (``bench_words_per_100_cycles``, ``bench_llr_latency_even_max``,
 ``bench_llr_latency_odd_max``).
 
-The product therefore meets the bound of 14 cycles from bin to LLRs
-(requirements, section Architecture-fixed timing) only in a gap-free
-stream. After an input gap of ``g`` cycles behind an even carrier, that
-carrier's LLRs leave ``14 + g`` cycles after its bin, 17 for a gap of three
-cycles (*Hussar-FEQ interface*, section One-lane product). This is a miss
-of the requirement, not an allowance, and a chip whose FFT can leave gaps
-between carriers sees it. The two-lane block meets the bound with gaps.
+The product meets the bound of 14 cycles from bin to LLRs (*Hussar-FEQ:
+block requirements*, Architecture-fixed timing) only in a gap-free stream.
+Segment ends do not break it, because an end before a beat travels with
+that beat. After an input gap of ``g`` cycles behind an even carrier,
+that carrier's LLRs leave ``14 + g`` cycles after its bin, 17 for a gap of
+three cycles (*Hussar-FEQ interface*, section One-lane product). This is a
+miss of the requirement, not an allowance, and a chip whose FFT can leave
+gaps between carriers sees it. ``make DESIGN=hussar_feq_2k latency-bound``
+measures it. In run 35 it found 6 carriers over 14 cycles in 10,240 words,
+the worst at 17. The two-lane block meets the bound with gaps.
 
 The product has no speed grade. It signs off at 10 ns alone, as the single
-level ``hussar_feq_2k``, with +1.085 ns of setup slack at the slow corner
-and +0.065 ns of hold slack at the fast corner (run 29, ``setup_slack_ns``
-and ``hold_slack_ns``). Release 2.1 had +1.278 ns and +0.055 ns. A chip
-whose receive spine runs at 111 MHz must take the two-lane block.
+level ``hussar_feq_2k``, with +1.269 ns of setup slack at the slow corner
+and +0.071 ns of hold slack at the fast corner (run 35, ``setup_slack_ns``
+and ``hold_slack_ns``). A chip whose receive spine runs at 111 MHz must
+take the two-lane block.
 
 Views
 ~~~~~
@@ -584,14 +588,13 @@ table named after the product: ``hussar_feq_2k.gds``,
 ``hussar_feq_2k_spares.csv`` and ``hussar_feq_2k_revision.csv``, with the
 checksum list ``SHA256SUMS``. Each holds what that table describes and is
 written in the same way, from the product's final database and the
-parasitics of its sign-off. Run 29 wrote them, and the record *Release
-2.2* gives their checksums. ``make DESIGN=hussar_feq_2k check-views``
+parasitics of its sign-off. ``make DESIGN=hussar_feq_2k check-views``
 holds them to the product's layout, its own sections of the documents and
-its sign-off. The footprint's reference is the product's
-frozen footprint, that of run 24. In run 29 every check passed:
+its sign-off. The footprint's reference is the product's frozen footprint,
+that of run 24. In run 35 every check of the views passed:
 
 ===================  ==============================================================
-Check                Result in run 29
+Check                Result in run 35
 ===================  ==============================================================
 ``check-sums``       all 13 files listed in ``SHA256SUMS`` match
 ``check-sdc``        2 clocks and 606 port delays on 303 ports, as budgeted in
@@ -602,27 +605,30 @@ Check                Result in run 29
                      obstructions on Metal1 to Metal5 and TopMetal1, TopMetal2
                      free
 ``check-footprint``  outline, pins, pin shapes and pin order equal the reference,
-                     with no obstruction shape added or removed; 289 of the 308
-                     pins have other antenna figures
-``check-liberty``    model minus block on 302 ports: setup -0.0066 to +0.0046 ns
-                     and hold -0.0384 to +0.0045 ns at the slow corner, setup
-                     -0.0046 to +0.0027 ns and hold -0.0156 to +0.0024 ns at the
+                     with no obstruction shape added or removed, and 280 of the
+                     308 pins have other antenna figures
+``check-liberty``    model minus block on 302 ports: setup -0.0036 to +0.0017 ns
+                     and hold -0.0387 to +0.0019 ns at the slow corner, setup
+                     -0.0035 to +0.0015 ns and hold -0.0159 to +0.0011 ns at the
                      fast corner
 ===================  ==============================================================
 
-The pin order file is byte for byte that of release 2.1. The antenna
-figures differ because the product was routed again. The largest is on
-``test_mode``, whose net now reaches a partial area ratio of 84.3 on Metal5
-inside the product (run 24: 52.6 on Metal4), and the chip's router must
-allow for it as in the two-lane block. ``check-footprint`` lists each
-difference in ``build/hussar_feq_2k/views/checks/footprint.txt``.
+The pin order file is byte for byte that of release 2.2, with the SHA-256
+checksum
+``1029dec5aec415b225fa51395187396d7289c663f245cf5de4e4f840845bbbfb``.
+The antenna figures differ because the product was routed again. The
+largest is on ``test_mode``, whose net reaches a partial area ratio of 66.2
+on Metal5 inside the product, and the chip's router must allow for it as in
+the two-lane block. ``check-footprint`` lists each difference in
+``build/hussar_feq_2k/views/checks/footprint.txt``.
 
-The largest differences of the models on the unsafe side are +0.0046 ns of
-setup at the slow corner (``scan_in[3]``) and +0.0045 ns of hold there
-(``scan_out[2]``), against the check's bound of 0.01 ns. In the slow model
-every signal input's pin capacitance is at most 0.0112 pF (``scan_en``),
-``clk`` has 0.0230 pF and ``test_mode`` 0.0386 pF (release 2.1: 0.0111,
-0.0282 and 0.0356 pF).
+The largest differences of the models on the unsafe side are +0.0017 ns of
+setup (``scan_in[1]``) and +0.0019 ns of hold (``scan_out[0]``), both at
+the slow corner, against the check's bound of 0.01 ns. In the slow model
+every signal input but ``test_mode`` has a pin capacitance of at most
+0.0112 pF (``scan_en``), and ``test_mode`` has 0.0363 pF. ``clk`` has
+0.0095 pF, since it drives only ``clk_port_buffer`` (0.0230 pF in release
+2.2, run 29), and ``cfg_clk`` has 0.0065 pF.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -630,11 +636,11 @@ Outline and pins
 The die is 1,998.24 by 1,262.52 um and the core 1,978.08 by 1,239.84 um.
 No pins are placed on the north and east edges. Pin shapes, layers and the
 pitch of 6.72 um are those of the two-lane block, and so is the rule for
-port buffers. In run 29 each of 301 ports reaches its one cell within
-40 um, the farthest at 36.3 um (``make port-stubs``). The clock pins,
+port buffers. In run 35 each of 301 ports reaches its one cell within
+40 um, the farthest at 36.8 um (``make port-stubs``). The clock pins,
 ``test_mode`` and the constant bits ``s_axi_bresp[0]`` and
 ``s_axi_rresp[0]`` are left out of that count. The pins below are read
-from run 29's pin order file, and the same pin script places both products
+from run 35's pin order file, and the same pin script places both products
 from their port lists.
 
 =====  =======  =====  =============  ================================================
@@ -676,7 +682,7 @@ The supply pins are TopMetal1 straps of ``VDD`` and ``VSS`` over the full
 height of the product (y = 0 to 1,262.52 um), 2.2 um wide, alternating
 between the nets every 18.9 um, so each net has 52 straps at a pitch of
 37.8 um. The ``VSS`` straps are centred at x = 30.08 to 1,957.88 um and the
-``VDD`` straps at x = 48.98 to 1,976.78 um (run 29, pin order file).
+``VDD`` straps at x = 48.98 to 1,976.78 um (run 35, pin order file).
 
 The chip's TopMetal2 straps must cross them at the pitch of the power
 sources of the product's sign-off configuration, 200 um per net, with
@@ -686,73 +692,73 @@ straps at y = 150, 350 and so on to 1,150 um. That gives 364 ``VDD`` and
 writes from the final DEF with the two-lane block's pitch and offsets. The
 offsets count from the product's own origin.
 
-Of the budget of 36 mV per rail, the product takes 0.042% (0.501 mV) on
-``VDD`` and 0.039% (0.462 mV) on ``VSS``, measured by sign-off with the
-workload's power at 10 ns (45.7 mW at the typical corner, run 29,
-``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw``). The worst points are a
-clock buffer at (586.5, 672.4) um on ``VDD`` and one at (957.1, 994.4) um
-on ``VSS``. The chip's add, from its pads to the crossings, may therefore
-take up to 2.95% (35.4 mV) on either rail.
+Of the budget of 36 mV per rail, the product takes 0.045% (0.537 mV) on
+``VDD`` and 0.035% (0.420 mV) on ``VSS``, measured by sign-off with the
+workload's power at 10 ns (45.5 mW at the typical corner, run 35,
+``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw``, with the rail logs of
+sign-off's IR step). The worst points are a clock buffer at
+(589.2, 498.5) um on ``VDD`` and a cell at (915.8, 722.3) um on ``VSS``.
+The chip's add, from its pads to the crossings, may therefore take up to
+2.95% (35.4 mV) on either rail.
 
 Clocks
 ~~~~~~
 
 ``clk`` runs at 10 ns and ``cfg_clk`` at 20 ns, divided from ``clk`` at the
 chip top in phase. The two-lane block's Clocks section applies, with its
-limit on the skew between the clock pins. ``make DESIGN=hussar_feq_2k
-clock-report`` measures the insertion delay in the same way. Run 29, times
-in ns:
+limit on the skew between the clock pins and its buffer at the ``clk`` pin.
+``make DESIGN=hussar_feq_2k clock-report`` measures the insertion delay in
+the same way. Run 35, times in ns:
 
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 Corner  Clock        Sinks      Count  Min    Mean   Max    Skew   Early  Late
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
-slow    ``clk``      registers  2,921  1.621  1.708  1.816  0.195  1.540  1.907
-slow    ``clk``      memories   3      0.364  0.635  1.005  0.641  0.346  1.055
-slow    ``cfg_clk``  registers  180    1.739  1.748  1.753  0.013  1.652  1.840
-typ     ``clk``      registers  2,921  1.046  1.098  1.155  0.109  0.993  1.213
-typ     ``clk``      memories   3      0.241  0.418  0.660  0.418  0.229  0.693
-typ     ``cfg_clk``  registers  180    1.090  1.098  1.104  0.014  1.035  1.159
-fast    ``clk``      registers  2,921  0.718  0.756  0.794  0.076  0.682  0.833
-fast    ``clk``      memories   3      0.175  0.300  0.468  0.293  0.167  0.492
-fast    ``cfg_clk``  registers  180    0.743  0.751  0.759  0.016  0.705  0.796
+slow    ``clk``      registers  2,936  1.699  1.782  1.866  0.167  1.614  1.959
+slow    ``clk``      memories   3      0.452  0.844  1.111  0.658  0.430  1.166
+slow    ``cfg_clk``  registers  180    1.730  1.739  1.750  0.020  1.643  1.837
+typ     ``clk``      registers  2,936  1.067  1.119  1.174  0.107  1.014  1.233
+typ     ``clk``      memories   3      0.273  0.522  0.689  0.415  0.260  0.723
+typ     ``cfg_clk``  registers  180    1.093  1.103  1.117  0.024  1.038  1.173
+fast    ``clk``      registers  2,936  0.706  0.747  0.785  0.079  0.671  0.824
+fast    ``clk``      memories   3      0.175  0.342  0.453  0.278  0.166  0.476
+fast    ``cfg_clk``  registers  180    0.759  0.770  0.784  0.025  0.721  0.824
 ======  ===========  =========  =====  =====  =====  =====  =====  =====  =====
 
-The ``clk`` registers include the product's 264 spare flops, so the tree
-reaches the whole core. Against release 2.1 its mean at the slow corner
-moved from 1.724 to 1.708 ns, and its skew grew from 0.114 to 0.195 ns.
-The ``cfg_clk`` tree starts with a chain of ten buffers at the ``cfg_clk``
-pin (``CFG_CLK_DELAY_STAGES`` in the product's flow settings).
-``cfg_clk`` minus ``clk`` reads +0.040 ns at the slow, +0.000 ns at the
-typical and -0.005 ns at the fast corner, against the bound of 0.1 ns, so
-the chip can balance both clocks against the same registers of its own.
+The ``clk`` registers include the product's 268 spare flops, so the tree
+reaches the whole core. In run 35 ``clk_port_buffer4652`` stands about
+10 um from the ``clk`` pin. The ``cfg_clk`` tree starts with a chain of
+ten buffers at the ``cfg_clk`` pin (``CFG_CLK_DELAY_STAGES`` in the
+product's flow settings). ``cfg_clk`` minus ``clk`` reads -0.043 ns at
+the slow, -0.016 ns at the typical and +0.023 ns at the fast corner,
+against the bound of 0.1 ns, so the chip can balance both clocks against
+the same registers of its own.
 
 The port budgets count from the mean arrival at the registers, as in the
 two-lane block's Port budgets section. At the slow corner a bin may reach
-its pin up to 4.0 + 1.708 = 5.708 ns after the edge at the ``clk`` pin.
+its pin up to 4.0 + 1.782 = 5.782 ns after the edge at the ``clk`` pin.
 
 Scan
 ~~~~
 
 Every register of the design is a scan flop, stitched into five chains.
 Chains 0 to 3 are on ``clk`` and chain 4 is on ``cfg_clk``. The flop counts
-are run 29's, 2,837 in all, and equal release 2.1's. The 264 spare flops
-are outside the chains.
+are run 35's, 2,848 in all. The 268 spare flops are outside the chains.
 
 =====  ===========  ===============  ================  =====
 Chain  Clock        Input            Output            Flops
 =====  ===========  ===============  ================  =====
-0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   664
-1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   664
-2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   664
-3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   665
+0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   667
+1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   667
+2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   667
+3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   667
 4      ``cfg_clk``  ``scan_in[4]``   ``scan_out[4]``   180
 =====  ===========  ===============  ================  =====
 
 Shift, the chain rules and the scan budgets are those of the two-lane
 block's Scan section. ``make DESIGN=hussar_feq_2k scan-shift`` passed in
-run 29 through all five chains in 3,329 shift cycles at 40 ns, and
-sign-off gave +25.03 ns of setup slack in shift at the slow corner
-(``setup_slack_shift_slow_1p08V_125C_ns``, release 2.1: +26.20 ns). A
+run 35 through all five chains in 3,339 shift cycles at 40 ns, and
+sign-off gave +26.72 ns of setup slack in shift at the slow corner
+(``setup_slack_shift_slow_1p08V_125C_ns``). A
 chip that joins chain 4 with a chain on ``clk`` must time that link itself,
 as for chain 7 of the two-lane block.
 
@@ -760,21 +766,21 @@ Fill and density
 ~~~~~~~~~~~~~~~~
 
 The product's GDS carries its own fill, inserted as in the two-lane block
-(run 29's fill check passed with 967,136 fill shapes). The kit's density
+(run 35's fill check passed with 964,253 fill shapes). The kit's density
 rules run in the product's density configuration
-(``make DESIGN=hussar_feq_2k density``). On run 29 they read as follows,
+(``make DESIGN=hussar_feq_2k density``). In run 35 they read as follows,
 with the area that each short layer lacks over the product's outline:
 
 =========  =========  =======  =======  ==================
 Layer      Density    Minimum  Maximum  Short (um2)
 =========  =========  =======  =======  ==================
-Activ      31.99%     35%      55%      75,981
-GatPoly    26.80%     15%      --       --
-Metal1     44.26%     35%      60%      --
-Metal2     35.31%     35%      60%      --
-Metal3     36.18%     35%      60%      --
-Metal4     38.79%     35%      60%      --
-Metal5     41.32%     35%      60%      --
+Activ      32.00%     35%      55%      75,799
+GatPoly    26.77%     15%      --       --
+Metal1     44.28%     35%      60%      --
+Metal2     35.26%     35%      60%      --
+Metal3     36.03%     35%      60%      --
+Metal4     38.84%     35%      60%      --
+Metal5     41.28%     35%      60%      --
 TopMetal1  31.41%     25%      70%      --
 TopMetal2  0.00%      25%      70%      630,704
 =========  =========  =======  =======  ==================
@@ -787,20 +793,20 @@ its whole area. These two rules (``AFil.g`` and ``TM2.c``) are the only
 ones that fail in the density configuration, and they stand in
 ``signoff/pending`` under it.
 
-``make DESIGN=hussar_feq_2k fill-timing`` on run 29's database keeps
-positive slack in both modes at every corner with the fill's estimate.
-Functional setup at the slow corner falls from +1.085 ns to +0.983 ns, and
-hold at the fast corner rises from +0.065 ns to +0.068 ns. A path of the
-product's models may thus be up to 0.102 ns optimistic at the slow corner
-(release 2.1: 0.062 ns). The shift mode, which has no model, loses up to
-0.129 ns there.
+``make DESIGN=hussar_feq_2k fill-timing`` estimates the fill's effect as
+for the two-lane block. In run 35 both modes keep positive slack with the
+fill at every corner. Functional setup at the slow corner falls from
++1.270 ns to +1.219 ns, so a path of the product's models may be up to
+0.051 ns optimistic there. The shift mode, which has no model, loses
+0.147 ns there, from +26.722 ns to +26.575 ns. Hold at the fast corner
+rises from +0.071 ns to +0.094 ns with the fill.
 
 Metal-only fixes
 ----------------
 
-From release 2.2 both products carry spare cells and a metal revision
-register, so that a fault found after the base layers are made can be
-repaired by changing metal and vias alone. *Hussar-FEQ specification*,
+Both products carry spare cells and a metal revision register, so that a
+fault found after the base layers are made can be repaired by changing
+metal and vias alone. *Hussar-FEQ specification*,
 section Spare cells and metal revision, gives the cluster mix, the tie
 grouping and the pitch rule that places a spare cluster near every logic
 cell.
@@ -849,10 +855,10 @@ The script that writes the lists fails, and with it ``make views``, when a
 cell of a revision pair or a member of a cluster is missing, or when a
 spare input is not on a tie net of its own cluster. ``make spare-lists
 LISTS_DB=<database> LISTS_DIR=<folder>`` writes the two lists alone from
-any placed or routed database. In run 29 the spare list of the two-lane
-block holds 2,541 cells in 121 clusters and that of the one-lane product
-1,386 cells in 66 clusters, and each revision list holds the 8 bits, every
-one driven by its low cell.
+any placed or routed database. In run 35 the two-lane block's spare list
+holds 2,646 cells in 126 clusters and the one-lane product's 1,407 cells in
+67 clusters. Each revision list holds the 8 bits, every one driven by its
+low cell.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -876,7 +882,7 @@ is not covered by scan.
 Metal revision
 ~~~~~~~~~~~~~~
 
-``REVISION.METAL_REV`` (0x002C) reads 0 in release 2.2, and each metal-only
+``REVISION.METAL_REV`` (0x002C) reads 0 in release 2.3, and each metal-only
 fix raises it by one. A bit is set to 1 by moving its net ``revision_<b>``
 from the ``L_LO`` pin of ``revision_<b>_low`` to the ``L_HI`` pin of the
 abutting ``revision_<b>_high``, and cleared by the reverse move. The
@@ -902,33 +908,35 @@ path can take a spare only with about that much setup slack for each hop.
 The two-lane block's fix is timed at 9 ns for the speed grade
 (``hussar_feq_111``) as well as at 10 ns, and the one-lane product's at
 10 ns. *Hussar-FEQ specification*, section Size case, lists for each unit
-the share of registers below one and two hops, read on release 2.2's
-database (run 29). No unit of either product lacks one hop on most of its
-registers:
+the share of registers below one and two hops. ``make size-case`` and
+``make DESIGN=hussar_feq_2k size-case`` read it from the database of the
+release that the fix starts from, with the parasitics of its sign-off. On
+release 2.3's databases (run 35) no unit of either product lacks one hop on
+most of its registers:
 
 ==================  ======  =========  =============  ==============  =========
 Product             Period  Registers  Below one hop  Below two hops  Worst
 ==================  ======  =========  =============  ==============  =========
-two-lane block      9 ns    4,808      3              74              +0.366 ns
-one-lane product    10 ns   2,837      0              0               +1.085 ns
+two-lane block      9 ns    4,808      0              58              +0.411 ns
+one-lane product    10 ns   2,848      0              0               +1.270 ns
 ==================  ======  =========  =============  ==============  =========
 
-Of the three registers below one hop, two are in the ingress on paths from
-``hdr_symbols``, the worst with +0.366 ns into
-``u_ingress.segment_left_held[9]``, and one is in the LMS of lane 0, with
-+0.395 ns into ``s7_gradient_i[17]``. Release 2.1 had 10 registers of the
-ingress below one hop. ``make size-case`` and ``make DESIGN=hussar_feq_2k
-size-case`` read the table from the database of the release that the fix
-starts from. Hold at the fast corner, the electrical checks and the
-sign-off of every level must pass again on the fixed database, under the
-same limits.
+In the two-lane block the ingress is the tightest unit, with 29 of its 199
+registers below two hops and the worst at +0.411 ns, on the header
+select's paths from ``hdr_symbols``. A fix in the ingress must therefore
+leave those paths as they are or stay within one cluster of the ingress.
+Outside the ingress at most 11% of a unit's registers are below two hops
+(lane 1's equalizer, 8 of 74). The two-lane figures rest on the parasitics
+of run 35's sign-off at 9 ns. Hold at the fast corner, the electrical
+checks and the sign-off of every level must pass again on the fixed
+database, under the same limits.
 
 Open items
 ----------
 
 Each is listed in ``signoff/pending``, in *Hussar-FEQ verification* or in
-this section. The first is a miss of a requirement by the one-lane product.
-The others are not bars of sign-off.
+this section. The first is a miss of a requirement, which keeps the
+one-lane product from being signed off. The others do not bar sign-off.
 
 =============================  =================================================================
 Item                           Reason
@@ -944,8 +952,8 @@ global densities (``AFil.g``,  the chip's rules over its whole area, for both pr
                                density configuration lists them as pending
 fill in the timing             the extraction and the views read no fill; an estimate keeps
                                positive slack (the two sections Fill and density)
-sign-off's RTL comparison      530 of its compare points in the two-lane block, at both
-                               levels, and 265 in the one-lane product rest on random cycles;
+sign-off's RTL comparison      531 of its compare points in the two-lane block (at both levels)
+                               and 265 in the one-lane product rest on random cycles (run 35);
                                the project's equivalence check of each routed netlist is a
                                full proof
 surviving mutants              two of the two-lane block and three of the one-lane product,
@@ -953,9 +961,9 @@ surviving mutants              two of the two-lane block and three of the one-la
                                verification*, section Limits of the checks and section
                                One-lane product
 ``test_mode`` antenna and      the largest antenna figures and pin load of either product
-load                           (two-lane block: 53.4 on Metal5 and 0.0319 pF; one-lane
-                               product: 84.3 on Metal5 and 0.0386 pF; section Speed grade,
-                               section Views)
+load                           (run 35, two-lane block: 53.3 on Metal5 and 0.0327 pF,
+                               one-lane product: 66.2 on Metal5 and 0.0363 pF; section Speed
+                               grade, section Views)
 the typical model              written, not compared with the block
 the shift mode                 no timing model; its budgets are in section Scan
 =============================  =================================================================
