@@ -338,8 +338,9 @@ These figures hold across segment ends. An end before a beat, a flush that
 acts in the cycle in which the beat transfers among them, travels with that
 beat into the pipeline, and the word that closes the old segment, padded or
 all zeros, transfers 13 cycles after the beat. An end bubble is inserted
-only when that beat cannot enter the pipeline in its own cycle, because the
-pipeline is stalled or the beat is held after a short symbol.
+only ahead of a beat held after a short symbol and for a flush that acts in
+a cycle without a beat. A beat that waits in the skid through a stall enters
+with its end, and a flush does not act while a beat waits in the skid.
 
 After a gap the even carrier's half word waits in the block until the next
 carrier completes it, a segment end pads it or a flush ends the segment.

@@ -458,8 +458,9 @@ before that beat replaces it.
   segment's last symbol is still incomplete, the segment ends before that beat.
 * **Software flush.** ``CMD.FLUSH`` ends the open segment at the point in the
   stream that the ingress has reached, ahead of any beat that transfers in the
-  same cycle, and restarts the header count. With no segment open a flush
-  only clears ``CUR_VALID`` and is acknowledged at once. The rest of the
+  same cycle, and restarts the header count. A flush does not act while a
+  beat waits in the skid. With no segment open a flush only clears
+  ``CUR_VALID`` and is acknowledged at once. The rest of the
   symbol in progress and the later payload symbols of that frame have no
   open segment and are masked.
 
@@ -473,10 +474,9 @@ At one lane an end before a beat, and a flush that acts in the cycle in
 which a beat transfers, travel with that beat into stage 1. The packer then
 closes the old segment's word and places the beat's LLRs from position 0 in
 the same cycle. Only one word forms, because a one-lane beat brings at most
-12 LLRs. An end bubble is inserted at one lane only for a flush in a cycle
-without a beat, and when the beat cannot enter stage 1 in its own cycle
-because the pipeline is stalled or the beat is held after a short symbol.
-The end then enters first, as in the two-lane block.
+12 LLRs. At one lane an end bubble is inserted only ahead of a beat held
+after a short symbol and for a flush that acts in a cycle without a beat. A
+beat that waits in the skid through a stall enters with its end.
 
 Every segment end produces exactly one word with ``llr_last``. With ``p``
 the fill position before the slot that carries the end and ``n`` the LLR
