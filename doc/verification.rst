@@ -361,7 +361,10 @@ Run                Covers
                    of 0, with every register read before and after; 0x0024,
                    0x0030, 0x003C, 0x002D and 0x002E read and written
                    (SLVERR); then a header and a payload symbol whose LLRs
-                   depend on the carrier states learned before the writes
+                   depend on the carrier states learned before the writes;
+                   last, a write to the table of a segment just ended, taken
+                   while the masked symbol behind it stalls in stage 1
+                   (section Table reads in stage 1)
 ``arith``          eight settings of ``CTRL``, ``STEP``, ``PILOT``,
                    ``INIT_VAR`` and ``INIT_SCALE`` (LMS on pilots only, no
                    updates, step shifts 0 and 15, pilot values at full scale,
@@ -460,7 +463,9 @@ Variance floor
 other run writes the register. ``axi_tables`` reads it only in its
 ``REVISION`` checks (release 2.2), and still finds 0x0024 unmapped. With the floor's cases, ``arith`` takes 95,001 cycles (85,209
 before the floors that test each bit of the normalized floor, 58,453
-without any floor case), and the twelve runs take 4.4 s together, one after another (sign-off's ``rtl_simulation_s``). In
+without any floor case), and the twelve runs took 4.2 s together, one after
+another, in run 36 (sign-off's ``rtl_simulation_s`` under ``hussar_feq_111``;
+record *Table reads in stage 1*). In
 ``arith`` the first marked write is accepted after 416 beats of its symbol
 and the second after 302.
 
@@ -516,6 +521,34 @@ a write answers OKAY                        response of the first write to 0x002
 a write also loads ``VAR_FLOOR``            the read of 0x0028 after the writes
 (``revision_write_to_floor.patch``)
 ==========================================  ==========================================
+
+Table reads in stage 1
+----------------------
+
+Stage 1 reads a table word only for a beat with a valid table whose first
+carrier starts a word of eight, and only such a beat keeps its table in use
+while it waits there (*Hussar-FEQ interface*, section Where requests meet).
+The beats of a masked symbol carry the table of the segment before them,
+with no table valid. The last section of ``axi_tables``, in both products,
+loads 12-bit codes into the last 64 beats' carriers of table 3, ends a
+one-symbol segment in table 3 on those beats with ``llr_ready`` low most of
+the time (ready mode 1, low percent 90, longest drop 8), starts a masked
+symbol of 96 beats behind it, and writes word 0 of table 3 once the third
+masked beat has transferred. Words of 12-bit carriers keep the output link
+busy, so the pipeline stalls again and again while masked beats stand in
+stage 1. The write must answer OKAY, and a header and a payload symbol in
+table 3 then show its codes in their LLRs.
+
+``tests/faults/tonemap_read_every_beat.patch``, a fault of both products'
+sign-off configurations, turns the read request of stage 1 into
+``s1_valid | s1_table_valid & (s1_carrier[2:0] == 3'd0)``: a read for every
+beat, whose table is then in use in a stalled cycle. In run 36 the
+testbench, run by the simulator on the patched RTL, fails in ``axi_tables``
+in both products
+with the write to 0x3800 answered SLVERR (response 2, expected 0), at the
+run's seed 11 and at seeds 1 to 10, 12 and 13, whose ``llr_ready`` drops
+differ; the unpatched RTL passes at all thirteen. Sign-off's faults check
+of run 36 caught it in both products (record *Table reads in stage 1*).
 
 Release comparison
 ------------------

@@ -159,6 +159,8 @@ Run  Change                      Stage         WNS (ns)  TNS (ns)  Hold (ns)  Ov
                                  lane
 35                               routed,       +1.269 s  0         +0.071 s   --        0      44.5%
                                  one lane
+36   a test of stage 1's table   function      --        --        --         --        --     --
+     reads, no layout
 ===  ==========================  ============  ========  ========  =========  ========  =====  =========
 
 Figures marked e are synthesis's estimate of the layout, and those marked s
@@ -293,4 +295,6 @@ Record                                      Decision
                                             place, both products at all three levels, the
                                             comparison with release 2.1, the worst paths traced,
                                             views, steps
+*Table reads in stage 1*                    run 36: a table write while a masked symbol stalls in
+                                            stage 1, its fault, the function and faults checks
 ==========================================  =========================================================

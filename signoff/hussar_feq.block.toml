@@ -128,6 +128,12 @@ fails = "bench"
 patch = "tests/faults/revision_write_to_floor.patch"
 fails = "bench"
 
+# a table read for every beat in stage 1, which holds a masked beat's table in
+# use in a stalled cycle and refuses the write of axi_tables' last section
+[[fault]]
+patch = "tests/faults/tonemap_read_every_beat.patch"
+fails = "bench"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]

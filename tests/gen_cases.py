@@ -1225,6 +1225,7 @@ def case_axi_tables():
         case.symbol(False, table, explicit=8)
         case.idle()
     revision(case, 2)
+    masked_write(case, 3)
     case.finish()
     return case
 
@@ -1265,6 +1266,47 @@ def revision(case, table):
     case.idle()
     case.read(fm.REG_REVISION)
     case.barrier()
+
+
+def masked_write(case, table):
+    """A masked symbol holds no table while its beats stand in stage 1.
+
+    The segment before it ends on 64 beats of 12-bit carriers, which fill a word
+    every beat or two, and llr_ready is low most of the time from those beats
+    on. The pipeline then stalls again and again while the masked symbol's
+    first beats stand in stage 1, carrying the segment's table with no table
+    valid. The write to that table arrives after the third masked beat and
+    must be taken, since a masked symbol holds no table (Hussar-FEQ
+    interface, section Where requests meet). A table read for every beat in
+    stage 1 would find the table in use in a stalled cycle and refuse the
+    write, and the symbol after it would not show the new codes.
+    """
+    lanes = case.lanes
+    total = case.symbol_beats()
+    tail = 64
+    case.idle()
+    codes = list(case.core.tables[table])
+    codes[lanes * (total - tail):lanes * total] = [12] * (lanes * tail)
+    case.load_table(table, codes)
+    case.barrier()
+    case.select(table, 1)
+    case.run(total - tail, 0, start=True)
+    case.mode(ready=READY_BURSTS, low=90, burst=8)
+    case.run(tail, lanes * (total - tail))
+    case.run(96, 0, start=True)
+    assert case.core.symbol_table is None, case.name
+    case.wait_beats(WRITE, total + 3)
+    written = [12, 1, 11, 2, 10, 3, 9, 4]
+    assert written != codes[:8], case.name
+    assert case.write(table_address(table, 0), pack_codes(written)) == fm.OKAY, case.name
+    case.barrier()
+    case.mode()
+    case.idle()
+
+    # the table as written
+    case.symbol(True, 0, explicit=4, select=(table, 1), select_at=2)
+    case.symbol(False, table, explicit=8)
+    case.idle()
 
 
 def case_arith():
@@ -2531,6 +2573,7 @@ def one_lane_axi_tables():
         case.symbol(False, table, explicit=8)
         case.idle()
     revision(case, 2)
+    masked_write(case, 3)
     case.finish()
     return case
 
